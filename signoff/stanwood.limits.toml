@@ -118,3 +118,11 @@ max = 16
 [[goal]]
 figure = "bench_laser_period_ps"   # laser period of the workload
 max = 31250
+
+# OUTLINE
+# Fixed at RTL freeze: 56% core utilization over the frozen cell and macro area gives a 1.65 mm
+# core, and the pad ring, bond pads, seal ring and core ring bring the square die to 2,339.82 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 5475000
