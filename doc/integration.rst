@@ -1,84 +1,311 @@
 Integration notes
 =================
 
-Stanwood-PCD is one die in a QFN-72. These notes give what the board and the acquisition FPGA must
-provide. Pins and registers are specified in ``interface.rst``, sizes and budgets in ``plan.rst``.
+Stanwood-PCD is one flat IHP SG13G2 die in a QFN-72. It samples a quad 8-bit ADC on ``adc_clk``
+(100 MHz), sends finished lines to the acquisition FPGA on an 8-bit source-synchronous host port
+with a forwarded clock, and is configured over SPI. Pins, registers and their behaviour are defined
+in the specification (Stanwood-PCD interface). These notes give what the board and the FPGA must
+provide, and what the routed chip measures at its pins.
 
 Package and pads
 ----------------
 
-The die has 72 pads, 18 on each side, in the order of ``flow/pad_order.tsv``. Signal pads use the
-kit's ``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA`` cells. There are 54 signal pads and 18 supply
-pads.
+The die has 72 pads, 18 on each side. Pads are numbered as the package pins, in the usual QFN way:
+counter-clockwise seen from the top, with pad 1 at the top of the west side. Pads 1 to 18 run down
+the west side, 19 to 36 east along the south side, 37 to 54 up the east side and 55 to 72 west along
+the north side. The die is mounted with its west side along pins 1 to 18, and each pad is bonded to
+the pin of the same number.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 15 65
+There are 54 signal pads (41 inputs in ``sg13g2_IOPadIn`` cells, 13 outputs in
+``sg13g2_IOPadOut16mA`` cells, 16 mA drive) and 18 supply pads: four ``VDD`` (core, 1.2 V), four
+``VSS``, five ``IOVDD`` (pads, 3.3 V) and five ``IOVSS``. Signal pads switch at the ``IOVDD``
+level, so the ADC, the FPGA and the SPI master must drive and accept 3.3 V levels. Every output is
+push-pull, with no tri-state.
 
-   * - supply
-     - pads
-     - sides
-   * - ``VDD`` (core, 1.2 V)
-     - 4
-     - south 1, east 1, north 2
-   * - ``VSS``
-     - 4
-     - one on each side
-   * - ``IOVDD`` (3.3 V)
-     - 5
-     - east 3, north 2
-   * - ``IOVSS``
-     - 5
-     - east 3, north 2
+The pad supply runs round the ring by abutment. The west and south sides, which carry only inputs,
+have no ``IOVDD`` or ``IOVSS`` pads and draw the pad supply through the ring from the east and
+north.
 
-The I/O supply runs round the pad ring by abutment, so the west and south sides, which carry only
-inputs, draw it through the ring.
+The list below is generated from the routed layout by ``flow/handoff_tables.py`` (``make
+pad-table``), and ``make check-pads`` fails when the layout no longer matches it. Order, side, cell
+and direction come from the layout and the pad cells' LEF. The function and test-mode columns come
+from the description table ``flow/pad_uses.tsv``, keyed by port or supply net.
+
+.. PAD LIST: generated from the routed layout by flow/handoff_tables.py, do not edit
+
+=== ============ ===== =================== ====== ============ ====================================== =============================
+pad name         side  cell                dir    type         function                               test mode
+=== ============ ===== =================== ====== ============ ====================================== =============================
+1   adc_d0[7]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 7
+2   adc_d0[6]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 6
+3   adc_d0[5]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 5
+4   adc_d0[4]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 4
+5   adc_d0[3]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 3
+6   adc_d0[2]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 2
+7   adc_d0[1]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 1
+8   adc_d0[0]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 0
+9   VSS          west  sg13g2_IOPadVss     ground core ground  core return
+10  adc_clk      west  sg13g2_IOPadIn      in     input        ADC sample clock, 100 MHz, core clock  scan clock, 25 MHz
+11  adc_d1[7]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 7
+12  adc_d1[6]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 6
+13  adc_d1[5]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 5
+14  adc_d1[4]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 4
+15  adc_d1[3]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 3
+16  adc_d1[2]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 2
+17  adc_d1[1]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 1
+18  adc_d1[0]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 0
+19  adc_d2[0]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 0
+20  adc_d2[1]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 1
+21  adc_d2[2]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 2
+22  adc_d2[3]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 3
+23  adc_d2[4]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 4
+24  adc_d2[5]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 5
+25  adc_d2[6]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 6
+26  adc_d2[7]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 7
+27  VDD          south sg13g2_IOPadVdd     power  core supply  1.2 V
+28  VSS          south sg13g2_IOPadVss     ground core ground  core return
+29  adc_d3[0]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 0      scan_in[0], chain 0
+30  adc_d3[1]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 1      scan_in[1], chain 1
+31  adc_d3[2]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 2      scan_in[2], chain 2
+32  adc_d3[3]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 3      scan_in[3], chain 3
+33  adc_d3[4]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 4
+34  adc_d3[5]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 5
+35  adc_d3[6]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 6
+36  adc_d3[7]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 7
+37  IOVSS        east  sg13g2_IOPadIOVss   ground pad ground   pad return
+38  IOVDD        east  sg13g2_IOPadIOVdd   power  pad supply   3.3 V
+39  VSS          east  sg13g2_IOPadVss     ground core ground  core return
+40  VDD          east  sg13g2_IOPadVdd     power  core supply  1.2 V
+41  IOVDD        east  sg13g2_IOPadIOVdd   power  pad supply   3.3 V
+42  IOVSS        east  sg13g2_IOPadIOVss   ground pad ground   pad return
+43  IOVDD        east  sg13g2_IOPadIOVdd   power  pad supply   3.3 V
+44  host_data[0] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 0                  scan_out[0], chain 0
+45  host_data[1] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 1                  scan_out[1], chain 1
+46  host_data[2] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 2                  scan_out[2], chain 2
+47  host_data[3] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 3                  scan_out[3], chain 3
+48  host_clk     east  sg13g2_IOPadOut16mA out    16 mA output forwarded clock, adc_clk inverted      scan clock inverted
+49  host_valid   east  sg13g2_IOPadOut16mA out    16 mA output host port byte valid
+50  host_data[4] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 4
+51  host_data[5] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 5
+52  host_data[6] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 6
+53  host_data[7] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 7
+54  IOVSS        east  sg13g2_IOPadIOVss   ground pad ground   pad return
+55  IOVSS        north sg13g2_IOPadIOVss   ground pad ground   pad return
+56  status_irq   north sg13g2_IOPadOut16mA out    16 mA output interrupt request
+57  status_lock  north sg13g2_IOPadOut16mA out    16 mA output PLL locked (STATUS.LOCK)
+58  VDD          north sg13g2_IOPadVdd     power  core supply  1.2 V
+59  IOVDD        north sg13g2_IOPadIOVdd   power  pad supply   3.3 V
+60  spi_miso     north sg13g2_IOPadOut16mA out    16 mA output SPI data out
+61  spi_mosi     north sg13g2_IOPadIn      in     input        SPI data in
+62  spi_cs_n     north sg13g2_IOPadIn      in     input        SPI chip select, active low
+63  spi_sck      north sg13g2_IOPadIn      in     input        SPI clock, mode 0, up to 20 MHz        not used
+64  VSS          north sg13g2_IOPadVss     ground core ground  core return
+65  IOVSS        north sg13g2_IOPadIOVss   ground pad ground   pad return
+66  frame_sync   north sg13g2_IOPadIn      in     input        frame start, rising edge, asynchronous
+67  line_sync    north sg13g2_IOPadIn      in     input        line start, rising edge, asynchronous
+68  IOVDD        north sg13g2_IOPadIOVdd   power  pad supply   3.3 V
+69  VDD          north sg13g2_IOPadVdd     power  core supply  1.2 V
+70  scan_en      north sg13g2_IOPadIn      in     input        low in operation                       high to shift, low to capture
+71  test_mode    north sg13g2_IOPadIn      in     input        low in operation                       high
+72  rst_n        north sg13g2_IOPadIn      in     input        chip reset, active low, asynchronous   drives every reset
+=== ============ ===== =================== ====== ============ ====================================== =============================
+
+.. END OF PAD LIST
 
 Board timing
 ------------
 
+Budgets at the pins are those of the specification (sections Pins and SPI) and of the functional
+constraints. Outputs are timed into 10 pF each.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - interface
-     - requirement at the chip's pins
-   * - ADC
-     - ``adc_d0`` to ``adc_d3`` valid 1.0 ns to 4.5 ns after the rising edge of ``adc_clk`` (100 MHz)
+     - requirement at the pins
+   * - ADC inputs
+     - ``adc_d0`` to ``adc_d3`` valid from 1.0 ns to 4.5 ns after the rising edge of ``adc_clk``
    * - host port
-     - ``host_data`` and ``host_valid`` meet 3.5 ns setup and 1.0 ns hold at the rising edge of
-       ``host_clk`` with 10 pF on each pin. Route ``host_clk`` with the data
-   * - SPI
-     - mode 0, up to 20 MHz, 5 ns setup and hold for ``spi_mosi`` and ``spi_cs_n`` at ``spi_sck``
-       rising; ``spi_miso`` is valid 15 ns after ``spi_sck`` falls, with 10 pF
-   * - line and frame sync
-     - asynchronous, rising edge active, high for at least 30 ns
-   * - status
-     - ``status_lock`` and ``status_irq`` are asynchronous levels, 10 pF
+     - ``host_data`` and ``host_valid`` meet the FPGA's 3.5 ns setup and 1.0 ns hold at the rising
+       edge of ``host_clk``
+   * - SPI inputs
+     - mode 0, ``spi_sck`` up to 20 MHz, ``spi_mosi`` and ``spi_cs_n`` with 5 ns setup and hold at
+       the rising edge of ``spi_sck``
+   * - ``spi_miso``
+     - launched on the falling edge of ``spi_sck`` and valid 15 ns later, which leaves the master
+       10 ns before the next rising edge at 20 MHz
+   * - ``line_sync``, ``frame_sync``
+     - asynchronous, active on the rising edge, high for at least 30 ns. Rising edges of
+       ``line_sync`` at least 32 ``adc_clk`` periods apart
+   * - ``rst_n``
+     - asynchronous assertion, release while ``adc_clk`` runs
+   * - ``status_lock``, ``status_irq``
+     - levels from registers, read without a clock
 
-Start-up
---------
+Paths from the asynchronous inputs to their first flop, and from the status registers to their
+pads, are bounded to 10 ns and have no hold check, because they enter two-flop synchronizers or are
+read as levels.
 
-1. Hold ``rst_n`` low while the supplies and ``adc_clk`` start, keep ``test_mode`` and ``scan_en`` low,
-   and ``spi_cs_n`` high.
-2. Release ``rst_n`` and wait 100 ns before the first SPI frame.
-3. Load the coefficient words (``COEF_ADDR``, ``COEF_DATA0`` to ``3``, ``COEF_CMD``), thresholds,
-   detector delays, baselines, PLL settings and line geometry.
-4. Set ``CONTROL.RUN``. The PLL seeds on the first laser crossing and ``status_lock`` rises after
-   ``LOCK_COUNT`` good crossings.
-5. Pulse ``frame_sync``, then ``line_sync`` at the start of each line. Records arrive on the host port
-   after each group of ``REPEATS`` lines.
+Margins
+~~~~~~~
 
-Loop gains
+The figures are from the sign-off run on commit @RUN_COMMIT@: the timer read that run's routed
+database and extracted parasitics, one corner a session, and gives the worst slack (ns) of each
+interface against the budgets above. The slow corner is 1.08 V and 125 C (pads at 3.0 V), the fast
+corner 1.32 V and -40 C (pads at 3.6 V). Both take 5% on-chip variation, 0.3 ns setup and 0.05 ns
+hold uncertainty. Inputs are driven by the kit's ``sg13g2_buf_4`` model. The plan requires setup at
+the slow corner and hold at both, and the fast corner's setup is shown for completeness.
+
+``make margin-table`` runs the timer (``flow/port_margins.tcl``, functional and test mode at each
+corner) on the final routed database and rewrites the tables below, and ``make check-margins`` fails
+when they differ from that database. The timer's reports, with the worst path of each row, are kept
+in ``build/handoff``.
+
+.. PORT MARGINS: generated from the timer's reports by flow/handoff_tables.py, do not edit
+
+============================================= =========== =========== =========== ===========
+interface                                     setup, slow hold, slow  setup, fast hold, fast
+============================================= =========== =========== =========== ===========
+ADC inputs at ``adc_clk``                     +3.53       +0.90       +4.52       +0.94
+host port outputs at ``host_clk``             +0.82       +2.65       +1.05       +3.17
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.51       +3.43       +4.20       +4.31
+``spi_miso`` at ``spi_sck``                   +7.29       +31.30      +11.58      +27.41
+``line_sync``, ``frame_sync``, ``rst_n``      +7.33       not checked +8.88       not checked
+``status_lock``, ``status_irq``               +2.83       not checked +6.96       not checked
+every path, functional mode                   +0.82       +0.31       +1.05       +0.08
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.35      +4.89       +10.00      +4.94
+test mode: ``scan_en``                        +6.93       +4.88       +8.65       +4.88
+test mode: ``rst_n``                          +9.70       +3.88       +9.71       +4.49
+test mode: ``scan_out`` on ``host_data[3:0]`` +20.59      +6.61       +25.87      +2.55
+every path, test mode                         +1.67       +0.31       +6.31       +0.08
+============================================= =========== =========== =========== ===========
+
+Edges at the pins, ns, early to late:
+
+=================================================== ============ ============
+edge                                                slow         fast
+=================================================== ============ ============
+``adc_clk`` falling to ``host_clk`` rising          6.70 to 7.49 2.85 to 3.18
+``adc_clk`` rising to ``host_data``, ``host_valid`` 6.03 to 7.07 2.34 to 3.00
+=================================================== ============ ============
+
+.. END OF PORT MARGINS
+
+The hold figure of ``spi_miso`` is large because the pin changes on the falling edge of ``spi_sck``,
+half a period after the master has sampled.
+
+Forwarded host clock
+--------------------
+
+``host_clk`` is ``adc_clk`` inverted in the core and driven out through its own 16 mA pad, between
+``host_data[3]`` and ``host_valid`` on the east side. The port's bytes change on the rising edge of
+``adc_clk`` and ``host_clk`` rises half a period later, in the middle of each byte. Both go through
+the same pad cell into the same load, so their delays from ``adc_clk`` track over the corners (edge
+table above), while the delay of the port from ``adc_clk`` changes by several nanoseconds.
+
+- The FPGA must capture the port on ``host_clk``, not on its own copy of ``adc_clk``.
+- Route ``host_clk`` with the data at matched length and load. Skew between them on the board comes
+  straight off the host port's setup or hold margin.
+- ``host_clk`` runs whenever ``adc_clk`` runs, also in reset and in test mode, where it carries the
+  scan clock inverted.
+
+Start-up and reset
+------------------
+
+1. Hold ``rst_n`` low while the supplies and ``adc_clk`` start. Keep ``test_mode`` and ``scan_en``
+   low and ``spi_cs_n`` high.
+2. Release ``rst_n`` with ``adc_clk`` running. The core leaves reset two ``adc_clk`` edges later, and
+   the SPI logic waits until it has seen ``spi_cs_n`` high.
+3. Start the first SPI frame at least 100 ns after ``rst_n`` rises.
+4. Load the coefficient words (``COEF_ADDR``, ``COEF_DATA0`` to ``3``, ``COEF_CMD``), thresholds,
+   detector delays, baselines, PLL settings and line geometry. ``PERIOD_INIT`` is taken only while
+   ``CONTROL.RUN`` is 0.
+5. Set ``CONTROL.RUN``. The PLL seeds on the first laser crossing, and ``status_lock`` rises after
+   ``LOCK_COUNT`` crossings inside ``LOCK_WINDOW``. The reset gains (``KP`` = 0x40, ``KI`` = 0x10)
+   suit the 9-cycle loop latency, two to three laser periods at 20 to 32 MHz.
+6. Pulse ``frame_sync``, then ``line_sync`` at the start of each line. A record leaves on the host
+   port after each group of ``REPEATS`` lines.
+
+``CONTROL.ACQ_RESET`` holds the datapath alone in reset, with ``host_valid`` and ``status_lock``
+low, while the register file and the SPI keep working. The datapath leaves reset two cycles after
+the bit is cleared.
+
+SPI access
 ----------
 
-The phase error is formed about two to three laser periods after the pulse. The reset gains
-(``KP`` = 0x40, a quarter of the error applied to the prediction, and ``KI`` = 0x10) suit a loop delay
-of 2 to 3 pulses at 20 to 32 MHz.
+Frames are mode 0, most significant bit first, at up to 20 MHz. The first byte is
+``{W, ADDR[6:0]}``.
 
-Test mode
----------
+- Write (``W`` = 1): 16 data bits follow. The register is written once the 24th bit has been
+  sampled and takes effect in the core within 60 ns of the 24th rising edge. Further bits are
+  ignored.
+- Read (``W`` = 0): a dummy byte follows, with ``spi_miso`` low, and then the 16 register bits. The
+  first of them is driven after the falling edge that follows the 16th rising edge.
+- ``spi_cs_n`` falls while ``spi_sck`` is low, every change of ``spi_cs_n`` keeps 5 ns clear of the
+  rising edges of ``spi_sck``, and ``spi_cs_n`` stays high for at least 50 ns between frames. The
+  chip's timing of the first bit and of its chip-select synchronizer relies on these three rules.
+- A frame that ends early has no effect beyond a read already made.
+- ``spi_miso`` is always driven, low outside read data, so the chip cannot share a MISO line with
+  other slaves without an external buffer.
 
-With ``test_mode`` high, ``adc_clk`` carries the 25 MHz scan clock to every flop, the SPI domain
-included, and ``rst_n`` drives the resets directly. The four scan chains enter on ``adc_d3[3:0]`` and
-leave on ``host_data[3:0]`` while ``scan_en`` is high.
+Test mode and scan
+------------------
+
+With ``test_mode`` high, ``adc_clk`` is the scan clock of every flop, the SPI domain included, and
+``rst_n`` drives every reset directly, so it must stay high while patterns shift and capture.
+``scan_en`` high shifts the four chains, low captures. ``host_data[7:4]``, ``host_valid`` and
+``host_clk`` keep their functional sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 18 12 44
+
+   * - chain
+     - scan input
+     - scan output
+     - flops
+     - contents
+   * - 0
+     - ``adc_d3[0]``
+     - ``host_data[0]``
+     - 1,014
+     - the falling-edge ``spi_miso`` flop first, then the SPI domain, one lockup latch and core flops
+   * - 1
+     - ``adc_d3[1]``
+     - ``host_data[1]``
+     - 1,014
+     - core flops
+   * - 2
+     - ``adc_d3[2]``
+     - ``host_data[2]``
+     - 1,014
+     - core flops
+   * - 3
+     - ``adc_d3[3]``
+     - ``host_data[3]``
+     - 1,014
+     - core flops
+
+Every one of the 4,056 flops is on a chain, and the shift latency equals the flop count, so a load
+takes 1,014 scan clocks. The scan clock is 25 MHz (40 ns). The tester drives inputs 5 ns to 10 ns
+after the rising edge of ``adc_clk`` and needs outputs valid 10 ns before the next rising edge. The
+test-mode rows of the margin table are measured against these figures.
+
+Known limits
+------------
+
+- The host port's setup margin at the slow corner is the smallest of the chip. Board skew between
+  ``host_clk`` and the data, and any load above 10 pF, come off it directly.
+- The 10 pF load lies above the output pad's capacitance limit in the kit's Liberty, though inside
+  its delay tables. Heavier loads are not characterized.
+- The margins take the kit's ``sg13g2_buf_4`` as the driver of every input. The ADC's and the
+  SPI master's own output timing enters only through the budgets.
+- The margins come from the flow's own extraction. The sign-off's slack check, on its own
+  extraction, is the judge of timing.
+- ``spi_miso`` cannot be tri-stated.
+- Scan is tested by shifting alone. No test patterns are delivered, capture runs at the 25 MHz scan
+  clock only, and there is no scan compression.
+- The memories' test ports are tied off. The coefficient memories can be written and read back over
+  SPI, and the line memories are seen only through the host records.
+- The west and south sides have no pad supply pads of their own.

@@ -191,13 +191,27 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 # and limits as JSON beside the table.
 $(LAYOUT_DIR)/reports/clock_groups_%.txt: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/clock_report.tcl
 	LAYOUT_CORNERS=$* LAYOUT_REPORT_ODB=$< LAYOUT_REPORT_SPEF=$(LAYOUT_DIR)/$(FINAL_STAGE).spef LAYOUT_REPORT_FILE=$@ \
-	  $(PNR) -exit flow/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_groups_$*.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/clock_groups_$*.log; exit 1)
+	  LAYOUT_REPORT_COMMIT=$(COMMIT) $(PNR) -exit flow/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_groups_$*.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/clock_groups_$*.log; exit 1)
 	@cat $@
 
 $(LAYOUT_DIR)/reports/timing_%.txt: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(SCAN_SDC) flow/timing_report.tcl
 	LAYOUT_CORNERS=$* LAYOUT_REPORT_ODB=$< LAYOUT_REPORT_SPEF=$(LAYOUT_DIR)/$(FINAL_STAGE).spef LAYOUT_REPORT_FILE=$@ \
 	  $(PNR) -exit flow/timing_report.tcl > $(LAYOUT_DIR)/logs/timing_$*.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/timing_$*.log; exit 1)
 	@grep -h "^timing" $@
+
+# A one-off trace of one mode at one corner: clock arrivals at TRACE_PINS and the ten worst hold
+# paths, on the sign-off extraction when TRACE_SPEF names it.
+TRACE_MODE   ?= func
+TRACE_CORNER ?= fast
+TRACE_SPEF   ?= $(LAYOUT_DIR)/$(FINAL_STAGE).spef
+TRACE_PINS   ?=
+.PHONY: timing-trace
+timing-trace: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/timing_trace.tcl
+	LAYOUT_CORNERS=$(TRACE_CORNER) TRACE_MODE=$(TRACE_MODE) TRACE_PINS='$(TRACE_PINS)' LAYOUT_REPORT_ODB=$< \
+	  LAYOUT_REPORT_SPEF=$(TRACE_SPEF) LAYOUT_REPORT_FILE=$(LAYOUT_DIR)/reports/trace_$(TRACE_MODE)_$(TRACE_CORNER).txt \
+	  $(PNR) -exit flow/timing_trace.tcl > $(LAYOUT_DIR)/logs/trace_$(TRACE_MODE)_$(TRACE_CORNER).log 2>&1 \
+	  || (tail -n 30 $(LAYOUT_DIR)/logs/trace_$(TRACE_MODE)_$(TRACE_CORNER).log; exit 1)
+	@head -n 12 $(LAYOUT_DIR)/reports/trace_$(TRACE_MODE)_$(TRACE_CORNER).txt
 
 # Static IR drop of the placed design, fed at the supply pads alone.
 $(LAYOUT_DIR)/reports/ir_VDD.csv: $(LAYOUT_DIR)/2_place.odb flow/ir_drop.tcl
