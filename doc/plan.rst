@@ -58,8 +58,9 @@ Units
      - ``sram_coef``, ``sram_line``, ``clock_gate``, ``sync_bit``, ``reset_sync``, ``clock_mux``, pad
        cells in ``stanwood``
 
-``TAPS`` in ``stanwood_pkg`` sets the matched-filter length. It is planned at 6 and may be set from 4
-to 8 after trial synthesis. Throughput does not depend on it.
+``TAPS`` in ``stanwood_pkg`` sets the matched-filter length, from 4 to 8. It was planned at 6 and is
+set to 8, the largest value allowed, after the first synthesis came in under the cell estimate.
+Throughput does not depend on it.
 
 Pipeline and latency
 --------------------
@@ -278,8 +279,12 @@ Budgets
    * - item
      - budget
    * - cells
-     - 32,000 at ``TAPS`` = 6, about 40% in the filters. The locked ``cells`` limit is a ceiling of
-       twice that, because synthesis settings alone move the count by half
+     - 25,994 synthesized at ``TAPS`` = 8, 31% of them in the three matched filters, and 33,186
+       placed with scan, clock tree, repair and ties. The first estimate was 32,000 synthesized at
+       ``TAPS`` = 6 with 40% in the filters. Synthesis gave 23,821 at ``TAPS`` = 6 with 26% in the
+       filters, because the 9x8 products and their adder tree map to fewer cells than estimated and the
+       design has 4,056 flops where 5,000 were assumed. The locked ``cells`` limit of 64,000 is a
+       ceiling of twice the first estimate, because synthesis settings alone move the count by half
    * - standard-cell area
      - 0.60 to 0.72 mm2 with scan, tree and repair
    * - setup, slow corner
