@@ -18,12 +18,13 @@ set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# In functional mode the SPI clock mux passes spi_sck and the resets come from their synchronizers.
+# In functional mode the SPI clock mux passes spi_sck and the core and datapath resets come from
+# their synchronizers. The SPI shift logic is reset by rst_n, spi_cs_n and spi_arm together.
 set_case_analysis 0 [get_ports test_mode]
 # The timer's clock check does not follow case analysis through the SPI clock mux, so its
 # core clock arm is cut by hand as well.
 set_disable_timing -from A1 -to X [get_cells u_core.u_spi_clock_mux.u_cell]
-# Scan shift is off in functional mode.
+# Scan shift is off in functional mode, and the clock gates follow their enables alone.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
@@ -49,12 +50,14 @@ set_output_delay -clock host_clk -max 3.5 [get_ports {host_data* host_valid}]
 set_input_delay -clock spi_clk -min 5.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_clk -max 45.0 [get_ports {spi_mosi spi_cs_n}]
 
-# spi_cs_n falls at least 5 ns before the first rising SCK edge of a frame, so the falling-edge
-# flop that drives spi_miso leaves reset a whole SCK period before its first falling edge, not
-# half of one. The testbench asserts that spi_cs_n falls only while SCK is low and keeps 5 ns
-# clear of every rising edge.
+# spi_cs_n falls while SCK is low and at least 5 ns before the first rising edge of a frame, so the
+# falling-edge flop that drives spi_miso leaves reset at least 30 ns before its first edge. Its
+# recovery check is therefore moved one SCK period on, to the falling edge after the next rising
+# one. The testbench assertion spi_cs_n_release_before_fall holds this at the pins.
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
-# The removal check stays at the falling edge before spi_cs_n rises.
+# The removal check goes back to the falling edge before the launching SCK edge. A release just
+# after a real falling edge is harmless, because the flop's input is 0 while the shift logic is in
+# reset, the same as its reset value.
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_clk]
 
 # spi_miso is launched on the falling edge of spi_sck and sampled by the host on the next rising edge.
@@ -62,34 +65,44 @@ set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -max 10.0 [get_ports spi_miso]
 
 # SPI CROSSINGS
-# The transfer register is held while its toggle passes a two-flop synchronizer in the core, so
-# only the skew between them needs a bound, well inside one core period.
+# The transfer register changes only with its toggle, and the core uses it only after the toggle
+# has passed the two-flop synchronizer u_toggle_sync, two core edges or more later. One core period
+# from SPI register to core is then enough. The lockup latch that passes the scan chain from the
+# SPI flops to the core's also falls under this bound, and is idle while scan_en is low.
 set_max_delay 10.0 -ignore_clock_latency -from [all_registers -clock spi_clk] -to [get_clocks core_clk]
 # Hold has no meaning between the unrelated SPI and core clocks.
 set_false_path -hold -from [all_registers -clock spi_clk] -to [get_clocks core_clk]
 
-# spi_cs_n also enters a two-flop synchronizer in the core. Its budget counts from the SCK edge,
-# so the core capture is moved to the next SCK edge, which leaves the pad-to-synchronizer wire
-# about 5 ns. The same testbench assertion holds its timing at the pins.
+# spi_cs_n also enters the two-flop synchronizer u_cs_sync in the register file, which may take it
+# at any core edge, so this check only bounds the wire. Counted from the SCK edge behind the 45 ns
+# input delay, the core edge that meets the next SCK edge leaves about 5 ns from pad to
+# synchronizer. That short wire keeps the rise of spi_arm inside the 50 ns between frames.
 set_multicycle_path -setup 5 -end -from [get_ports spi_cs_n] -to [get_clocks core_clk]
-# The hold check stays at the SCK edge that launched spi_cs_n.
+# The hold check goes back to the core edge at the SCK edge that launched spi_cs_n.
 set_multicycle_path -hold 4 -end -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
-# read_data is held from the read request until the frame ends, and spi_arm only gates the
-# asynchronous reset of the shift logic, so both need no more than a bound on their wires.
+# read_data is loaded three core edges after the read toggle of the 8th rising SCK edge reaches the
+# core, and the shift register takes it at the 16th. spi_arm only gates the asynchronous reset of
+# the shift logic, and it rises while spi_cs_n still holds that reset. So both need no more than a
+# bound on their wires. The scan input from adc_d3[0] to the spi_miso flop also falls under this
+# bound, and is idle while scan_en is low.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
-# Hold has no meaning between the unrelated core and SPI clocks.
+# Hold has no meaning between the unrelated core and SPI clocks. The removal check on spi_arm is
+# moot as well, because spi_cs_n holds the shift logic in reset when spi_arm rises.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
 
 # ASYNCHRONOUS INPUTS
-# line_sync and frame_sync enter two-flop synchronizers and rst_n the reset synchronizers and
-# the SPI logic, so only the wire from each pad needs a bound.
+# line_sync and frame_sync enter two-flop synchronizers in the line timer, and rst_n clears the
+# core's reset synchronizer and the SPI logic. When rst_n rises, spi_arm is still low and holds the
+# shift logic in reset, and the transfer register cannot load while the bit count is held at 0, so
+# a release near an SCK edge leaves it at its reset value. Only the wire from each pad needs a bound.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {line_sync frame_sync rst_n}]
 # Hold has no meaning for an input without a clock.
 set_false_path -hold -from [get_ports {line_sync frame_sync rst_n}]
 
 # STATUS OUTPUTS
-# status_lock and status_irq come from registers and are read by the FPGA without a clock.
+# status_irq comes from a register and status_lock from the PLL's lock flop ANDed with RUN, and the
+# FPGA reads both as levels without a clock.
 set_max_delay 10.0 -ignore_clock_latency -to [get_ports {status_lock status_irq}]
 # Hold has no meaning for an output read without a clock.
 set_false_path -hold -to [get_ports {status_lock status_irq}]

@@ -1,13 +1,14 @@
 # CLOCKS
-# In test mode adc_clk clocks every flop through the scan clock mux, the SPI logic included.
+# In test mode adc_clk clocks every flop, the SPI logic's through the SPI clock mux.
 create_clock -name scan_clk -period 40.0 [get_ports adc_clk]
 
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Test mode: the SPI clock mux passes adc_clk and rst_n drives every reset. scan_en stays free,
-# so shift and capture are both timed.
+# In test mode the SPI clock mux passes adc_clk, and rst_n drives every reset through the test arms
+# of the two reset synchronizers and of the SPI reset. scan_en stays free, so shift and capture are
+# both timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS

@@ -76,7 +76,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func"]
-reason = "the SPI logic is reset directly; spi_sck is idle while rst_n rises, since the first frame starts 100 ns later"
+reason = "rst_n clears the SPI logic at once. When it rises, spi_arm is still low and keeps the shift logic in reset until the core has seen spi_cs_n high through u_cs_sync, and the transfer register cannot load while the bit count is held at 0, so a release at any SCK phase leaves it at its reset value"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -90,7 +90,7 @@ scheme = "other"
 from = ["spi_cs_n"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func"]
-reason = "spi_cs_n resets the shift logic between frames and is timed against spi_sck at the pads"
+reason = "spi_cs_n resets the shift logic, not the transfer register, between frames, and its release is timed as recovery against spi_sck from the input delays at the pads"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,19 +102,19 @@ reason = "the transfer toggle enters the core through a two-flop synchronizer"
 scheme = "qualified"
 from = ["u_core.u_spi_slave.xfer_write", "u_core.u_spi_slave.xfer_addr", "u_core.u_spi_slave.xfer_wdata"]
 modes = ["func"]
-reason = "the transfer register is loaded with the toggle and held until the next frame, and the core reads it only on the synchronized toggle"
+reason = "the transfer register is loaded only with the toggle, at the 8th or 24th rising SCK edge of a frame, so it holds for at least 400 ns, and the core reads it only on the synchronized toggle"
 
 [[crossing]]
 scheme = "static"
 from = ["u_core.u_regfile.read_data"]
 modes = ["func"]
-reason = "read data is loaded eight SCK periods before the first bit is shifted out and held until the frame ends"
+reason = "read data is loaded three core edges after the read toggle of the 8th rising SCK edge reaches the core, the shift register takes it at the 16th, and the next read cannot reload it before the next frame"
 
 [[crossing]]
 scheme = "static"
 from = ["u_core.u_regfile.spi_arm"]
 modes = ["func"]
-reason = "spi_arm rises once after a chip reset, while spi_cs_n is high and the shift logic is held in reset, and stays high until the next chip reset"
+reason = "spi_arm rises once after a chip reset, three core edges after spi_cs_n high reaches u_cs_sync and so inside the 50 ns between frames, while spi_cs_n still holds the shift logic in reset, and stays high until the next chip reset"
 
 # CROSSINGS IN SCAN MODE
 [[crossing]]
