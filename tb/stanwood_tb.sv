@@ -23,6 +23,8 @@ module stanwood_tb;
   localparam logic [6:0] TURNAROUND     = 7'h3A;
   localparam logic [6:0] REPEATS        = 7'h3B;
   localparam logic [6:0] PIXELS_ACTIVE  = 7'h3C;
+  localparam logic [6:0] DT_KNEE1       = 7'h40;
+  localparam logic [6:0] DT_KNEE2       = 7'h41;
   localparam logic [6:0] LINE_NUMBER    = 7'h4A;
 
   localparam logic [15:0] RUN       = 16'h0001;
@@ -40,6 +42,7 @@ module stanwood_tb;
   localparam real SPI_HALF_NS  = 25.0;   // 20 MHz
   localparam real SPI_GAP_NS   = 50.0;   // minimum spi_cs_n high time
   localparam real SPI_EDGE_NS  = 5.0;    // MOSI hold after SCK rising
+  localparam real SPI_SLACK_NS = 0.001;  // rounding of $realtime differences
 
   // ARRAY SIZES
   localparam int STREAM_MAX = 131072;
@@ -471,6 +474,7 @@ module stanwood_tb;
   // 5 ns clear of the rising edges.
   realtime cs_change_time = -1.0e9;
   realtime sck_rise_time = -1.0e9;
+  realtime cs_rise_time = -1.0e9;
 
   always @(spi_cs_n) begin
     cs_change_time = $realtime;
@@ -481,6 +485,26 @@ module stanwood_tb;
   always @(posedge spi_sck) begin
     sck_rise_time = $realtime;
     if (!spi_cs_n && $realtime - cs_change_time < 5.0) fail("spi_sck rose within 5 ns after spi_cs_n changed");
+  end
+
+  // The MISO flop's recovery check assumes that it leaves reset at least 30 ns (5 ns ahead of the
+  // first rising edge plus half an SCK period) before the first falling edge of a frame.
+  always @(negedge spi_sck) begin
+    spi_cs_n_release_before_fall: assert (spi_cs_n !== 1'b0 || $realtime - cs_change_time >= 30.0)
+      else fail("spi_sck fell within 30 ns after spi_cs_n fell");
+  end
+
+  // Rising SCK edges after spi_cs_n has fallen are checked above.
+  always @(posedge spi_sck) begin
+    spi_cs_n_rise_clear_of_sck: assert (spi_cs_n !== 1'b1 || $realtime - cs_rise_time >= SPI_EDGE_NS - SPI_SLACK_NS)
+      else fail($sformatf("spi_sck rose %0.3f ns after spi_cs_n rose, less than 5 ns", $realtime - cs_rise_time));
+  end
+
+  always @(posedge spi_cs_n) cs_rise_time = $realtime;
+
+  always @(negedge spi_cs_n) begin
+    spi_cs_n_high_between_frames: assert ($realtime - cs_rise_time >= SPI_GAP_NS - SPI_SLACK_NS)
+      else fail($sformatf("spi_cs_n was high for %0.3f ns between frames, less than 50 ns", $realtime - cs_rise_time));
   end
 
   // COEFFICIENTS
@@ -1190,6 +1214,22 @@ module stanwood_tb;
     spi_read(ID, value);
     spi_read(ID, value);
     if (value != 16'h5350) fail($sformatf("ID read back to back gave 0x%04h", value));
+
+    // read frames write nothing
+    // DT_KNEE1 reads back with bit 15 set and the address of DT_KNEE2 in bits 14:8, so that a read
+    // frame mistaken for a write would reach DT_KNEE2. MOSI carries ones and a pattern after the first byte.
+    spi_write(DT_KNEE2, 16'h0F0F);
+    spi_write(DT_KNEE1, {1'b1, DT_KNEE2, 8'h5A});
+    spi_frame({32'h0, 1'b0, DT_KNEE1, 8'hFF, 16'h96C3}, 32, 1'b1, 2.0 * SPI_HALF_NS, sampled);
+    if (sampled[15:0] != {1'b1, DT_KNEE2, 8'h5A})
+      fail($sformatf("DT_KNEE1 read with MOSI driven gave 0x%04h, expected 0x%04h", sampled[15:0], {1'b1, DT_KNEE2, 8'h5A}));
+    spi_read(DT_KNEE2, value);
+    if (value != 16'h0F0F)
+      fail($sformatf("a read frame of register 0x%02h changed register 0x%02h from 0x%04h to 0x%04h",
+                     DT_KNEE1, DT_KNEE2, 16'h0F0F, value));
+    check_register(DT_KNEE1, {1'b1, DT_KNEE2, 8'h5A});
+    spi_write(DT_KNEE1, 16'hFFFF);
+    spi_write(DT_KNEE2, 16'hFFFF);
   endtask
 
   // First-pulse offset of the record that starts at host byte start.
