@@ -29,8 +29,9 @@ module spi_slave (
   assign shift_rst_n = test_mode ? rst_n : (rst_n & ~cs_n & arm);
 
   // FRAME DECODE
+  // By the 24th edge of a read frame, bit 22 holds read data, so the write decode excludes reads.
   assign read_start = (bit_count == 6'd7) & ~shift_register[6];
-  assign write_done = (bit_count == 6'd23) & shift_register[22];
+  assign write_done = (bit_count == 6'd23) & shift_register[22] & ~read_frame;
   assign read_load = read_frame & (bit_count == 6'd15);
   assign read_phase = read_frame & (bit_count[5:4] == 2'b01);
 
