@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who had no part in it and
-worked concrete cases through it by reading. Every finding below held for the plan as first written.
-The fix is now part of the specification (``interface.rst`` and ``plan.rst``), and the last column
-names the testbench run or flow run that covers it. Runs are the ``+test=`` names of the top-level
-testbench.
+The plan was reviewed twice before design work, each time by working concrete cases through it by
+reading. Every finding below held for the plan as first written. The fix is now part of the
+specification and the plan, and the last column names the testbench run or flow run that covers
+it. Runs are the ``+test=`` names of the top-level testbench.
 
 First review
 ------------

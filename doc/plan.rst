@@ -7,7 +7,8 @@ the acquisition FPGA of a multiphoton microscope. Channel 0 carries the laser-sy
 laser, runs a phase-selected matched filter on each detector at every laser pulse, sorts each pulse
 into zero, one, two or three-plus photons, and sums per-pixel counts over up to 16 line repeats in
 ping-pong line memories. Finished lines leave through an 8-bit source-synchronous host port, and an
-SPI register file configures the chip. The behaviour at the pins is specified in ``interface.rst``.
+SPI register file configures the chip. The behaviour at the pins is given in the specification
+(Stanwood-PCD interface).
 
 Units
 -----
@@ -185,13 +186,24 @@ Positions are relative to the core edges.
 Clocking
 --------
 
-``adc_clk`` enters in the middle of the west side and feeds about 5,000 flops, the nine macro clock
+``adc_clk`` enters in the middle of the west side and feeds 4,056 flops, the nine macro clock
 pins, the ADC and host port registers, and ``host_clk``, which is the core clock inverted so the FPGA
 samples in the middle of each byte. In test mode the same pad carries the 25 MHz scan clock, and a
 clock mux puts the SPI domain on it.
 
 - Insertion delay from the pad to any clock pin is at most 3.5 ns, and we plan 2.5 ns at the slow
   corner. Skew over every ``core_clk`` sink, macro pins included, is at most 0.6 ns at each corner.
+- Both are measured on the routed chip in functional mode at the slow and the fast corner, on
+  extracted parasitics with the constraints' 5% late derate. Insertion delay is the latest rising
+  arrival at a ``core_clk`` sink (flop or macro clock pin) counted from the bond pin of the
+  ``adc_clk`` pad, and skew is the latest less the earliest over the same sinks. The board's driver
+  model is left out because the targets start at the pad. Uncertainty and pessimism removal are
+  left out because they belong to the path checks, which sign-off makes with them.
+- The sign-off command's own ``clock_latency_ns`` and ``clock_skew_ns`` are other quantities. They
+  are the mean and the spread of the register clock pins' latencies of one clock in one mode,
+  counted from the clock port with macros left out, worst over modes and corners. In scan mode that
+  spread takes in the SPI domain behind its clock mux, with its falling-edge lockup latch and MISO
+  flop, which lie outside the core domain (run record Clock figures traced).
 - The tree runs from the pad on a trunk of upper metal to the core centre, then balanced leaves of
   fanout 8 at most (the IHP Liberty limit).
 - SRAM clock pins are balanced with the flops. The 7.3 ns line-memory read leaves about 1.8 ns of

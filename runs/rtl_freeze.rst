@@ -1,8 +1,9 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``fec0281``; ``rtl/`` has not changed since. Later RTL changes need a
-reason from a report, a review or a failing test, and coverage runs in CI from here on.
+The RTL was frozen at commit ``fec0281``. Later RTL changes need a reason from a report, a review
+or a failing test, and coverage runs in CI from here on. One change has been made since, listed at
+the end.
 
 The last changes before the freeze, each with its reason:
 
@@ -19,13 +20,13 @@ The last changes before the freeze, each with its reason:
        case mismatched in three header bytes
    * - ``bd58658``
      - ``TAPS`` = 8
-     - first synthesis: 23,821 cells at six taps (``first_synthesis.rst``)
+     - first synthesis: 23,821 cells at six taps (run record First synthesis and the filter length)
    * - ``f1b126d``
      - reset bypass as a kept kit mux
      - synthesis merged the test-mode bypass into gates, so the raw reset reached the datapath flops
    * - ``fec0281``
      - reset synchronizers cleared from the pad in test mode
-     - scan check: chain 2 lost bits through the datapath reset (``scan_reset_fault.rst``)
+     - scan check: chain 2 lost bits through the datapath reset (run record Scan check: a chain losing bits through the datapath reset)
 
 Area and outline at the freeze, from the routed chip of the second whole sign-off run (commit
 ``6f79b8e``):
@@ -48,3 +49,20 @@ Area and outline at the freeze, from the routed chip of the second whole sign-of
 The core side is derived in ``flow/layout.mk`` as sqrt((cells + macros) / 0.56). The die adds the
 180 um pad cells, the bond pads outside them, the seal ring and the core ring on each side, which
 is why it is larger than the plan's 2.2 to 2.25 mm.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - commit
+     - change
+     - reason
+   * - ``09bf2f4``
+     - SPI write decode gated by the read-frame flag
+     - a read of a register with bit 15 set also wrote another register; the ``spi`` run fails on
+       the frozen RTL (run record SPI fix: a read frame that also wrote)
+
+The outline is unchanged by it: the core is sized from the frozen cell area, not from the netlist.
