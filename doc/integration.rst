@@ -150,9 +150,9 @@ read as levels.
 Margins
 ~~~~~~~
 
-The figures are from the sign-off run on commit @RUN_COMMIT@: the timer read that run's routed
-database and extracted parasitics, one corner a session, and gives the worst slack (ns) of each
-interface against the budgets above. The slow corner is 1.08 V and 125 C (pads at 3.0 V), the fast
+The figures are from the routed database of the sign-off run on commit @RUN_COMMIT@ and its
+hand-off SPEF, which equals the sign-off's extraction. The timer reads one corner a session and
+gives the worst slack (ns) of each interface against the budgets above. The slow corner is 1.08 V and 125 C (pads at 3.0 V), the fast
 corner 1.32 V and -40 C (pads at 3.6 V). Both take 5% on-chip variation, 0.3 ns setup and 0.05 ns
 hold uncertainty. Inputs are driven by the kit's ``sg13g2_buf_4`` model. The plan requires setup at
 the slow corner and hold at both, and the fast corner's setup is shown for completeness.
@@ -167,18 +167,18 @@ in ``build/handoff``.
 ============================================= =========== =========== =========== ===========
 interface                                     setup, slow hold, slow  setup, fast hold, fast
 ============================================= =========== =========== =========== ===========
-ADC inputs at ``adc_clk``                     +3.53       +0.90       +4.52       +0.94
-host port outputs at ``host_clk``             +0.82       +2.65       +1.05       +3.17
-``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.51       +3.43       +4.20       +4.31
-``spi_miso`` at ``spi_sck``                   +7.29       +31.30      +11.58      +27.41
-``line_sync``, ``frame_sync``, ``rst_n``      +7.33       not checked +8.88       not checked
-``status_lock``, ``status_irq``               +2.83       not checked +6.96       not checked
-every path, functional mode                   +0.82       +0.31       +1.05       +0.08
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.35      +4.89       +10.00      +4.94
-test mode: ``scan_en``                        +6.93       +4.88       +8.65       +4.88
-test mode: ``rst_n``                          +9.70       +3.88       +9.71       +4.49
-test mode: ``scan_out`` on ``host_data[3:0]`` +20.59      +6.61       +25.87      +2.55
-every path, test mode                         +1.67       +0.31       +6.31       +0.08
+ADC inputs at ``adc_clk``                     +3.73       +0.73       +4.61       +0.86
+host port outputs at ``host_clk``             +0.81       +2.65       +1.05       +3.16
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.43       +3.47       +4.17       +4.32
+``spi_miso`` at ``spi_sck``                   +7.37       +31.18      +11.60      +27.37
+``line_sync``, ``frame_sync``, ``rst_n``      +5.67       not checked +8.23       not checked
+``status_lock``, ``status_irq``               +1.84       not checked +6.82       not checked
+every path, functional mode                   +0.79       +0.25       +1.05       +0.09
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.32      +4.74       +10.01      +4.87
+test mode: ``scan_en``                        +6.69       +4.74       +8.78       +4.76
+test mode: ``rst_n``                          +7.78       +3.97       +8.95       +4.52
+test mode: ``scan_out`` on ``host_data[3:0]`` +20.24      +6.62       +25.88      +2.54
+every path, test mode                         +1.80       +0.25       +6.35       +0.09
 ============================================= =========== =========== =========== ===========
 
 Edges at the pins, ns, early to late:
@@ -186,8 +186,8 @@ Edges at the pins, ns, early to late:
 =================================================== ============ ============
 edge                                                slow         fast
 =================================================== ============ ============
-``adc_clk`` falling to ``host_clk`` rising          6.70 to 7.49 2.85 to 3.18
-``adc_clk`` rising to ``host_data``, ``host_valid`` 6.03 to 7.07 2.34 to 3.00
+``adc_clk`` falling to ``host_clk`` rising          6.65 to 7.42 2.84 to 3.17
+``adc_clk`` rising to ``host_data``, ``host_valid`` 5.96 to 7.04 2.31 to 2.99
 =================================================== ============ ============
 
 .. END OF PORT MARGINS
@@ -295,15 +295,18 @@ test-mode rows of the margin table are measured against these figures.
 Known limits
 ------------
 
-- The host port's setup margin at the slow corner is the smallest of the chip. Board skew between
+- The host port's setup margin at the slow corner is the smallest at any pin. Board skew between
   ``host_clk`` and the data, and any load above 10 pF, come off it directly.
 - The 10 pF load lies above the output pad's capacitance limit in the kit's Liberty, though inside
   its delay tables. Heavier loads are not characterized.
 - The margins take the kit's ``sg13g2_buf_4`` as the driver of every input. The ADC's and the
   SPI master's own output timing enters only through the budgets.
-- The margins come from the flow's own extraction. The sign-off's slack check, on its own
-  extraction, is the judge of timing.
+- The margins are read on the hand-off SPEF, which equals the sign-off's extraction. The
+  sign-off's slack check is the judge of timing.
 - ``spi_miso`` cannot be tri-stated.
+- ``status_lock`` is the PLL's lock flop ANDed with ``CONTROL.RUN`` ahead of its pad. If ``RUN`` is
+  cleared at the edge at which the lock flop is set, the pin can pulse high for the skew between the
+  two flops. The FPGA should read it as a level, not as an edge.
 - Scan is tested by shifting alone. No test patterns are delivered, capture runs at the 25 MHz scan
   clock only, and there is no scan compression.
 - The memories' test ports are tied off. The coefficient memories can be written and read back over

@@ -1,8 +1,8 @@
 # LAYOUT FLOW
 # Stages run from the project's root. Each reads the database of the one before and writes its own.
 
-LAYOUT_DIR     ?= build/layout
-LAYOUT_NETLIST ?= build/synth/stanwood.v
+LAYOUT_DIR     ?= $(BUILD)/layout
+LAYOUT_NETLIST ?= $(BUILD)/synth/stanwood.v
 FUNC_SDC       ?= constraints/func.sdc
 SCAN_SDC       ?= constraints/scan.sdc
 LAYOUT_THREADS ?= 8
@@ -158,19 +158,95 @@ $(LAYOUT_DIR)/stanwood.gds: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/gds_merge.py
 	@tail -n 12 $(LAYOUT_DIR)/logs/gds.log
 
 # HAND-OFF VIEWS
+# One session writes the abstract and the netlists, and one session a corner its SPEF and
+# timing model, so the corners run side by side under make -j. The constraints are handed over
+# as committed, with their reasons.
 VIEWS_DIR = $(LAYOUT_DIR)/views
-VIEW_FILES = $(VIEWS_DIR)/stanwood_slow.lib $(VIEWS_DIR)/stanwood_fast.lib $(VIEWS_DIR)/stanwood_scan.sdc $(LAYOUT_DIR)/stanwood.gds
+VIEWS_NOMINAL_SPEF = $(LAYOUT_DIR)/views_nominal.spef
+VIEW_CORNERS = slow typ fast
+VIEW_FILES = $(LAYOUT_DIR)/stanwood.gds $(VIEWS_DIR)/stanwood.lef $(VIEWS_DIR)/stanwood.v $(VIEWS_DIR)/stanwood.pg.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stanwood_$(corner).lib $(VIEWS_DIR)/stanwood_$(corner).spef) \
+  $(VIEWS_DIR)/stanwood_func.sdc $(VIEWS_DIR)/stanwood_scan.sdc
+
+$(VIEWS_DIR)/stanwood.lef $(VIEWS_DIR)/stanwood.v $(VIEWS_DIR)/stanwood.pg.v &: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/views_abstract.tcl
+	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
+	LAYOUT_CORNERS=slow $(PNR) -exit flow/views_abstract.tcl > $(LAYOUT_DIR)/logs/views_abstract.log 2>&1 \
+	  || (tail -n 30 $(LAYOUT_DIR)/logs/views_abstract.log; exit 1)
 
 $(VIEWS_DIR)/func_undriven.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	grep -v "set_driving_cell" $< > $@
 
-$(VIEWS_DIR)/stanwood_%.lib: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(VIEWS_DIR)/func_undriven.sdc flow/views.tcl
-	LAYOUT_CORNERS=$* $(PNR) -exit flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/views_$*.log; exit 1)
+# The open extractor reads the DEF as sign-off does and gives its SPEF line for line. The
+# router's own extraction read about 4% more wire capacitance.
+$(VIEWS_NOMINAL_SPEF): $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/views_extract.tcl
+	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
+	VIEWS_NOMINAL_SPEF=$@ openroad -no_init -exit flow/views_extract.tcl > $(LAYOUT_DIR)/logs/views_extract.log 2>&1 \
+	  || (tail -n 30 $(LAYOUT_DIR)/logs/views_extract.log; exit 1)
 
-$(VIEWS_DIR)/stanwood_scan.sdc: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(SCAN_SDC) flow/scan_views.tcl
+$(VIEWS_DIR)/stanwood_%.lib $(VIEWS_DIR)/stanwood_%.spef: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(VIEWS_NOMINAL_SPEF) $(VIEWS_DIR)/func_undriven.sdc flow/views.tcl
+	LAYOUT_CORNERS=$* VIEWS_NOMINAL_SPEF=$(VIEWS_NOMINAL_SPEF) $(PNR) -exit flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
+	  || (tail -n 30 $(LAYOUT_DIR)/logs/views_$*.log; exit 1)
+
+$(VIEWS_DIR)/stanwood_func.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS_DIR)
-	LAYOUT_CORNERS=slow $(PNR) -exit flow/scan_views.tcl > $(LAYOUT_DIR)/logs/views_scan.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/views_scan.log; exit 1)
+	cp $< $@
+
+$(VIEWS_DIR)/stanwood_scan.sdc: $(SCAN_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# READ-BACK
+# A one-off check, outside sign-off, that other readers take the views. The timer reads the
+# netlist with each corner's SPEF in each mode, once with the views' SPEF and once with the
+# sign-off run's own, so that extraction and timing can be told apart. Its slack is compared
+# with that of the sign-off run in READBACK_SIGNOFF, which must have judged this layout.
+READBACK_DIR       ?= $(BUILD)/views-readback
+READBACK_SIGNOFF   ?= $(BUILD)/signoff/stanwood
+READBACK_TOLERANCE ?= 0.005
+READBACK_SLACKS     = $(foreach mode,func scan,$(foreach corner,$(VIEW_CORNERS),$(foreach spef,views signoff,\
+                        $(READBACK_DIR)/slack_$(mode)_$(corner)_$(spef).txt)))
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ  = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+
+# slack_MODE_CORNER_SPEF.txt
+readback_field = $(word $(1),$(subst _, ,$*))
+readback_spef = $(if $(filter views,$(call readback_field,3)),$(VIEWS_DIR)/stanwood_$(call readback_field,2).spef,\
+                  $(READBACK_SIGNOFF)/parasitics/$(SIGNOFF_CORNER_$(call readback_field,2)).spef)
+
+$(READBACK_DIR)/slack_%.txt: $(filter-out %.gds %.lib,$(VIEW_FILES)) $(READBACK_SIGNOFF)/report.json flow/readback_timing.tcl
+	@mkdir -p $(READBACK_DIR)
+	READBACK_MODE=$(call readback_field,1) READBACK_CORNER=$(call readback_field,2) READBACK_VIEWS=$(VIEWS_DIR) \
+	  READBACK_SPEF=$(strip $(readback_spef)) READBACK_OUT=$@.new $(PNR) -exit flow/readback_timing.tcl > $(READBACK_DIR)/slack_$*.log 2>&1 \
+	  || (tail -n 30 $(READBACK_DIR)/slack_$*.log; exit 1)
+	mv $@.new $@
+
+$(READBACK_DIR)/abstract.txt: $(VIEWS_DIR)/stanwood.lef $(VIEWS_DIR)/stanwood.v flow/readback_abstract.tcl
+	@mkdir -p $(READBACK_DIR)
+	@rm -f $@
+	READBACK_VIEWS=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_OUT=$@.new $(PNR) -exit flow/readback_abstract.tcl \
+	  > $(READBACK_DIR)/abstract.log 2>&1 || (tail -n 30 $(READBACK_DIR)/abstract.log; exit 1)
+	READBACK_VIEWS=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR) READBACK_OUT=$@.new READBACK_BOARD=1 $(PNR) -exit flow/readback_abstract.tcl \
+	  > $(READBACK_DIR)/board.log 2>&1 || (tail -n 30 $(READBACK_DIR)/board.log; exit 1)
+	mv $@.new $@
+
+$(READBACK_DIR)/models.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stanwood_$(corner).lib) flow/readback_models.tcl
+	@mkdir -p $(READBACK_DIR)
+	READBACK_VIEWS=$(VIEWS_DIR) READBACK_OUT=$@.new $(PNR) -exit flow/readback_models.tcl > $(READBACK_DIR)/models.log 2>&1 \
+	  || (tail -n 30 $(READBACK_DIR)/models.log; exit 1)
+	mv $@.new $@
+
+$(READBACK_DIR)/gds.txt: $(LAYOUT_DIR)/stanwood.gds flow/readback_gds.py
+	@mkdir -p $(READBACK_DIR)
+	$(PYTHON_EXE) flow/readback_gds.py $< > $@.new && mv $@.new $@
+
+.PHONY: views-readback
+views-readback: $(READBACK_SLACKS) $(READBACK_DIR)/abstract.txt $(READBACK_DIR)/models.txt $(READBACK_DIR)/gds.txt
+	$(PYTHON) flow/readback_report.py --signoff $(READBACK_SIGNOFF)/report.json --def $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+	  --slacks $(READBACK_SLACKS) --abstract $(READBACK_DIR)/abstract.txt --models $(READBACK_DIR)/models.txt \
+	  --gds $(READBACK_DIR)/gds.txt --tolerance $(READBACK_TOLERANCE) > $(READBACK_DIR)/summary.rst; \
+	  status=$$?; cat $(READBACK_DIR)/summary.rst; exit $$status
 
 # PICTURES AND CHECKS
 # The router's database is written as DEF for the picture, which the open tools draw.
@@ -187,10 +263,10 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
 	  LAYOUT_PICTURE_WIDTH=800 openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/layout_picture.log 2>&1
 
 # REPORTS ON THE ROUTED CHIP
-# One session a corner, on the extracted parasitics. The clock report also writes its figures
-# and limits as JSON beside the table.
-$(LAYOUT_DIR)/reports/clock_groups_%.txt: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/clock_report.tcl
-	LAYOUT_CORNERS=$* LAYOUT_REPORT_ODB=$< LAYOUT_REPORT_SPEF=$(LAYOUT_DIR)/$(FINAL_STAGE).spef LAYOUT_REPORT_FILE=$@ \
+# One session a corner. The clock report reads the hand-off SPEF of its corner, which equals
+# sign-off's extraction, and also writes its figures and limits as JSON beside the table.
+$(LAYOUT_DIR)/reports/clock_groups_%.txt: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(VIEWS_DIR)/stanwood_%.spef flow/clock_report.tcl
+	LAYOUT_CORNERS=$* LAYOUT_REPORT_ODB=$< LAYOUT_REPORT_SPEF=$(VIEWS_DIR)/stanwood_$*.spef LAYOUT_REPORT_FILE=$@ \
 	  LAYOUT_REPORT_COMMIT=$(COMMIT) $(PNR) -exit flow/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_groups_$*.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/clock_groups_$*.log; exit 1)
 	@cat $@
 
