@@ -1,8 +1,8 @@
 Runs
 ====
 
-One row a run that decided something; its record is the file named in the last column. WNS and
-hold are the worst over modes and corners on extracted parasitics unless the stage says otherwise.
+One row a run that decided something, with the title of its record in this folder. WNS and hold
+are the worst over modes and corners on extracted parasitics unless the stage says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ hold are the worst over modes and corners on extracted parasitics unless the sta
      - 
      - 
      - 382,633
-     - ``first_synthesis.rst``
+     - First synthesis and the filter length
    * - ``0b6feae``
      - synthesis, ``TAPS`` = 8
      - -1.6 (estimate)
@@ -34,7 +34,7 @@ hold are the worst over modes and corners on extracted parasitics unless the sta
      - 
      - 
      - 409,593
-     - ``first_synthesis.rst``
+     - First synthesis and the filter length
    * - ``103f695``
      - routed, core 1,720 um
      - +0.16
@@ -43,7 +43,7 @@ hold are the worst over modes and corners on extracted parasitics unless the sta
      - 0
      - 0 (router)
      - about 0.55 mm2, 52%
-     - ``layout_56_percent.rst``
+     - Layout: first routed pass and the 56% core
    * - ``1e38c1c``
      - whole sign-off
      - not read
@@ -52,7 +52,7 @@ hold are the worst over modes and corners on extracted parasitics unless the sta
      - 
      - not read
      - 
-     - ``signoff_first_runs.rst``
+     - First whole sign-off runs
    * - ``9b9dcdb``
      - routed, core 1,650 um
      - +0.891
@@ -61,7 +61,7 @@ hold are the worst over modes and corners on extracted parasitics unless the sta
      - 8 edges at global route, 0 after
      - 0 (router)
      - 535,306, 56.07%
-     - ``layout_56_percent.rst``
+     - Layout: first routed pass and the 56% core
    * - ``6f79b8e``
      - whole sign-off, FAIL
      - +0.931
@@ -70,7 +70,7 @@ hold are the worst over modes and corners on extracted parasitics unless the sta
      - 0
      - 0 router, 3 deck groups
      - 535,306, 56.07%
-     - ``signoff_second_run.rst``
+     - Second whole sign-off run
    * - ``804ba5a``
      - whole sign-off, FAIL (drc)
      - +0.931
@@ -79,7 +79,7 @@ hold are the worst over modes and corners on extracted parasitics unless the sta
      - 0
      - 0 router, 3 deck groups
      - 535,306, 56.07%
-     - ``signoff_third_run.rst``
+     - Third whole sign-off run
    * - ``a6cbdfc``
      - drc, LVS, timing and layout groups only
      - +0.784
@@ -88,11 +88,22 @@ hold are the worst over modes and corners on extracted parasitics unless the sta
      - 0
      - 0 (deck clean)
      - 535,306, 56.07%
-     - ``drc_fix.rst``
+     - DRC fix
+   * - ``0499ca8``
+     - whole sign-off, PASS
+     - +0.784
+     - 0
+     - +0.067
+     - 0
+     - 0 router, 0 deck
+     - 534,441, 56.03%
+     - Fourth whole sign-off run
 
-Other records: ``scan_reset_fault.rst`` (the scan check and the fault it found),
-``placed_timing.rst`` (worst placed paths and the placed picture), ``rtl_freeze.rst``.
+Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
+placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off
+views and their read-back; Clock figures traced.
 
-The per-group clock tables of the routed chip, written by ``flow/clock_report.tcl`` at each corner
-on its extracted parasitics, are ``clock_groups_slow.txt`` and ``clock_groups_fast.txt`` (third whole
-run, commit ``804ba5a``; the second run's layout gave the same tables).
+The per-group clock tables of the routed chip, ``clock_groups_slow.txt`` and
+``clock_groups_fast.txt``, are written by ``make clock-report`` on the hand-off SPEF, and ``make
+signoff`` compares them with the tables it regenerates. ``signoff.csv`` holds the main figures of
+the last run made with ``--record``, which the sign-off's record check compares.

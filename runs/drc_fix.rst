@@ -1,7 +1,7 @@
 DRC fix: bond pads as kit cells, denser fill, no signal wires on TopMetal2
 ===========================================================================
 
-The third whole run failed drc alone (``signoff_third_run.rst``). The fixes, and the checks run on
+The third whole run failed drc alone (run record Third whole sign-off run). The fixes, and the checks run on
 the rebuilt layout in ``build/layout-drc`` with ``signoff run ... -D layout=build/layout-drc --only``:
 
 - Bond pads: the platform's ``bondpad_70x70`` cells are placed in the database again and streamed as

@@ -22,7 +22,7 @@ before the tree by a 3.5 ns source latency::
 
 The output pad's 4.47 ns into the board's 10 pF is the same on the forwarded clock's own pad, which
 the model leaves out before the tree. After the tree the propagated clocks count, and the routed chip
-meets this path with +0.93 ns (``signoff_second_run.rst``).
+meets this path with +0.93 ns (run record Second whole sign-off run).
 
 Worst path inside ``core_clk``: the PLL's NCO accumulate, from ``u_core.u_dpll.mode[0]`` to
 ``u_core.u_dpll.prediction[31]``, +1.17 ns. The synthesis estimate had put the PLL's wrap stage

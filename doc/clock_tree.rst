@@ -1,0 +1,197 @@
+Clock tree and hold closure
+===========================
+
+One pad, ``adc_clk``, clocks the whole chip. In functional mode it is ``core_clk`` (100 MHz) for
+4,000 flops, the nine SRAM clock pins and the forwarded ``host_clk``. The 57 flops and the lockup
+latch of the SPI domain run on ``spi_sck``. In test mode the same pad carries the 25 MHz scan clock
+to every flop, the SPI domain included. This note describes the tree as built, where hold repair
+put its delay cells, and the margin each group keeps. The figures are from the routed database of
+the released chip, read by the timer on the hand-off SPEF, which equals the sign-off's extraction
+(see the release record in ``runs/`` for the commit).
+
+Structure
+---------
+
+- **Pad.** ``adc_clk`` is pad 10, in the middle of the west side, an ``sg13g2_IOPadIn`` cell. Its
+  rising delay is about 0.15 ns at the slow corner and its falling delay 0.70 ns, so every sink
+  clocked on the falling edge sees its edge about 0.55 ns later than the rising-edge sinks do.
+- **Trunk.** Three ``sg13g2_buf_16`` carry the clock from the pad to the core's vertical centre
+  line, just below the middle row of line memories, on Metal5 to TopMetal1. They are placed and
+  locked before the tree is built, and their nets are kept from the tree builder.
+- **Tree.** Below the trunk the tree builder makes balanced leaves of at most eight sinks, the
+  library's fanout limit, from ``sg13g2_buf_2`` to ``sg13g2_buf_16``, with a skew goal of 0.3 ns.
+  It holds 849 buffers (126 ``buf_16``, 116 ``buf_8``, 396 ``buf_4``, 211 ``buf_2``), and an ungated
+  flop sits six buffers below the trunk.
+- **Clock gates.** The RTL places 111 ``sg13g2_slgcp_1`` gates (matched-filter stages, pixel
+  accumulator sets and banks, dead-time stages, register file groups). Their test enable is
+  ``scan_en``, so every gate is open in shift. The builder balances the gated branches against the
+  free ones.
+- **SPI clock mux.** ``u_spi_clock_mux``, a kept ``sg13g2_mux2_1``, gives the SPI domain
+  ``spi_sck`` in functional mode and ``adc_clk`` in test mode. The MISO flop and the lockup latch
+  that joins the SPI flops to the core's chain are clocked on the falling edge.
+- **SRAM clock pins.** The builder clocks the SRAMs ahead of the flops, for the macros' own clock
+  delay. After the tree, each SRAM whose clock pin leads the flop mean by more than 0.15 ns gets one
+  ``sg13g2_buf_2`` ahead of its pin. All nine needed it on this layout. The leads left are 0.060 ns
+  (64x64) and 0.047 ns (1024x32) at the slow corner, against the plan's 0.2 ns.
+- **Forwarded clock.** ``host_clk`` is ``core_clk`` inverted in the core and driven out through its
+  own 16 mA pad on the east side. It is timed as a generated clock on its port, and the host port
+  registers are balanced with the core flops (skew 0.058 ns in their group at the slow corner).
+
+Arrivals and margins by group
+-----------------------------
+
+``make clock-report`` writes these tables, one corner a session, and ``make signoff`` regenerates
+them and fails when they differ from the committed copies in ``runs/`` beyond rounding. Arrivals
+count from the bond pin of the ``adc_clk`` pad, in functional mode, with the constraints' 5% late
+derate. Setup and hold are the worst slack at the group's register or macro inputs.
+
+Slow corner (1.08 V, 125 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - arrival, ns
+     - skew, ns
+     - setup, ns
+     - hold, ns
+     - hold cells, um2
+   * - ADC port registers
+     - 32
+     - 1.812 to 1.951
+     - 0.139
+     - +3.728
+     - +0.360
+     - 1,524
+   * - host port registers
+     - 9
+     - 1.844 to 1.901
+     - 0.058
+     - +2.941
+     - +0.602
+     - 0
+   * - 64x64 macros
+     - 3
+     - 1.800 to 1.819
+     - 0.019
+     - +6.305
+     - +0.489
+     - 2,912
+   * - 1024x32 macros
+     - 6
+     - 1.736 to 1.851
+     - 0.115
+     - +6.095
+     - +0.448
+     - 6,122
+   * - core flops
+     - 3,959
+     - 1.795 to 1.996
+     - 0.201
+     - +0.788
+     - +0.254
+     - 40
+
+Fast corner (1.32 V, -40 C):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - arrival, ns
+     - skew, ns
+     - setup, ns
+     - hold, ns
+     - hold cells, um2
+   * - ADC port registers
+     - 32
+     - 0.762 to 0.824
+     - 0.062
+     - +4.606
+     - +0.126
+     - 1,524
+   * - host port registers
+     - 9
+     - 0.784 to 0.801
+     - 0.017
+     - +7.364
+     - +0.203
+     - 0
+   * - 64x64 macros
+     - 3
+     - 0.750 to 0.751
+     - 0.001
+     - +8.444
+     - +0.134
+     - 2,912
+   * - 1024x32 macros
+     - 6
+     - 0.727 to 0.782
+     - 0.055
+     - +8.184
+     - +0.135
+     - 6,122
+   * - core flops
+     - 3,959
+     - 0.762 to 0.834
+     - 0.072
+     - +4.693
+     - +0.088
+     - 40
+
+Insertion delay and skew against the targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - slow
+     - fast
+   * - insertion delay, pad to the latest ``core_clk`` sink
+     - at most 3.5 ns
+     - 1.996 ns
+     - 0.834 ns
+   * - skew over every ``core_clk`` sink, macro pins included
+     - at most 0.6 ns
+     - 0.260 ns
+     - 0.107 ns
+
+Hold buffers
+------------
+
+Hold is repaired once, after the tree, on placement parasitics: first in functional mode at both
+corners with a margin of 0.05 ns, and 0.1 ns on the SRAM inputs, whose hold times rise steeply with
+slew, then again with scan mode added, so that shift paths with ``scan_en`` free are covered. The
+delay cells come to 11,224 um2, 2.11% of the standard-cell area against the plan's 8%.
+
+- **SRAM inputs** take 9,034 um2, four fifths of the total, which is a little over one delay cell
+  for each of the roughly 490 driven address, data and enable pins. The macros' hold times rise
+  steeply with slew, and repair keeps 0.1 ns of extra margin on them.
+- **ADC inputs** take 1,524 um2, three delay cells behind the input buffer on each of the 32
+  inputs. The ADC's data may change 1.0 ns after the edge at the pins, while the clock reaches the
+  port registers 1.8 to 1.95 ns after the pad at the slow corner. The cells sit in the edge bands
+  at the core's west and south edges, within about 20 um of the port register in front of each
+  pad.
+- **Scan shift** needed almost nothing (40 um2 on core flops). Chains are stitched by location, so
+  a shift path joins neighbours on one leaf, and their hold slack (+0.088 ns at the fast corner,
+  the chip's worst) comes from the flop's own clock-to-output.
+- 626 um2 end ahead of logic or ports rather than at a register input, and fall in no group.
+
+The chip's worst hold slack at sign-off is at the fast corner on these shift paths between
+neighbouring flops, which are timed in both modes. The repair margin of 0.05 ns on placement
+parasitics came out at +0.07 to +0.1 ns after routing and extraction.
+
+The sign-off command's own clock figures
+----------------------------------------
+
+The sign-off report gives ``clock_latency_ns`` and ``clock_skew_ns``, which are not the targets'
+quantities. ``clock_latency_ns`` is the largest mean latency over the register clock pins of one
+clock, and ``clock_skew_ns`` the largest spread of those latencies, each taken over every mode and
+corner, counted from the clock port with the input driver model and with the macros left out. Its
+largest spread comes from scan mode at the slow corner, where the scan clock reaches the SPI domain
+through its clock mux, and it pairs the falling-edge lockup latch with an SPI shift flop. That
+spread is the pad's rise and fall asymmetry above, not skew within the core domain. The run record
+Clock figures traced gives the pins and the figures of the released chip.
