@@ -13,8 +13,8 @@ Structure
 ---------
 
 - **Pad.** ``adc_clk`` is pad 10, in the middle of the west side, an ``sg13g2_IOPadIn`` cell. Its
-  rising delay is about 0.15 ns at the slow corner and its falling delay 0.70 ns, so every sink
-  clocked on the falling edge sees its edge about 0.55 ns later than the rising-edge sinks do.
+  rising delay is under 0.2 ns at the slow corner and its falling delay about 0.75 ns, so every
+  sink clocked on the falling edge sees its edge about 0.55 ns later than the rising-edge sinks do.
 - **Trunk.** Three ``sg13g2_buf_16`` carry the clock from the pad to the core's vertical centre
   line, just below the middle row of line memories, on Metal5 to TopMetal1. They are placed and
   locked before the tree is built, and their nets are kept from the tree builder.

@@ -98,6 +98,15 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 534,441, 56.03%
      - Fourth whole sign-off run
+   * - ``2df498d``
+     - whole sign-off, PASS (SPI fix)
+     - +0.788
+     - 0
+     - +0.088
+     - 0
+     - 0 router, 0 deck
+     - 531,926, 55.94%
+     - Fifth whole sign-off run
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off

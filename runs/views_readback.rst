@@ -166,3 +166,62 @@ Not checked
 - In the netlist without supply pins, the 18 supply bond pads are tied to constants.
 - The GDS was only opened and counted, not checked against the rules, and the abstract was linked
   into a board netlist but not placed.
+
+Released layout
+---------------
+
+``make views`` and ``make views-readback READBACK_SIGNOFF=...`` were run again on the layout of the
+fifth whole run (commit ``2df498d``, SIGNOFF PASS), against that run's sign-off folder. The views
+and readers gave the same counts (122,803 instances, 54 ports, 58 abstract pins, 223 arcs a model,
+one top cell with 64 layers), and the slack compares as before:
+
+.. list-table:: Worst slack, ns, sign-off against the read-back, released layout
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, sign-off
+     - setup, read-back
+     - hold, sign-off
+     - hold, read-back
+   * - func
+     - slow
+     - +0.7884
+     - +0.7881 (-0.3 ps)
+     - +0.2541
+     - +0.2535 (-0.6 ps)
+   * - func
+     - typ
+     - +1.0116
+     - +0.9883 (-23.3 ps)
+     - +0.1616
+     - +0.1613 (-0.3 ps)
+   * - func
+     - fast
+     - +1.0668
+     - +1.0504 (-16.4 ps)
+     - +0.0882
+     - +0.0880 (-0.2 ps)
+   * - scan
+     - slow
+     - +1.7967
+     - +1.7956 (-1.1 ps)
+     - +0.2541
+     - +0.2535 (-0.6 ps)
+   * - scan
+     - typ
+     - +4.8049
+     - +4.8047 (-0.2 ps)
+     - +0.1615
+     - +0.1613 (-0.2 ps)
+   * - scan
+     - fast
+     - +6.3506
+     - +6.3505 (-0.1 ps)
+     - +0.0882
+     - +0.0880 (-0.2 ps)
+
+The read-back again reports FAILED on functional setup at the typical and fast corners, by 23 and
+16 ps on the forwarded-clock group, for the reason given above. It stays an open item of the
+hand-off: the worst setup at the slow corner, which binds, and every hold figure agree within
+1.1 ps.
