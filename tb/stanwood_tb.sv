@@ -25,6 +25,7 @@ module stanwood_tb;
   localparam logic [6:0] PIXELS_ACTIVE  = 7'h3C;
   localparam logic [6:0] DT_KNEE1       = 7'h40;
   localparam logic [6:0] DT_KNEE2       = 7'h41;
+  localparam logic [6:0] DT_KNEE3       = 7'h42;
   localparam logic [6:0] LINE_NUMBER    = 7'h4A;
 
   localparam logic [15:0] RUN       = 16'h0001;
@@ -1228,6 +1229,19 @@ module stanwood_tb;
       fail($sformatf("a read frame of register 0x%02h changed register 0x%02h from 0x%04h to 0x%04h",
                      DT_KNEE1, DT_KNEE2, 16'h0F0F, value));
     check_register(DT_KNEE1, {1'b1, DT_KNEE2, 8'h5A});
+    spi_write(DT_KNEE1, 16'hFFFF);
+    spi_write(DT_KNEE2, 16'hFFFF);
+
+    // write frames run on past the 24th bit
+    // The first frame's data ends in {1, DT_KNEE1} and ones follow, so that its last 24 bits look like a
+    // write of 0xFFFF to DT_KNEE1. The second frame goes on into a whole write frame of DT_KNEE3.
+    spi_frame({24'h0, 1'b1, DT_KNEE1, 8'h5A, 1'b1, DT_KNEE1, 16'hFFFF}, 40, 1'b0, 2.0 * SPI_HALF_NS, sampled);
+    check_register(DT_KNEE1, {8'h5A, 1'b1, DT_KNEE1});
+    check_register(DT_KNEE2, 16'hFFFF);
+    spi_frame({16'h0, 1'b1, DT_KNEE2, 16'h3C5A, 1'b1, DT_KNEE3, 16'h0F0F}, 48, 1'b0, 2.0 * SPI_HALF_NS, sampled);
+    check_register(DT_KNEE2, 16'h3C5A);
+    check_register(DT_KNEE3, 16'hFFFF);
+    check_register(DT_KNEE1, {8'h5A, 1'b1, DT_KNEE1});
     spi_write(DT_KNEE1, 16'hFFFF);
     spi_write(DT_KNEE2, 16'hFFFF);
   endtask
