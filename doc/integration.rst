@@ -150,12 +150,13 @@ read as levels.
 Margins
 ~~~~~~~
 
-The figures are from the routed database of the sign-off run on commit @RUN_COMMIT@ and its
-hand-off SPEF, which equals the sign-off's extraction. The timer reads one corner a session and
-gives the worst slack (ns) of each interface against the budgets above. The slow corner is 1.08 V and 125 C (pads at 3.0 V), the fast
-corner 1.32 V and -40 C (pads at 3.6 V). Both take 5% on-chip variation, 0.3 ns setup and 0.05 ns
-hold uncertainty. Inputs are driven by the kit's ``sg13g2_buf_4`` model. The plan requires setup at
-the slow corner and hold at both, and the fast corner's setup is shown for completeness.
+The figures are from the routed database of the sign-off run on commit ``52c9efc`` and its hand-off
+SPEF, which equals the sign-off's extraction. The timer reads one corner a session and gives the
+worst slack (ns) of each interface against the budgets above. The slow corner is 1.08 V and 125 C
+(pads at 3.0 V), the fast corner 1.32 V and -40 C (pads at 3.6 V). Both take 5% on-chip variation,
+0.3 ns setup and 0.05 ns hold uncertainty. Inputs are driven by the kit's ``sg13g2_buf_4`` model.
+The plan requires setup at the slow corner and hold at both, and the fast corner's setup is shown
+for completeness.
 
 ``make margin-table`` runs the timer (``flow/port_margins.tcl``, functional and test mode at each
 corner) on the final routed database and rewrites the tables below, and ``make check-margins`` fails

@@ -291,8 +291,8 @@ Budgets
    * - item
      - budget
    * - cells
-     - 25,994 synthesized at ``TAPS`` = 8, 31% of them in the three matched filters, and 33,186
-       placed with scan, clock tree, repair and ties. The first estimate was 32,000 synthesized at
+     - 25,987 synthesized at ``TAPS`` = 8 in the released chip, about 31% of them in the three
+       matched filters, and 32,780 placed with scan, clock tree, repair and ties. The first estimate was 32,000 synthesized at
        ``TAPS`` = 6 with 40% in the filters. Synthesis gave 23,821 at ``TAPS`` = 6 with 26% in the
        filters, because the 9x8 products and their adder tree map to fewer cells than estimated and the
        design has 4,056 flops where 5,000 were assumed. The locked ``cells`` limit of 64,000 is a

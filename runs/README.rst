@@ -107,6 +107,15 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 531,926, 55.94%
      - Fifth whole sign-off run
+   * - ``52c9efc``
+     - release 1.0, whole sign-off with ``--release``, PASS
+     - +0.788
+     - 0
+     - +0.088
+     - 0
+     - 0 router, 0 deck
+     - 531,926, 55.94%
+     - Release 1.0
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off
