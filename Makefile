@@ -27,6 +27,7 @@ endif
 LAYOUT_THREADS ?= $(THREADS)
 
 include flow/layout.mk
+include flow/readback.mk
 include tools/tools.mk
 include tools/scan.mk
 

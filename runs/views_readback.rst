@@ -221,7 +221,65 @@ one top cell with 64 layers), and the slack compares as before:
      - +0.0882
      - +0.0880 (-0.2 ps)
 
-The read-back again reports FAILED on functional setup at the typical and fast corners, by 23 and
-16 ps on the forwarded-clock group, for the reason given above. It stays an open item of the
-hand-off: the worst setup at the slow corner, which binds, and every hold figure agree within
-1.1 ps.
+The read-back again reported FAILED on functional setup at the typical and fast corners, by 23 and
+16 ps on the forwarded-clock group, for the reason given above.
+
+The open timer
+--------------
+
+Since the gap lies between the two timers and not in the views, the open timer (OpenROAD's) was
+given the same script, the views' netlist and SPEF and each mode's SDC, one corner a session. It
+reproduces sign-off's worst setup and hold slack exactly, at every corner in both modes (against
+the release run's folder, commit ``52c9efc``, the same DEF):
+
+.. list-table:: Worst slack, ns, sign-off against the open timer on the views
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, sign-off
+     - setup, open timer
+     - hold, sign-off
+     - hold, open timer
+   * - func
+     - slow
+     - +0.7884
+     - +0.7884
+     - +0.2541
+     - +0.2541
+   * - func
+     - typ
+     - +1.0116
+     - +1.0116
+     - +0.1616
+     - +0.1616
+   * - func
+     - fast
+     - +1.0668
+     - +1.0668
+     - +0.0882
+     - +0.0882
+   * - scan
+     - slow
+     - +1.7967
+     - +1.7967
+     - +0.2541
+     - +0.2541
+   * - scan
+     - typ
+     - +4.8049
+     - +4.8049
+     - +0.1615
+     - +0.1615
+   * - scan
+     - fast
+     - +6.3506
+     - +6.3506
+     - +0.0882
+     - +0.0882
+
+``make views-readback`` now runs both timers. The open timer stands in for the layout tool's, which
+was seen to miss, and a reading of it outside the 5 ps tolerance fails the read-back. The layout
+tool's readings are kept beside it, and those outside the tolerance are printed as notes (the
+forwarded-clock group at typical and fast, 23 and 16 ps). With that, the read-back passes. The
+read-back rules moved to a make include of their own, apart from the layout's settings.
