@@ -7,7 +7,7 @@ latch of the SPI domain run on ``spi_sck``. In test mode the same pad carries th
 to every flop, the SPI domain included. This note describes the tree as built, where hold repair
 put its delay cells, and the margin each group keeps. The figures are from the routed database of
 the released chip, read by the timer on the hand-off SPEF, which equals the sign-off's extraction
-(release 1.0, commit ``52c9efc``).
+(release 1.0, commit ``d552f4d``).
 
 Structure
 ---------

@@ -150,7 +150,7 @@ read as levels.
 Margins
 ~~~~~~~
 
-The figures are from the routed database of the sign-off run on commit ``52c9efc`` and its hand-off
+The figures are from the routed database of the sign-off run on commit ``d552f4d`` and its hand-off
 SPEF, which equals the sign-off's extraction. The timer reads one corner a session and gives the
 worst slack (ns) of each interface against the budgets above. The slow corner is 1.08 V and 125 C
 (pads at 3.0 V), the fast corner 1.32 V and -40 C (pads at 3.6 V). Both take 5% on-chip variation,

@@ -108,6 +108,15 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 531,926, 55.94%
      - Fifth whole sign-off run
    * - ``52c9efc``
+     - first release run, whole sign-off with ``--release``, PASS
+     - +0.788
+     - 0
+     - +0.088
+     - 0
+     - 0 router, 0 deck
+     - 531,926, 55.94%
+     - Release 1.0
+   * - ``d552f4d``
      - release 1.0, whole sign-off with ``--release``, PASS
      - +0.788
      - 0

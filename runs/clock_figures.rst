@@ -5,7 +5,7 @@ The sign-off report gave ``clock_skew_ns`` 0.621 ns and ``clock_latency_ns`` 2.0
 of the third whole run, where the project's clock report gave a skew of 0.292 ns and an insertion
 delay of 1.966 ns. The two pairs measure different things. This record names the pins behind the
 command's figures and what they include, on the released layout, that of the fifth whole run
-(commit ``2df498d``), which the release run (``52c9efc``) rebuilt with the same DEF and the same
+(commit ``2df498d``), which both release runs (``52c9efc``, ``d552f4d``) rebuilt with the same DEF and the same
 figures. The fourth run's layout (``0499ca8``) gave the same pattern.
 
 What the command measures

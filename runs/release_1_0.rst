@@ -1,10 +1,15 @@
 Release 1.0
 ===========
 
-The release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit ``52c9efc``,
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit ``d552f4d``,
 with ``build/`` empty, after the last change to the design, the flow and the testbench. It rebuilt
 the chip from synthesis to GDS and views, ran every check of the sign-off command with its release
-bars, and then the project's own checks, in 46 minutes at 8 threads.
+bars, and then the project's own checks, in 42 minutes at 8 threads.
+
+A first release run, on commit ``52c9efc``, had passed in the same way with the same figures. The
+views' read-back was then given the open timer and its rules moved out of the layout's settings
+file, which is an input of every layout stage, so the run was made again on the new commit. Both
+runs built the same routed DEF, byte for byte, as the fifth whole run.
 
 Verdict
 -------
@@ -12,12 +17,12 @@ Verdict
 ::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  bench        15 of 15 items passed, 149 s
-    PASS  slack        42 of 42 items passed, 338 s
-    PASS  gatesim      22 of 22 items passed, 708 s
-    PASS  mutants      2 of 2 items passed, 1632 s
-    PASS  lvs          23 of 23 items passed, 1901 s
-    PASS  drc          3 of 3 items passed, 2308 s
+    PASS  bench        15 of 15 items passed, 211 s
+    PASS  slack        42 of 42 items passed, 248 s
+    PASS  gatesim      22 of 22 items passed, 671 s
+    PASS  mutants      2 of 2 items passed, 1557 s
+    PASS  lvs          23 of 23 items passed, 1785 s
+    PASS  drc          3 of 3 items passed, 2053 s
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS stanwood: 31 passed; not applicable: frozen, levels, faults
@@ -27,8 +32,7 @@ Verdict
 The report marks the run as a release run. Every check of the command passed. The three not
 applicable are ``frozen`` (the configuration freezes nothing), ``levels`` (no macro is a hardened
 block of the project) and ``faults`` (no project fault is listed). The record check compared the
-main figures with those the fifth whole run wrote, and all 20 agreed. The routed DEF is the fifth
-run's, byte for byte.
+main figures with those the fifth whole run wrote, and all 20 agreed.
 
 Figures by check
 ----------------
@@ -94,9 +98,10 @@ exchanged in a copy of the DEF, and the margin table with one figure altered or 
 Not run or not checked
 ----------------------
 
-- The views' read-back is not part of ``make signoff``. It was run against the fifth whole run's
-  folder, on the same layout, and reads functional setup 23 ps (typical) and 16 ps (fast) below
-  sign-off on the forwarded-clock group (run record Hand-off views and their read-back).
+- The views' read-back is not part of ``make signoff``. It was run against the first release run's
+  folder, on the same DEF, and passed: the open timer reproduces every signed-off worst slack, and
+  the layout tool's timer reads functional setup 23 ps (typical) and 16 ps (fast) below sign-off on
+  the forwarded-clock group (run record Hand-off views and their read-back).
 - The timing models were read and counted, not compared path by path with flat timing.
 - The handed-over GDS is the file that the sign-off's DRC and LVS decks checked
   (``build/layout/stanwood.gds``).

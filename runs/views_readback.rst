@@ -230,7 +230,7 @@ The open timer
 Since the gap lies between the two timers and not in the views, the open timer (OpenROAD's) was
 given the same script, the views' netlist and SPEF and each mode's SDC, one corner a session. It
 reproduces sign-off's worst setup and hold slack exactly, at every corner in both modes (against
-the release run's folder, commit ``52c9efc``, the same DEF):
+the first release run's folder, commit ``52c9efc``, the same DEF):
 
 .. list-table:: Worst slack, ns, sign-off against the open timer on the views
    :header-rows: 1
