@@ -71,14 +71,16 @@ $(EQUIV_DIR)/stanwood_ref.v: $(DESIGN_FILES) design.json
 
 # eqcheck refuses inputs in its working folder, so each job runs in its own folder with the
 # inputs one level below. Read from Liberty, the pads would be boxes that stop clocks and held
-# inputs, so both designs take them from tools/eqcheck/pads.v. The placed netlist carries the
-# scan chains, whose outputs share host_data[3:0] in test mode, so it is compared in functional
-# mode alone.
+# inputs, so both designs take them from tools/eqcheck/pads.v. eqcheck refuses a Z in Verilog, so
+# the tri-state pad is a cell of tools/eqcheck/tri_pad.lib, whose three-state function it reads as
+# value and enable. The placed netlist carries the scan chains, whose outputs share host_data[3:0]
+# in test mode, so it is compared in functional mode alone.
 # $(call equiv_job,NAME,NETLIST,CONSTANTS)
 define equiv_job
-$(EQUIV_DIR)/$(1)/pass: $(2) $(EQUIV_DIR)/stanwood_ref.v $(SYNTH_DIR)/synth.done tools/eqcheck/stanwood.yaml tools/eqcheck/pads.v
+$(EQUIV_DIR)/$(1)/pass: $(2) $(EQUIV_DIR)/stanwood_ref.v $(SYNTH_DIR)/synth.done tools/eqcheck/stanwood.yaml tools/eqcheck/pads.v \
+    tools/eqcheck/tri_pad.lib
 	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
-	cp $(EQUIV_DIR)/stanwood_ref.v $(EQUIV_DIR)/stanwood_ref.v.boxes tools/eqcheck/pads.v $(EQUIV_DIR)/$(1)/in/
+	cp $(EQUIV_DIR)/stanwood_ref.v $(EQUIV_DIR)/stanwood_ref.v.boxes tools/eqcheck/pads.v tools/eqcheck/tri_pad.lib $(EQUIV_DIR)/$(1)/in/
 	cp $(2) $(EQUIV_DIR)/$(1)/in/stanwood.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
 	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@CONSTANTS@|$(3)|' \
@@ -89,6 +91,8 @@ $(EQUIV_DIR)/$(1)/pass: $(2) $(EQUIV_DIR)/stanwood_ref.v $(SYNTH_DIR)/synth.done
 endef
 $(eval $(call equiv_job,synth,$(SYNTH_DIR)/stanwood.v,scan_en: 0))
 $(eval $(call equiv_job,place,$(LAYOUT_DIR)/2_place.v,scan_en: 0$(comma) test_mode: 0))
+# The released chip: the ECO's routed netlist, spare cells included, which no output reads.
+$(eval $(call equiv_job,final,$(FINAL_DIR)/$(FINAL_STAGE)_logic.v,scan_en: 0$(comma) test_mode: 0))
 
 # FOUR-STATE CHECK
 # The chip runs from unknown state through reset in the four-state simulator, with the kit's own
