@@ -44,6 +44,9 @@ module stanwood_tb;
   localparam real SPI_GAP_NS   = 50.0;   // minimum spi_cs_n high time
   localparam real SPI_EDGE_NS  = 5.0;    // MOSI hold after SCK rising
   localparam real SPI_SLACK_NS = 0.001;  // rounding of $realtime differences
+  localparam real MISO_DRIVE_NS   = 6.3;  // spi_cs_n falling to spi_miso driven, at most
+  localparam real MISO_RELEASE_NS = 3.7;  // spi_cs_n rising to spi_miso released, at most
+  localparam real MISO_PULL_NS    = 1.0;  // the bench's pull moves a released line
 
   // ARRAY SIZES
   localparam int STREAM_MAX = 131072;
@@ -94,6 +97,18 @@ module stanwood_tb;
     .test_mode   (test_mode),
     .scan_en     (scan_en)
   );
+
+  // SHARED MISO LINE
+  // Other devices share spi_miso, so the bench gives the line a weak pull whose level it sets: a
+  // line that the chip releases follows the pull, and one that it drives does not. The pull rests
+  // high, so that a released line reads 1 where the chip must drive it low, and swings low while
+  // SCK is high, and in the second half of the gap between frames, to tell a driven line from a
+  // released one whatever level it has. A second device, never selected here, keeps its output
+  // at high impedance. Without a tri-state driver of its own on the line, Verilator resolves the
+  // pull against a chip output that is not tri-state as two plain drivers, and the pull wins.
+  logic miso_pull = 1'b1;
+  assign (weak0, weak1) spi_miso = miso_pull;
+  assign spi_miso = 1'bz;    // the other device on the line
 
   // CLOCK
   // The edge count is advanced by the generator before the edge, so a process woken by the edge sees it.
@@ -291,16 +306,28 @@ module stanwood_tb;
   // SPI MASTER
   // MOSI moves to the next bit 5 ns after each rising SCK edge, the shortest hold the pins allow.
   // MISO is checked for change at each falling edge rather than in a step of its own, to keep the
-  // number of time steps (the simulator's main cost) low.
+  // number of time steps (the simulator's main cost) low. The MISO pull swings low in the step
+  // that moves MOSI and back high at the falling edge, so the checks of a driven line take no
+  // step of their own either.
   int  spi_rise_count = 0;    // rising edges of the frame in progress
   bit  spi_active = 1'b0;
   bit  miso_window = 1'b0;    // read data may be on spi_miso
+  bit  miso_selected = 1'b0;  // spi_cs_n has been low for MISO_DRIVE_NS: the chip drives spi_miso
   int  reset_events = 0;
+
+  // Between frames the line follows the pull: high and then low.
+  task automatic check_miso_released(input string when);
+    spi_miso_released_while_deselected: assert (!judge || spi_miso === miso_pull)
+      else fail($sformatf("spi_miso is %b with the bench's pull %b %s: driven while spi_cs_n is high",
+                          spi_miso, miso_pull, when));
+  endtask
 
   task automatic spi_frame(input logic [63:0] bits, input int count, input bit is_read,
                            input real cs_rise_ns, output logic [63:0] sampled);
     int   resets_at_start;
+    int   resets_at_swing;
     logic miso_at_rise;
+    logic miso_before_swing;
 
     if (spi_active) fail("bench: two SPI frames overlap");
     spi_active = 1'b1;
@@ -309,9 +336,12 @@ module stanwood_tb;
     spi_rise_count = 0;
     spi_mosi = bits[count-1];
     spi_cs_n = 1'b0;
+    #(MISO_DRIVE_NS);
+    miso_selected = 1'b1;
 
+    // spi_cs_n falls 25 ns before the first rising edge, so spi_miso is driven from that edge on.
     for (int index = 0; index < count; index++) begin
-      #(SPI_HALF_NS);
+      #(index == 0 ? SPI_HALF_NS - MISO_DRIVE_NS : SPI_HALF_NS);
       spi_sck = 1'b1;
       spi_rise_count = index + 1;
       if (is_read && index == 32) miso_window = 1'b0;
@@ -319,9 +349,15 @@ module stanwood_tb;
       sampled = {sampled[62:0], miso_at_rise};
       if (judge && !miso_window && miso_at_rise !== 1'b0)
         fail($sformatf("spi_miso is %b at rising edge %0d, outside the read data", miso_at_rise, index + 1));
+      // The constraints time the pad's enable to the second rising edge, since the first carries
+      // no data from the chip.
+      if (index == 0)
+        miso_idle_at_first_edge: assert (!judge || (!miso_window && miso_at_rise === 1'b0))
+          else fail($sformatf("spi_miso is %b at the first rising edge of a frame, which carries no data", miso_at_rise));
 
       if (index == count - 1 && cs_rise_ns < SPI_HALF_NS) begin
         #(cs_rise_ns);
+        miso_selected = 1'b0;
         spi_cs_n = 1'b1;
         spi_mosi = 1'b0;
         #(SPI_HALF_NS - cs_rise_ns);
@@ -329,9 +365,18 @@ module stanwood_tb;
       end else begin
         #(SPI_EDGE_NS);
         if (index < count - 1) spi_mosi = bits[count-2-index];
+        // The chip drives the line with spi_cs_n low, in reset too, so it holds its level
+        // while the pull swings low. Only a reset inside the swing may change the level.
+        miso_before_swing = spi_miso;
+        resets_at_swing = reset_events;
+        miso_pull = 1'b0;
         #(SPI_HALF_NS - SPI_EDGE_NS);
+        spi_miso_driven_while_selected: assert (!judge || reset_events != resets_at_swing || spi_miso === miso_before_swing)
+          else fail($sformatf("spi_miso followed the bench's pull from %b to %b while SCK was high after rising edge %0d: released while spi_cs_n is low",
+                              miso_before_swing, spi_miso, index + 1));
         if (judge && reset_events == resets_at_start && spi_miso !== miso_at_rise)
           fail($sformatf("spi_miso changed while SCK was high after rising edge %0d", index + 1));
+        miso_pull = 1'b1;
         spi_sck = 1'b0;
         if (is_read && index == 15 && reset_events == resets_at_start) miso_window = 1'b1;
       end
@@ -339,13 +384,18 @@ module stanwood_tb;
 
     if (cs_rise_ns >= SPI_HALF_NS) begin
       #(cs_rise_ns - SPI_HALF_NS);
+      miso_selected = 1'b0;
       spi_cs_n = 1'b1;
       spi_mosi = 1'b0;
     end
     spi_rise_count = 0;
     #(SPI_GAP_NS / 2.0);
     miso_window = 1'b0;
+    check_miso_released($sformatf("%0.0f ns after spi_cs_n rose", SPI_GAP_NS / 2.0));
+    miso_pull = 1'b0;
     #(SPI_GAP_NS / 2.0);
+    check_miso_released($sformatf("%0.0f ns after spi_cs_n rose", SPI_GAP_NS));
+    miso_pull = 1'b1;
     spi_active = 1'b0;
   endtask
 
@@ -459,7 +509,8 @@ module stanwood_tb;
   assert property (@(posedge host_clk) disable iff (!judge) acq_reset_held |-> !host_valid && !status_lock)
     else fail("host_valid or status_lock high while CONTROL.ACQ_RESET is set");
 
-  assert property (@(posedge adc_clk) disable iff (!judge || miso_window) !spi_miso)
+  // Only while spi_cs_n is low: the chip releases the line between frames.
+  assert property (@(posedge adc_clk) disable iff (!judge || miso_window || !miso_selected) !spi_miso)
     else fail("spi_miso high outside the read data phase");
 
   assert property (@(posedge adc_clk) disable iff (!judge) !rst_n |-> !host_valid && !status_lock && !status_irq)
@@ -506,6 +557,13 @@ module stanwood_tb;
   always @(negedge spi_cs_n) begin
     spi_cs_n_high_between_frames: assert ($realtime - cs_rise_time >= SPI_GAP_NS - SPI_SLACK_NS)
       else fail($sformatf("spi_cs_n was high for %0.3f ns between frames, less than 50 ns", $realtime - cs_rise_time));
+  end
+
+  // Between frames, whenever the line moves, it is the pull that moved it. spi_frame checks the
+  // line at both levels of the pull after each frame.
+  always @(spi_miso) begin
+    if (judge && spi_cs_n === 1'b1 && $realtime - cs_rise_time >= MISO_RELEASE_NS)
+      check_miso_released($sformatf("as the line moved, %0.1f ns after spi_cs_n rose", $realtime - cs_rise_time));
   end
 
   // COEFFICIENTS
@@ -617,7 +675,9 @@ module stanwood_tb;
   endtask
 
   // Word k is captured by the k-th rising edge after the stream starts. A word equal to the one on
-  // the pins is not driven again, which saves a time step.
+  // the pins is not driven again, which saves a time step. The lock at the end of the stream is
+  // STATUS.LOCK of the cycle that holds the last word, which the status_lock register shows from
+  // the next edge on.
   task automatic play_stream();
     logic [39:0] word;
     stream_done = 1'b0;
@@ -634,8 +694,10 @@ module stanwood_tb;
     end
     @(posedge adc_clk);
     #(ADC_DRIVE_NS);
-    lock_at_stream_end = status_lock;
     drive_quiet();
+    @(posedge adc_clk);
+    #(ADC_DRIVE_NS);
+    lock_at_stream_end = status_lock;
     stream_done = 1'b1;
   endtask
 
@@ -886,6 +948,79 @@ module stanwood_tb;
     expected_count = position;
   endtask
 
+  // STATUS_LOCK TIMING
+  // The pin is a register that takes STATUS.LOCK at each rising edge, so a lock that changes in
+  // cycle n reaches the pin at edge n + 1: the pin holds its old level until just before that edge
+  // and has the new one just after it.
+  task automatic expect_lock_edge(input int edge_number, input logic level, input string cause);
+    if (int'(cycle) >= edge_number - 1) begin
+      fail($sformatf("bench: status_lock edge %0d (%s) checked too late, at edge %0d", edge_number, cause, cycle));
+      return;
+    end
+    wait (int'(cycle) == edge_number - 1);
+    #(period_ns - 1.0);
+    status_lock_not_before_edge: assert (status_lock === ~level)
+      else fail($sformatf("status_lock is %b 1 ns before edge %0d, expected %b until that edge: %s",
+                          status_lock, edge_number, ~level, cause));
+    #(2.0);
+    status_lock_at_edge: assert (status_lock === level)
+      else fail($sformatf("status_lock is %b 1 ns after edge %0d, expected %b from that edge on: %s",
+                          status_lock, edge_number, level, cause));
+  endtask
+
+  // On the exact lattice of the saturation run (spacing 2: a crossing on each even sample n with
+  // C = E, its event issued in cycle n - 1, W exactly 2.0 samples), the lock is driven with crossings
+  // whose samples the bench chooses. A crossing at sample n takes effect in cycle n + 9, the events
+  // of cycles n + 9, n + 11, ... count towards the timeout, and the lock falls in the cycle after
+  // the (LOCK_COUNT + 4)th of them. The channel stays dark but for the crossings named.
+  function automatic int next_even_sample(input int earliest);
+    return earliest + (earliest % 2);
+  endfunction
+
+  task automatic lock_timing();
+    int last;
+    int first;
+    int second;
+
+    // LOCK_COUNT 1: the lock, up, times out after the 5th event from the last lit crossing.
+    spi_write(LOCK_COUNT, 16'h0001);
+    last = next_even_sample(int'(cycle) + 4);
+    laser_dark_from = last + 1;
+    expect_lock_edge(last + 9 + 2 * 4 + 2, 1'b0,
+                     $sformatf("STATUS.LOCK cleared in cycle %0d by the 5th event after the crossing at sample %0d (LOCK_COUNT 1)",
+                               last + 9 + 2 * 4 + 1, last));
+
+    // LOCK_COUNT 0: one crossing on the lattice (error 0) sets the lock, and 4 events clear it.
+    spi_write(LOCK_COUNT, 16'h0000);
+    probe_code = 8'd200;
+    first = next_even_sample(int'(cycle) + 4);
+    probe_sample = first;
+    expect_lock_edge(first + 10, 1'b1,
+                     $sformatf("STATUS.LOCK set in cycle %0d by the lone crossing at sample %0d (LOCK_COUNT 0)", first + 9, first));
+    expect_lock_edge(first + 9 + 2 * 3 + 2, 1'b0,
+                     $sformatf("STATUS.LOCK cleared in cycle %0d by the 4th event after the crossing at sample %0d (LOCK_COUNT 0)",
+                               first + 9 + 2 * 3 + 1, first));
+
+    // LOCK_COUNT 2: the first of two crossings leaves the lock down, the second sets it, and
+    // 6 events clear it.
+    spi_write(LOCK_COUNT, 16'h0002);
+    first = next_even_sample(int'(cycle) + 4);
+    second = first + 4;
+    probe_sample = first;
+    wait (int'(cycle) == first);
+    probe_sample = second;
+    expect_lock_edge(second + 10, 1'b1,
+                     $sformatf("STATUS.LOCK set in cycle %0d by the crossings at samples %0d and %0d (LOCK_COUNT 2)",
+                               second + 9, first, second));
+    expect_lock_edge(second + 9 + 2 * 5 + 2, 1'b0,
+                     $sformatf("STATUS.LOCK cleared in cycle %0d by the 6th event after the crossing at sample %0d (LOCK_COUNT 2)",
+                               second + 9 + 2 * 5 + 1, second));
+
+    probe_sample = -1;
+    laser_dark_from = -1;
+    spi_write(LOCK_COUNT, 16'h0008);
+  endtask
+
   // SATURATION
   // With a pulse every 2 samples, the 32767 or more class-3 pulses of a 65535-cycle pixel saturate both
   // pixel counts, and 16 repeats give 1048560 photons.
@@ -917,6 +1052,7 @@ module stanwood_tb;
     check_register(PHASE_ERROR, 16'h0000);
     check_register(LINE_NUMBER, 16'h0001);
     check_register(PIXELS_ACTIVE + 7'd3, 16'h0010);
+    lock_timing();
 
     // phase detector at half a period and at the PHASE_ERROR limits
     // A pulse 128 early lies as far from its own event as from the one before, and goes to the older.
@@ -947,6 +1083,9 @@ module stanwood_tb;
     probe_code = code;
     probe_sample = crossing + shift;
     laser_dark_from = (shift < 0) ? probe_sample : crossing;
+    expect_lock_edge(probe_sample + 10, 1'b0,
+                     $sformatf("STATUS.LOCK cleared in cycle %0d by the crossing at sample %0d with error 0x%04h",
+                               probe_sample + 9, probe_sample, expected));
     wait (int'(cycle) > crossing + 20 && int'(cycle) > probe_sample + 20);
     if (status_lock !== 1'b0) fail($sformatf("status_lock high after a crossing with error 0x%04h", expected));
     check_register(PHASE_ERROR, expected);
@@ -1244,6 +1383,50 @@ module stanwood_tb;
     check_register(DT_KNEE1, {8'h5A, 1'b1, DT_KNEE1});
     spi_write(DT_KNEE1, 16'hFFFF);
     spi_write(DT_KNEE2, 16'hFFFF);
+
+    // test mode: spi_miso is driven while spi_cs_n is low and released while it is high, as in
+    // normal operation. rst_n holds every flop in reset, so that the scan chain outputs on
+    // host_data[3:0] stay 0 on a netlist as well.
+    assert_chip_reset();
+    repeat (4) @(posedge adc_clk);
+    #(ADC_DRIVE_NS);
+    test_mode = 1'b1;
+    repeat (4) @(posedge adc_clk);
+    #(ADC_DRIVE_NS);
+    check_miso_line(1'b0, "in test mode with spi_cs_n high");
+    spi_cs_n = 1'b0;
+    #(MISO_DRIVE_NS);
+    check_miso_line(1'b1, "in test mode with spi_cs_n low");
+    spi_cs_n = 1'b1;
+    #(MISO_RELEASE_NS);
+    check_miso_line(1'b0, "in test mode after spi_cs_n rose");
+    test_mode = 1'b0;
+    repeat (4) @(posedge adc_clk);
+    #(ADC_DRIVE_NS);
+    rst_n = 1'b1;
+    #(100.0);
+    check_register(ID, 16'h5350);
+  endtask
+
+  // The pull is high and then low, each for MISO_PULL_NS: a driven line holds one known level, a
+  // released one follows the pull. Only for a chip whose spi_miso holds still meanwhile.
+  task automatic check_miso_line(input bit driven, input string where);
+    logic at_high;
+    logic at_low;
+    miso_pull = 1'b1;
+    #(MISO_PULL_NS);
+    at_high = spi_miso;
+    miso_pull = 1'b0;
+    #(MISO_PULL_NS);
+    at_low = spi_miso;
+    miso_pull = 1'b1;
+    if (driven) begin
+      spi_miso_driven_in_test_mode: assert (at_high === at_low && !$isunknown(at_high))
+        else fail($sformatf("spi_miso is %b with the bench's pull high and %b with it low %s: not driven", at_high, at_low, where));
+    end else begin
+      spi_miso_released_in_test_mode: assert (at_high === 1'b1 && at_low === 1'b0)
+        else fail($sformatf("spi_miso is %b with the bench's pull high and %b with it low %s: not released", at_high, at_low, where));
+    end
   endtask
 
   // First-pulse offset of the record that starts at host byte start.
