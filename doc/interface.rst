@@ -42,13 +42,14 @@ Pins
      - SPI mode 0, up to 20 MHz
    * - ``spi_miso``
      - out
-     - SPI data out, changes on the falling edge of ``spi_sck``, low outside read data
+     - SPI data out, changes on the falling edge of ``spi_sck``, low outside read data. High
+       impedance while ``spi_cs_n`` is high
    * - ``line_sync``, ``frame_sync``
      - in
      - asynchronous, active on the rising edge
    * - ``status_lock``
      - out
-     - PLL locked (``STATUS.LOCK``)
+     - PLL locked: ``STATUS.LOCK`` of the cycle before, from a register on the core clock
    * - ``status_irq``
      - out
      - any sticky status bit set whose ``IRQ_ENABLE`` bit is set
@@ -135,7 +136,7 @@ at the clock edge that starts cycle *n + 9*: *P* and *W* in cycle *n + 9* includ
 advances *P* at that same edge, the advance uses the old *W* and the two changes add. The latency from
 the channel-0 port register to the NCO update is therefore 9 cycles, within the limit.
 
-*Lock.* ``STATUS.LOCK`` (and ``status_lock``) rises after ``LOCK_COUNT`` consecutive crossings with
+*Lock.* ``STATUS.LOCK`` rises after ``LOCK_COUNT`` consecutive crossings with
 ``|e| <= LOCK_WINDOW`` (Q8.6). It falls on a crossing with ``|e| > LOCK_WINDOW``, and when
 ``LOCK_COUNT + 4`` events have been issued since the last crossing, so losing the reference clears
 it, in cycle *n + 9* of the crossing or in the cycle after the event that completes the count.
@@ -143,7 +144,9 @@ That event count also clears the in-window count when the lock is already down. 
 0 sets the lock after one crossing, and the event count stays ``LOCK_COUNT + 4``. A paired crossing that takes effect in cycle *n + 9*
 restarts the count of events, ahead of an event issued in cycle *n + 8*. Ignored crossings count for
 nothing here. After a fall, ``LOCK_COUNT`` in-window crossings are
-needed again. The lock is 0 while ``RUN`` is 0. Clearing ``RUN`` empties the event history; strobes
+needed again. The lock is 0 while ``RUN`` is 0. The ``status_lock`` pin is a register that takes
+``STATUS.LOCK`` at each rising edge of ``adc_clk``, so it shows the lock of cycle *n* from edge
+*n + 1* on, and it changes only just after a rising edge. Clearing ``RUN`` empties the event history; strobes
 already queued still fire, a record being sent is finished, and the baseline trackers keep running.
 
 Strobes
@@ -306,6 +309,26 @@ Frames are MSB first, mode 0: ``spi_mosi`` is sampled on the rising edge of ``sp
 - Read (``W`` = 0): a dummy byte follows, during which ``spi_miso`` is 0, and then the 16 bits of the
   register, the first of them driven after the falling edge that follows the 16th rising edge. The
   register is read once the 8th bit has been sampled.
+
+``spi_miso`` is driven only while ``spi_cs_n`` is low, so other devices can share the line. The
+delays below run from the ``spi_cs_n`` pin to the ``spi_miso`` pin with the 10 pF board load. Since
+``spi_cs_n`` may fall only 5 ns before the first rising edge of ``spi_sck``, the host can find the
+line still released at that edge, whose bit carries no data. From the second rising edge on, the line
+is driven.
+
+.. list-table:: Shared MISO line
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - delay
+     - slow corner
+     - fast corner
+   * - ``spi_cs_n`` falling to ``spi_miso`` driven
+     - 5.2 to 6.3 ns
+     - 2.0 to 2.7 ns
+   * - ``spi_cs_n`` rising to ``spi_miso`` released
+     - 2.6 to 3.7 ns
+     - 1.0 to 1.3 ns
 
 A frame that ends early has no effect beyond a read already made. ``spi_cs_n`` falls while
 ``spi_sck`` is low, every change of ``spi_cs_n`` keeps 5 ns clear of the rising edges of ``spi_sck``,
@@ -494,3 +517,5 @@ Test mode
 
 With ``test_mode`` high, the SPI logic is clocked by ``adc_clk``, the resets come from ``rst_n``, and
 the four scan chains shift from ``adc_d3[3:0]`` to ``host_data[3:0]`` while ``scan_en`` is high.
+``spi_miso`` is driven while ``spi_cs_n`` is low and is high impedance while it is high, as in
+normal operation, and ``status_lock`` is the register's output.

@@ -34,6 +34,7 @@ module stanwood (
   logic       spi_cs_n_core;
   logic       spi_mosi_core;
   logic       spi_miso_core;
+  logic       spi_miso_enable;
   logic       line_sync_core;
   logic       frame_sync_core;
   logic       status_lock_core;
@@ -73,6 +74,11 @@ module stanwood (
   assign scan_in = adc_d3_core[3:0];
   assign host_data_pad = test_mode_core ? {host_data_core[7:4], scan_out} : host_data_core;
 
+  // SHARED SPI OUTPUT
+  // spi_miso drives its pin only while the chip is selected, in test mode too, so that other
+  // devices can share the line.
+  assign spi_miso_enable = ~spi_cs_n_core;
+
   // FORWARDED HOST CLOCK
   // The inverted core clock lets the host sample in the middle of each byte.
   assign host_clk_pad = ~core_clk;
@@ -103,7 +109,7 @@ module stanwood (
 
   sg13g2_IOPadOut16mA u_pad_host_valid  (.pad(host_valid),  .c2p(host_valid_core));
   sg13g2_IOPadOut16mA u_pad_host_clk    (.pad(host_clk),    .c2p(host_clk_pad));
-  sg13g2_IOPadOut16mA u_pad_spi_miso    (.pad(spi_miso),    .c2p(spi_miso_core));
+  sg13g2_IOPadTriOut16mA u_pad_spi_miso (.pad(spi_miso), .c2p(spi_miso_core), .c2p_en(spi_miso_enable));
   sg13g2_IOPadOut16mA u_pad_status_lock (.pad(status_lock), .c2p(status_lock_core));
   sg13g2_IOPadOut16mA u_pad_status_irq  (.pad(status_irq),  .c2p(status_irq_core));
 

@@ -225,7 +225,21 @@ module stanwood_core
     .irq                  (status_irq)
   );
 
-  assign status_lock = lock;
+  // STATUS PIN
+  // The lock pin comes from a register on the core clock, reset with the datapath, so it changes
+  // only after a core edge, one cycle after STATUS.LOCK, and cannot pulse when RUN is cleared as
+  // the PLL's lock is set.
+  logic status_lock_pin;
+
+  always_ff @(posedge clk or negedge acq_rst_n) begin
+    if (!acq_rst_n) begin
+      status_lock_pin <= 1'b0;
+    end else begin
+      status_lock_pin <= lock;
+    end
+  end
+
+  assign status_lock = status_lock_pin;
 
   // INPUT CAPTURE
   adc_capture u_capture0 (
