@@ -8,6 +8,7 @@ endif
 
 SCAN_DIR     ?= $(BUILD)/scan
 SCAN_NETLIST ?= $(LAYOUT_DIR)/2_place.v
+SCAN_OFF_CHAIN ?=
 SCAN_LIBS    := $(STDCELL_LIB) $(IO_LIB) $(MACRO_LIBS)
 SCAN_MODELS  := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
@@ -18,7 +19,8 @@ SCAN_MODELS  := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2
 check-scan: $(SCAN_NETLIST) checks/scan_chains.py checks/scan_shift_tb.sv
 	@mkdir -p $(SCAN_DIR) && rm -f $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/chains.rpt $(SCAN_DIR)/shift.log
 	@$(PYTHON) checks/scan_chains.py --netlist $(SCAN_NETLIST) $(addprefix --liberty ,$(SCAN_LIBS)) \
-	  --chains $(SCAN_CHAINS) --parameters $(SCAN_DIR)/scan_chains.svh --report $(SCAN_DIR)/chains.rpt; \
+	  --chains $(SCAN_CHAINS) $(foreach pattern,$(SCAN_OFF_CHAIN),--off-chain '$(pattern)') --parameters $(SCAN_DIR)/scan_chains.svh \
+	  --report $(SCAN_DIR)/chains.rpt; \
 	chains=$$?; \
 	test -s $(SCAN_DIR)/scan_chains.svh || exit 1; \
 	$(SIM) sim -nospecify +define+FUNCTIONAL +incdir+$(SCAN_DIR) --cache $(SCAN_DIR)/cache --top scan_shift_tb \
