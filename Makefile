@@ -3,6 +3,8 @@ BUILD   ?= build
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
+# The released chip's configuration; signoff/stanwood.toml judges the full flow from synthesis.
+SIGNOFF_CONFIG ?= signoff/stanwood_eco.toml
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -26,12 +28,40 @@ endif
 
 LAYOUT_THREADS ?= $(THREADS)
 
+# RELEASE 1.0 DATABASE
+# Release 1.1 is an ECO on release 1.0's routed chip. That chip is rebuilt from its own commit,
+# in a folder of its own, at the thread count it was released at, and must give the released
+# DEF byte for byte. A checkout without that commit stops here.
+BASE_COMMIT  := d552f4d996a5fe1213ad3dc1d389f5658097c201
+BASE_DEF_MD5 := 6281de027ef9b88da38b93319c6bb1e7
+BASE_DIR     ?= $(BUILD)/release-1.0
+BASE_LAYOUT   = $(BASE_DIR)/build/layout
+
+$(BASE_DIR)/base.done:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "release 1.0 ($(BASE_COMMIT)) is not in this checkout's history; clone the repository in full"; exit 1; }
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
+	git clone --quiet --shared --no-checkout . $(BASE_DIR)/src
+	git -C $(BASE_DIR)/src checkout --quiet --detach $(BASE_COMMIT)
+	env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 PYTHON_EXE="$(PYTHON_EXE)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  $(MAKE) --no-print-directory -C $(BASE_DIR)/src BUILD=$(abspath $(BASE_DIR))/build THREADS=8 finish > $(BASE_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BASE_DIR)/build.log; exit 1; }
+	@echo "$(BASE_DEF_MD5)  $(BASE_LAYOUT)/5_final.def" | md5sum --check --quiet \
+	  || { echo "the rebuilt release 1.0 DEF differs from the released one"; exit 1; }
+	@echo "release 1.0 rebuilt from $(BASE_COMMIT), DEF as released"
+	touch $@
+
+$(BASE_LAYOUT)/5_final.odb $(BASE_LAYOUT)/5_final.def: $(BASE_DIR)/base.done
+	@test -s $@
+
+.PHONY: release-1.0
+release-1.0: $(BASE_DIR)/base.done
+
 include flow/layout.mk
 include flow/readback.mk
 include tools/tools.mk
 include tools/scan.mk
 
-.PHONY: synth lint equiv equiv-synth early ci-flow ci ci-signoff signoff clean
+.PHONY: synth lint equiv equiv-synth equiv-final early ci-flow ci ci-signoff signoff clean
 
 synth: $(SYNTH_DIR)/stanwood.v $(SYNTH_DIR)/units.txt
 
@@ -44,6 +74,8 @@ equiv: $(EQUIV_DIR)/place/pass
 
 equiv-synth: $(EQUIV_DIR)/synth/pass
 
+equiv-final: $(EQUIV_DIR)/final/pass
+
 # LAYOUT THROUGH PLACEMENT
 ci-flow: synth
 	$(MAKE) --no-print-directory place
@@ -53,13 +85,15 @@ early: $(LAYOUT_DIR)/2_place.odb
 
 # SIGN-OFF
 # The project's own checks run after the command, each to its end, so one miss hides no other.
-OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-margins check-scan-final check-xprop
+# The chip is release 1.0's with the ECO, so the full flow's placement is not part of it.
+OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-margins check-scan-final check-xprop \
+              check-pad-drivers check-pad-tables
 
 signoff:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory finish views power-sources clock-report
-	$(MAKE) --no-print-directory equiv check-floorplan
-	$(SIGNOFF) run signoff/stanwood.toml -j $(THREADS) $(SIGNOFF_FLAGS); signoff=$$?; \
+	$(MAKE) --no-print-directory eco views power-sources clock-report
+	$(MAKE) --no-print-directory equiv-final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); signoff=$$?; \
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -78,17 +112,17 @@ TARGETS_DIR ?= $(BUILD)/targets
 .PHONY: check-current check-targets
 check-current:
 	@mkdir -p $(TARGETS_DIR)
-	$(PYTHON) checks/current_density.py --ir $(SIGNOFF_DIR)/ir --def $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+	$(PYTHON) checks/current_density.py --ir $(SIGNOFF_DIR)/ir --def $(FINAL_DIR)/$(FINAL_STAGE).def \
 	  --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(addprefix --lef ,$(filter-out %_tech.lef,$(GDS_LEFS))) \
 	  --report $(TARGETS_DIR)/current_density.txt
 
 check-targets:
 	@mkdir -p $(TARGETS_DIR)
-	$(PYTHON_EXE) flow/check_floorplan.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def --settings flow/layout.mk --routed \
+	$(PYTHON_EXE) flow/check_floorplan.py --def $(FINAL_DIR)/$(FINAL_STAGE).def --settings flow/layout.mk --routed \
 	  > $(TARGETS_DIR)/floorplan_routed.txt || true
 	$(PYTHON) checks/targets.py --floorplan $(TARGETS_DIR)/floorplan_routed.txt \
-	  --clock '$(LAYOUT_DIR)/reports/clock_groups_{corner}.json' --signoff $(SIGNOFF_DIR)/report.json \
-	  --current $(TARGETS_DIR)/current_density.txt --layout $(LAYOUT_DIR)/$(FINAL_STAGE).def --out $(TARGETS_DIR)/targets.rst
+	  --clock '$(FINAL_DIR)/reports/clock_groups_{corner}.json' --signoff $(SIGNOFF_DIR)/report.json \
+	  --current $(TARGETS_DIR)/current_density.txt --layout $(FINAL_DIR)/$(FINAL_STAGE).def --out $(TARGETS_DIR)/targets.rst
 
 # CLOCK TABLES
 # The committed per-group tables must be those of the routed database, to rounding.
@@ -96,23 +130,37 @@ check-targets:
 check-clock-tables: clock-report
 	@status=0; for corner in slow fast; do \
 	  $(PYTHON) checks/compare_tables.py --committed runs/clock_groups_$$corner.txt \
-	    --generated $(LAYOUT_DIR)/reports/clock_groups_$$corner.txt --ignore "Generated by" || status=1; \
+	    --generated $(FINAL_DIR)/reports/clock_groups_$$corner.txt --ignore "Generated by" || status=1; \
 	done; exit $$status
 
 # The chains are flushed again in the routed netlist, clock tree and hold buffers included. That
 # netlist is written without the bond pads and fill, which have no simulation model.
-SCAN_FINAL_NETLIST = $(LAYOUT_DIR)/$(FINAL_STAGE)_logic.v
+SCAN_FINAL_NETLIST = $(FINAL_DIR)/$(FINAL_STAGE)_logic.v
 
-$(SCAN_FINAL_NETLIST): $(LAYOUT_DIR)/$(FINAL_STAGE).odb tools/write_netlist.tcl
-	LAYOUT_DB=$< LAYOUT_NETLIST_OUT=$@ $(PNR) -exit tools/write_netlist.tcl > $(LAYOUT_DIR)/logs/$(FINAL_STAGE)_logic.log 2>&1 \
-	  || { tail -20 $(LAYOUT_DIR)/logs/$(FINAL_STAGE)_logic.log; exit 1; }
+$(SCAN_FINAL_NETLIST): $(FINAL_DIR)/$(FINAL_STAGE).odb tools/write_netlist.tcl
+	LAYOUT_DB=$< LAYOUT_NETLIST_OUT=$@ $(PNR) -exit tools/write_netlist.tcl > $(FINAL_DIR)/logs/$(FINAL_STAGE)_logic.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/logs/$(FINAL_STAGE)_logic.log; exit 1; }
+
+# The ECO's status register and the spare registers stay off the chains: the first drives a pin that
+# the tester strobes, and the others have their clocks tied low.
+SCAN_FINAL_OFF_CHAIN := u_core.status_lock_pin* spare_*_0
 
 check-scan-final: $(SCAN_FINAL_NETLIST)
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan-final
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan-final \
+	  SCAN_OFF_CHAIN='$(SCAN_FINAL_OFF_CHAIN)'
+
+# STATUS PINS
+# The pins that the FPGA reads as levels must come from a register through buffers alone, which a
+# zero-delay simulation cannot show.
+STATUS_PAD_PINS := u_pad_status_lock/c2p u_pad_status_irq/c2p
+
+.PHONY: check-pad-drivers
+check-pad-drivers: $(SCAN_FINAL_NETLIST)
+	$(PYTHON) checks/pad_driver.py --netlist $(SCAN_FINAL_NETLIST) $(addprefix --pin ,$(STATUS_PAD_PINS))
 
 # CI
 ci-signoff:
-	$(SIGNOFF) run signoff/stanwood.toml -j $(THREADS) $(SIGNOFF_FLAGS) --only $(CI_GROUPS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --only $(CI_GROUPS)
 
 CI_STEPS := check-tools ci-signoff check-xprop ci-flow equiv early check-floorplan check-scan
 
@@ -136,7 +184,7 @@ clean:
 HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_NOTES ?= doc/integration.rst
 PACKAGE_PINS  ?= 72
-PAD_TABLE      = $(PYTHON) flow/handoff_tables.py pads --def $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+PAD_TABLE      = $(PYTHON) flow/handoff_tables.py pads --def $(FINAL_DIR)/$(FINAL_STAGE).def \
                    --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --uses flow/pad_uses.tsv --pins $(PACKAGE_PINS)
 MARGIN_REPORTS = $(foreach mode,func scan,$(foreach corner,slow fast,$(HANDOFF_DIR)/port_margins_$(mode)_$(corner).tsv))
 MARGIN_TABLE   = $(PYTHON) flow/handoff_tables.py margins $(addprefix --report ,$(MARGIN_REPORTS))
@@ -156,10 +204,41 @@ port-margins: $(foreach corner,slow fast,$(VIEWS_DIR)/stanwood_$(corner).spef)
 	@for mode in func scan; do for corner in slow fast; do \
 	  report=$(HANDOFF_DIR)/port_margins_$${mode}_$${corner}; \
 	  PORT_MARGIN_MODE=$$mode LAYOUT_CORNERS=$$corner LAYOUT_REPORT_FILE=$$report.tsv \
-	    LAYOUT_REPORT_ODB=$(LAYOUT_DIR)/$(FINAL_STAGE).odb LAYOUT_REPORT_SPEF=$(VIEWS_DIR)/stanwood_$$corner.spef \
+	    LAYOUT_REPORT_ODB=$(FINAL_DIR)/$(FINAL_STAGE).odb LAYOUT_REPORT_SPEF=$(VIEWS_DIR)/stanwood_$$corner.spef \
 	    $(PNR) -exit flow/port_margins.tcl > $$report.log 2>&1 || { tail -n 20 $$report.log; exit 1; }; \
 	  echo "port margins: $$mode mode, $$corner corner"; \
 	done; done
+
+# The kit's tri-state pads have delay tables up to 10 pF, the board's load on spi_miso, so the
+# pad's own capacitance and the wire lie past them. The timer extrapolates. This check bounds how
+# far, at each corner, while sign-off's table-range item for that pin stays open. The wire from the
+# pad to its bond pad is only in the router's own extraction, which is taken for every corner.
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+IO_LIB_slow = $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib
+IO_LIB_typ  = $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib
+IO_LIB_fast = $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+
+.PHONY: check-pad-tables
+check-pad-tables: $(FINAL_DIR)/$(FINAL_STAGE).odb
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	  case $$corner in slow) lib=$(IO_LIB_slow);; typ) lib=$(IO_LIB_typ);; fast) lib=$(IO_LIB_fast);; esac; \
+	  echo -n "$$corner: "; $(PYTHON) checks/pad_tables.py --liberty $$lib --cell sg13g2_IOPadTriOut16mA --pin pad \
+	    --spef $(FINAL_DIR)/$(FINAL_STAGE).spef --net spi_miso --board-pf 10 --margin 0.03 || status=1; \
+	done; exit $$status
+
+# The shared MISO line: delay from spi_cs_n to spi_miso driven and released, at each corner.
+MISO_REPORTS = $(foreach corner,slow fast,$(HANDOFF_DIR)/miso_enable_$(corner).tsv)
+
+.PHONY: miso-enable
+miso-enable: $(foreach corner,slow fast,$(VIEWS_DIR)/stanwood_$(corner).spef) flow/miso_enable.tcl
+	@mkdir -p $(HANDOFF_DIR) && rm -f $(MISO_REPORTS)
+	@for corner in slow fast; do \
+	  report=$(HANDOFF_DIR)/miso_enable_$${corner}; \
+	  LAYOUT_CORNERS=$$corner LAYOUT_REPORT_FILE=$$report.tsv LAYOUT_REPORT_ODB=$(FINAL_DIR)/$(FINAL_STAGE).odb \
+	    LAYOUT_REPORT_SPEF=$(VIEWS_DIR)/stanwood_$$corner.spef $(PNR) -exit flow/miso_enable.tcl > $$report.log 2>&1 \
+	    || { tail -n 20 $$report.log; exit 1; }; \
+	  cat $$report.tsv; \
+	done
 
 margin-table: port-margins
 	$(MARGIN_TABLE) --update $(HANDOFF_NOTES)

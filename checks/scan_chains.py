@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import itertools
 import re
 import sys
@@ -657,7 +658,7 @@ def trace_chain(model, index):
         net = model.pin_net(instance, result[1])
 
 
-def check(netlist, cells, chain_count):
+def check(netlist, cells, chain_count, off_chain):
     model = ShiftModel(netlist, cells)
     chains = [trace_chain(model, index) for index in range(chain_count)]
     faults = []
@@ -716,8 +717,14 @@ def check(netlist, cells, chain_count):
             owners[instance.name].append(chain["index"])
     flops = [instance for instance in netlist.instances.values()
              if instance.cell != "assign" and cells[instance.cell].kind == "ff"]
+    for pattern in off_chain:
+        if not any(fnmatch.fnmatchcase(instance.name, pattern) for instance in flops):
+            faults.append(f"off-chain pattern {pattern} matches no flop")
     for instance in flops:
-        if not owners.get(instance.name):
+        listed = any(fnmatch.fnmatchcase(instance.name, pattern) for pattern in off_chain)
+        if listed and owners.get(instance.name):
+            faults.append(f"flop {instance.name} is listed as off the chains but is on chain {owners[instance.name]}")
+        elif not owners.get(instance.name) and not listed:
             faults.append(f"flop {instance.name} ({instance.cell}) is on no chain")
         elif len(owners[instance.name]) > 1:
             faults.append(f"flop {instance.name} is on chains {owners[instance.name]}")
@@ -772,12 +779,14 @@ def main():
     parser.add_argument("--chains", type=int, default=4)
     parser.add_argument("--parameters", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--off-chain", action="append", default=[],
+                        help="flops, by name pattern, that stay off the chains; each must match one")
     args = parser.parse_args()
 
     try:
         cells = load_cells(args.liberty)
         netlist = read_netlist(args.netlist, cells)
-        chains, flops, faults = check(netlist, cells, args.chains)
+        chains, flops, faults = check(netlist, cells, args.chains, args.off_chain)
     except NetlistError as error:
         print(f"scan chains: {error}", file=sys.stderr)
         return 2
@@ -786,6 +795,10 @@ def main():
     write_report(args.report, chains, flops, faults, netlist, cells)
     lengths = [len(chain["flops"]) for chain in chains]
     print(f"scan chains: {len(flops)} flops, chain lengths {' '.join(map(str, lengths))}")
+    off = [instance.name for instance in flops
+           if any(fnmatch.fnmatchcase(instance.name, pattern) for pattern in args.off_chain)]
+    if args.off_chain:
+        print(f"scan chains: {len(off)} flops off the chains as listed: {' '.join(sorted(off))}")
     for fault in faults:
         print(f"scan chains: FAULT {fault}")
     return 1 if faults else 0

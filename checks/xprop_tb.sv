@@ -29,10 +29,12 @@ module xprop_tb;
   // CONTROL OUTPUTS
   int errors = 0;
 
+  // spi_miso is released, so Z and nothing else, while spi_cs_n is high, and known while it is low.
   task automatic check_outputs(input string when);
-    if ($isunknown({host_valid, host_data, spi_miso, status_lock, status_irq, host_clk})) begin
-      $error("unknown control output %s: host_valid=%b host_data=%b spi_miso=%b status_lock=%b status_irq=%b",
-             when, host_valid, host_data, spi_miso, status_lock, status_irq);
+    if ($isunknown({host_valid, host_data, status_lock, status_irq, host_clk})
+        || (spi_cs_n ? spi_miso !== 1'bz : $isunknown(spi_miso))) begin
+      $error("control output unknown, or spi_miso not released with spi_cs_n high, %s: host_valid=%b host_data=%b spi_cs_n=%b spi_miso=%b status_lock=%b status_irq=%b",
+             when, host_valid, host_data, spi_cs_n, spi_miso, status_lock, status_irq);
       errors++;
     end
   endtask
@@ -77,7 +79,7 @@ module xprop_tb;
     end
 
     if (errors == 0) $display("XPROP PASS");
-    else $display("XPROP FAIL: %0d unknown outputs", errors);
+    else $display("XPROP FAIL: %0d wrong or unknown outputs", errors);
     $finish;
   end
 

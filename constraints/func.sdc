@@ -64,6 +64,14 @@ set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_
 set_output_delay -clock spi_clk -min 0.0 [get_ports spi_miso]
 set_output_delay -clock spi_clk -max 10.0 [get_ports spi_miso]
 
+# The pad drives spi_miso while spi_cs_n is low. spi_cs_n may fall only 5 ns before the first
+# rising edge, which carries the top bit of the command byte and no data from the chip, so the
+# enable is timed to the second rising edge. The release at the end of a frame is held to the same
+# edge. The testbench assertion miso_idle_at_first_edge holds this at the pins.
+set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -through [get_pins u_pad_spi_miso/c2p_en] -to [get_ports spi_miso]
+# The hold check stays at the launching SCK edge.
+set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -through [get_pins u_pad_spi_miso/c2p_en] -to [get_ports spi_miso]
+
 # SPI CROSSINGS
 # The transfer register changes only with its toggle, and the core uses it only after the toggle
 # has passed the two-flop synchronizer u_toggle_sync, two core edges or more later. One core period
@@ -101,8 +109,7 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports {line_sync frame_sync 
 set_false_path -hold -from [get_ports {line_sync frame_sync rst_n}]
 
 # STATUS OUTPUTS
-# status_irq comes from a register and status_lock from the PLL's lock flop ANDed with RUN, and the
-# FPGA reads both as levels without a clock.
+# status_irq and status_lock come from registers, and the FPGA reads both as levels without a clock.
 set_max_delay 10.0 -ignore_clock_latency -to [get_ports {status_lock status_irq}]
 # Hold has no meaning for an output read without a clock.
 set_false_path -hold -to [get_ports {status_lock status_irq}]

@@ -2,12 +2,14 @@ Clock tree and hold closure
 ===========================
 
 One pad, ``adc_clk``, clocks the whole chip. In functional mode it is ``core_clk`` (100 MHz) for
-4,000 flops, the nine SRAM clock pins and the forwarded ``host_clk``. The 57 flops and the lockup
+4,001 flops, the nine SRAM clock pins and the forwarded ``host_clk``. The 57 flops and the lockup
 latch of the SPI domain run on ``spi_sck``. In test mode the same pad carries the 25 MHz scan clock
 to every flop, the SPI domain included. This note describes the tree as built, where hold repair
 put its delay cells, and the margin each group keeps. The figures are from the routed database of
 the released chip, read by the timer on the hand-off SPEF, which equals the sign-off's extraction
-(release 1.0, commit ``d552f4d``).
+(release 1.1). Release 1.1 is an ECO that kept release 1.0's tree as it was. It added one sink,
+the ``status_lock`` register, on the leaf nearest to it that had room under the fanout limit, and
+no delay cell. The 29 spare registers have their clocks tied low and are no sinks.
 
 Structure
 ---------
@@ -35,7 +37,7 @@ Structure
   (64x64) and 0.047 ns (1024x32) at the slow corner, against the plan's 0.2 ns.
 - **Forwarded clock.** ``host_clk`` is ``core_clk`` inverted in the core and driven out through its
   own 16 mA pad on the east side. It is timed as a generated clock on its port, and the host port
-  registers are balanced with the core flops (skew 0.058 ns in their group at the slow corner).
+  registers are balanced with the core flops (skew 0.057 ns in their group at the slow corner).
 
 Arrivals and margins by group
 -----------------------------
@@ -67,16 +69,16 @@ Slow corner (1.08 V, 125 C):
    * - host port registers
      - 9
      - 1.844 to 1.901
-     - 0.058
-     - +2.941
-     - +0.602
+     - 0.057
+     - +2.939
+     - +0.601
      - 0
    * - 64x64 macros
      - 3
      - 1.800 to 1.819
      - 0.019
-     - +6.305
-     - +0.489
+     - +6.304
+     - +0.490
      - 2,912
    * - 1024x32 macros
      - 6
@@ -86,11 +88,11 @@ Slow corner (1.08 V, 125 C):
      - +0.448
      - 6,122
    * - core flops
-     - 3,959
+     - 3,960
      - 1.795 to 1.996
      - 0.201
      - +0.788
-     - +0.254
+     - +0.253
      - 40
 
 Fast corner (1.32 V, -40 C):
@@ -114,17 +116,17 @@ Fast corner (1.32 V, -40 C):
      - 1,524
    * - host port registers
      - 9
-     - 0.784 to 0.801
+     - 0.785 to 0.801
      - 0.017
-     - +7.364
+     - +7.363
      - +0.203
      - 0
    * - 64x64 macros
      - 3
      - 0.750 to 0.751
      - 0.001
-     - +8.444
-     - +0.134
+     - +8.443
+     - +0.135
      - 2,912
    * - 1024x32 macros
      - 6
@@ -134,7 +136,7 @@ Fast corner (1.32 V, -40 C):
      - +0.135
      - 6,122
    * - core flops
-     - 3,959
+     - 3,960
      - 0.762 to 0.834
      - 0.072
      - +4.693
@@ -165,7 +167,8 @@ Hold buffers
 Hold is repaired once, after the tree, on placement parasitics: first in functional mode at both
 corners with a margin of 0.05 ns, and 0.1 ns on the SRAM inputs, whose hold times rise steeply with
 slew, then again with scan mode added, so that shift paths with ``scan_en`` free are covered. The
-delay cells come to 11,224 um2, 2.11% of the standard-cell area against the plan's 8%.
+delay cells come to 11,224 um2, 2.09% of the standard-cell area against the plan's 8% (2.11% in
+release 1.0, before the ECO's spare cells added to that area).
 
 - **SRAM inputs** take 9,034 um2, four fifths of the total, which is a little over one delay cell
   for each of the roughly 490 driven address, data and enable pins. The macros' hold times rise

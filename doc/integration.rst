@@ -16,11 +16,12 @@ the west side, 19 to 36 east along the south side, 37 to 54 up the east side and
 the north side. The die is mounted with its west side along pins 1 to 18, and each pad is bonded to
 the pin of the same number.
 
-There are 54 signal pads (41 inputs in ``sg13g2_IOPadIn`` cells, 13 outputs in
-``sg13g2_IOPadOut16mA`` cells, 16 mA drive) and 18 supply pads: four ``VDD`` (core, 1.2 V), four
-``VSS``, five ``IOVDD`` (pads, 3.3 V) and five ``IOVSS``. Signal pads switch at the ``IOVDD``
-level, so the ADC, the FPGA and the SPI master must drive and accept 3.3 V levels. Every output is
-push-pull, with no tri-state.
+There are 54 signal pads (41 inputs in ``sg13g2_IOPadIn`` cells, 12 outputs in
+``sg13g2_IOPadOut16mA`` cells and ``spi_miso`` in a ``sg13g2_IOPadTriOut16mA`` cell, all 16 mA drive)
+and 18 supply pads: four ``VDD`` (core, 1.2 V), four ``VSS``, five ``IOVDD`` (pads, 3.3 V) and five
+``IOVSS``. Signal pads switch at the ``IOVDD`` level, so the ADC, the FPGA and the SPI master must
+drive and accept 3.3 V levels. Every output but ``spi_miso`` is push-pull. ``spi_miso`` is high
+impedance while ``spi_cs_n`` is high, so the MISO line can be shared with other SPI devices.
 
 The pad supply runs round the ring by abutment. The west and south sides, which carry only inputs,
 have no ``IOVDD`` or ``IOVSS`` pads and draw the pad supply through the ring from the east and
@@ -33,82 +34,82 @@ from the description table ``flow/pad_uses.tsv``, keyed by port or supply net.
 
 .. PAD LIST: generated from the routed layout by flow/handoff_tables.py, do not edit
 
-=== ============ ===== =================== ====== ============ ====================================== =============================
-pad name         side  cell                dir    type         function                               test mode
-=== ============ ===== =================== ====== ============ ====================================== =============================
-1   adc_d0[7]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 7
-2   adc_d0[6]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 6
-3   adc_d0[5]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 5
-4   adc_d0[4]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 4
-5   adc_d0[3]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 3
-6   adc_d0[2]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 2
-7   adc_d0[1]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 1
-8   adc_d0[0]    west  sg13g2_IOPadIn      in     input        ADC channel 0 (laser sync), bit 0
-9   VSS          west  sg13g2_IOPadVss     ground core ground  core return
-10  adc_clk      west  sg13g2_IOPadIn      in     input        ADC sample clock, 100 MHz, core clock  scan clock, 25 MHz
-11  adc_d1[7]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 7
-12  adc_d1[6]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 6
-13  adc_d1[5]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 5
-14  adc_d1[4]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 4
-15  adc_d1[3]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 3
-16  adc_d1[2]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 2
-17  adc_d1[1]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 1
-18  adc_d1[0]    west  sg13g2_IOPadIn      in     input        ADC channel 1 (detector 1), bit 0
-19  adc_d2[0]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 0
-20  adc_d2[1]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 1
-21  adc_d2[2]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 2
-22  adc_d2[3]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 3
-23  adc_d2[4]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 4
-24  adc_d2[5]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 5
-25  adc_d2[6]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 6
-26  adc_d2[7]    south sg13g2_IOPadIn      in     input        ADC channel 2 (detector 2), bit 7
-27  VDD          south sg13g2_IOPadVdd     power  core supply  1.2 V
-28  VSS          south sg13g2_IOPadVss     ground core ground  core return
-29  adc_d3[0]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 0      scan_in[0], chain 0
-30  adc_d3[1]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 1      scan_in[1], chain 1
-31  adc_d3[2]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 2      scan_in[2], chain 2
-32  adc_d3[3]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 3      scan_in[3], chain 3
-33  adc_d3[4]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 4
-34  adc_d3[5]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 5
-35  adc_d3[6]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 6
-36  adc_d3[7]    south sg13g2_IOPadIn      in     input        ADC channel 3 (detector 3), bit 7
-37  IOVSS        east  sg13g2_IOPadIOVss   ground pad ground   pad return
-38  IOVDD        east  sg13g2_IOPadIOVdd   power  pad supply   3.3 V
-39  VSS          east  sg13g2_IOPadVss     ground core ground  core return
-40  VDD          east  sg13g2_IOPadVdd     power  core supply  1.2 V
-41  IOVDD        east  sg13g2_IOPadIOVdd   power  pad supply   3.3 V
-42  IOVSS        east  sg13g2_IOPadIOVss   ground pad ground   pad return
-43  IOVDD        east  sg13g2_IOPadIOVdd   power  pad supply   3.3 V
-44  host_data[0] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 0                  scan_out[0], chain 0
-45  host_data[1] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 1                  scan_out[1], chain 1
-46  host_data[2] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 2                  scan_out[2], chain 2
-47  host_data[3] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 3                  scan_out[3], chain 3
-48  host_clk     east  sg13g2_IOPadOut16mA out    16 mA output forwarded clock, adc_clk inverted      scan clock inverted
-49  host_valid   east  sg13g2_IOPadOut16mA out    16 mA output host port byte valid
-50  host_data[4] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 4
-51  host_data[5] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 5
-52  host_data[6] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 6
-53  host_data[7] east  sg13g2_IOPadOut16mA out    16 mA output host port byte, bit 7
-54  IOVSS        east  sg13g2_IOPadIOVss   ground pad ground   pad return
-55  IOVSS        north sg13g2_IOPadIOVss   ground pad ground   pad return
-56  status_irq   north sg13g2_IOPadOut16mA out    16 mA output interrupt request
-57  status_lock  north sg13g2_IOPadOut16mA out    16 mA output PLL locked (STATUS.LOCK)
-58  VDD          north sg13g2_IOPadVdd     power  core supply  1.2 V
-59  IOVDD        north sg13g2_IOPadIOVdd   power  pad supply   3.3 V
-60  spi_miso     north sg13g2_IOPadOut16mA out    16 mA output SPI data out
-61  spi_mosi     north sg13g2_IOPadIn      in     input        SPI data in
-62  spi_cs_n     north sg13g2_IOPadIn      in     input        SPI chip select, active low
-63  spi_sck      north sg13g2_IOPadIn      in     input        SPI clock, mode 0, up to 20 MHz        not used
-64  VSS          north sg13g2_IOPadVss     ground core ground  core return
-65  IOVSS        north sg13g2_IOPadIOVss   ground pad ground   pad return
-66  frame_sync   north sg13g2_IOPadIn      in     input        frame start, rising edge, asynchronous
-67  line_sync    north sg13g2_IOPadIn      in     input        line start, rising edge, asynchronous
-68  IOVDD        north sg13g2_IOPadIOVdd   power  pad supply   3.3 V
-69  VDD          north sg13g2_IOPadVdd     power  core supply  1.2 V
-70  scan_en      north sg13g2_IOPadIn      in     input        low in operation                       high to shift, low to capture
-71  test_mode    north sg13g2_IOPadIn      in     input        low in operation                       high
-72  rst_n        north sg13g2_IOPadIn      in     input        chip reset, active low, asynchronous   drives every reset
-=== ============ ===== =================== ====== ============ ====================================== =============================
+=== ============ ===== ====================== ====== ====================== ======================================================= =============================
+pad name         side  cell                   dir    type                   function                                                test mode
+=== ============ ===== ====================== ====== ====================== ======================================================= =============================
+1   adc_d0[7]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 7
+2   adc_d0[6]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 6
+3   adc_d0[5]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 5
+4   adc_d0[4]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 4
+5   adc_d0[3]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 3
+6   adc_d0[2]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 2
+7   adc_d0[1]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 1
+8   adc_d0[0]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 0
+9   VSS          west  sg13g2_IOPadVss        ground core ground            core return
+10  adc_clk      west  sg13g2_IOPadIn         in     input                  ADC sample clock, 100 MHz, core clock                   scan clock, 25 MHz
+11  adc_d1[7]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 7
+12  adc_d1[6]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 6
+13  adc_d1[5]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 5
+14  adc_d1[4]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 4
+15  adc_d1[3]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 3
+16  adc_d1[2]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 2
+17  adc_d1[1]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 1
+18  adc_d1[0]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 0
+19  adc_d2[0]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 0
+20  adc_d2[1]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 1
+21  adc_d2[2]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 2
+22  adc_d2[3]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 3
+23  adc_d2[4]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 4
+24  adc_d2[5]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 5
+25  adc_d2[6]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 6
+26  adc_d2[7]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 7
+27  VDD          south sg13g2_IOPadVdd        power  core supply            1.2 V
+28  VSS          south sg13g2_IOPadVss        ground core ground            core return
+29  adc_d3[0]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 0                       scan_in[0], chain 0
+30  adc_d3[1]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 1                       scan_in[1], chain 1
+31  adc_d3[2]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 2                       scan_in[2], chain 2
+32  adc_d3[3]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 3                       scan_in[3], chain 3
+33  adc_d3[4]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 4
+34  adc_d3[5]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 5
+35  adc_d3[6]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 6
+36  adc_d3[7]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 7
+37  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             pad return
+38  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             3.3 V
+39  VSS          east  sg13g2_IOPadVss        ground core ground            core return
+40  VDD          east  sg13g2_IOPadVdd        power  core supply            1.2 V
+41  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             3.3 V
+42  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             pad return
+43  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             3.3 V
+44  host_data[0] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 0                                   scan_out[0], chain 0
+45  host_data[1] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 1                                   scan_out[1], chain 1
+46  host_data[2] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 2                                   scan_out[2], chain 2
+47  host_data[3] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 3                                   scan_out[3], chain 3
+48  host_clk     east  sg13g2_IOPadOut16mA    out    16 mA output           forwarded clock, adc_clk inverted                       scan clock inverted
+49  host_valid   east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte valid
+50  host_data[4] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 4
+51  host_data[5] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 5
+52  host_data[6] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 6
+53  host_data[7] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 7
+54  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             pad return
+55  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             pad return
+56  status_irq   north sg13g2_IOPadOut16mA    out    16 mA output           interrupt request
+57  status_lock  north sg13g2_IOPadOut16mA    out    16 mA output           PLL locked, from a register (STATUS.LOCK a cycle later)
+58  VDD          north sg13g2_IOPadVdd        power  core supply            1.2 V
+59  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             3.3 V
+60  spi_miso     north sg13g2_IOPadTriOut16mA out    16 mA tri-state output SPI data out, high impedance while spi_cs_n is high     driven while spi_cs_n is low
+61  spi_mosi     north sg13g2_IOPadIn         in     input                  SPI data in
+62  spi_cs_n     north sg13g2_IOPadIn         in     input                  SPI chip select, active low
+63  spi_sck      north sg13g2_IOPadIn         in     input                  SPI clock, mode 0, up to 20 MHz                         not used
+64  VSS          north sg13g2_IOPadVss        ground core ground            core return
+65  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             pad return
+66  frame_sync   north sg13g2_IOPadIn         in     input                  frame start, rising edge, asynchronous
+67  line_sync    north sg13g2_IOPadIn         in     input                  line start, rising edge, asynchronous
+68  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             3.3 V
+69  VDD          north sg13g2_IOPadVdd        power  core supply            1.2 V
+70  scan_en      north sg13g2_IOPadIn         in     input                  low in operation                                        high to shift, low to capture
+71  test_mode    north sg13g2_IOPadIn         in     input                  low in operation                                        high
+72  rst_n        north sg13g2_IOPadIn         in     input                  chip reset, active low, asynchronous                    drives every reset
+=== ============ ===== ====================== ====== ====================== ======================================================= =============================
 
 .. END OF PAD LIST
 
@@ -134,7 +135,9 @@ constraints. Outputs are timed into 10 pF each.
        the rising edge of ``spi_sck``
    * - ``spi_miso``
      - launched on the falling edge of ``spi_sck`` and valid 15 ns later, which leaves the master
-       10 ns before the next rising edge at 20 MHz
+       10 ns before the next rising edge at 20 MHz. Driven at most 6.3 ns after ``spi_cs_n`` falls
+       and released at most 3.7 ns after it rises (slow corner, 10 pF), so the line is driven from
+       the second rising edge of a frame on
    * - ``line_sync``, ``frame_sync``
      - asynchronous, active on the rising edge, high for at least 30 ns. Rising edges of
        ``line_sync`` at least 32 ``adc_clk`` periods apart
@@ -150,8 +153,8 @@ read as levels.
 Margins
 ~~~~~~~
 
-The figures are from the routed database of the sign-off run on commit ``d552f4d`` and its hand-off
-SPEF, which equals the sign-off's extraction. The timer reads one corner a session and gives the
+The figures are from the routed database of release 1.1 and its hand-off SPEF, which equals the
+sign-off's extraction. The README names the commit of the release run. The timer reads one corner a session and gives the
 worst slack (ns) of each interface against the budgets above. The slow corner is 1.08 V and 125 C
 (pads at 3.0 V), the fast corner 1.32 V and -40 C (pads at 3.6 V). Both take 5% on-chip variation,
 0.3 ns setup and 0.05 ns hold uncertainty. Inputs are driven by the kit's ``sg13g2_buf_4`` model.
@@ -170,16 +173,16 @@ interface                                     setup, slow hold, slow  setup, fas
 ============================================= =========== =========== =========== ===========
 ADC inputs at ``adc_clk``                     +3.73       +0.73       +4.61       +0.86
 host port outputs at ``host_clk``             +0.81       +2.65       +1.05       +3.16
-``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.43       +3.47       +4.17       +4.32
-``spi_miso`` at ``spi_sck``                   +7.37       +31.18      +11.60      +27.37
-``line_sync``, ``frame_sync``, ``rst_n``      +5.67       not checked +8.23       not checked
-``status_lock``, ``status_irq``               +1.84       not checked +6.82       not checked
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.39       +3.51       +4.16       +4.33
+``spi_miso`` at ``spi_sck``                   +7.32       +7.61       +11.57      +6.00
+``line_sync``, ``frame_sync``, ``rst_n``      +5.66       not checked +8.23       not checked
+``status_lock``, ``status_irq``               +4.35       not checked +7.66       not checked
 every path, functional mode                   +0.79       +0.25       +1.05       +0.09
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.32      +4.74       +10.01      +4.87
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.32      +4.74       +10.02      +4.87
 test mode: ``scan_en``                        +6.69       +4.74       +8.78       +4.76
 test mode: ``rst_n``                          +7.78       +3.97       +8.95       +4.52
 test mode: ``scan_out`` on ``host_data[3:0]`` +20.24      +6.62       +25.88      +2.54
-every path, test mode                         +1.80       +0.25       +6.35       +0.09
+every path, test mode                         +1.74       +0.25       +6.32       +0.09
 ============================================= =========== =========== =========== ===========
 
 Edges at the pins, ns, early to late:
@@ -193,8 +196,9 @@ edge                                                slow         fast
 
 .. END OF PORT MARGINS
 
-The hold figure of ``spi_miso`` is large because the pin changes on the falling edge of ``spi_sck``,
-half a period after the master has sampled.
+The hold figure of ``spi_miso`` is that of the pad's enable, which follows ``spi_cs_n``. The data
+itself changes on the falling edge of ``spi_sck``, half a period after the master has sampled.
+``make miso-enable`` gives the enable and release delays of the specification's shared MISO table.
 
 Forwarded host clock
 --------------------
@@ -247,8 +251,8 @@ Frames are mode 0, most significant bit first, at up to 20 MHz. The first byte i
   rising edges of ``spi_sck``, and ``spi_cs_n`` stays high for at least 50 ns between frames. The
   chip's timing of the first bit and of its chip-select synchronizer relies on these three rules.
 - A frame that ends early has no effect beyond a read already made.
-- ``spi_miso`` is always driven, low outside read data, so the chip cannot share a MISO line with
-  other slaves without an external buffer.
+- ``spi_miso`` is driven only while ``spi_cs_n`` is low, and low outside read data. At the first
+  rising edge of a frame the line may still be released, and from the second on it is driven.
 
 Test mode and scan
 ------------------
@@ -288,8 +292,9 @@ With ``test_mode`` high, ``adc_clk`` is the scan clock of every flop, the SPI do
      - 1,014
      - core flops
 
-Every one of the 4,056 flops is on a chain, and the shift latency equals the flop count, so a load
-takes 1,014 scan clocks. The scan clock is 25 MHz (40 ns). The tester drives inputs 5 ns to 10 ns
+Every one of the 4,056 flops of release 1.0 is on a chain. The ``status_lock`` register that
+release 1.1 added by ECO is not, nor are the 29 spare registers, whose clocks are tied low. The
+shift latency equals the chained flop count, so a load takes 1,014 scan clocks. The scan clock is 25 MHz (40 ns). The tester drives inputs 5 ns to 10 ns
 after the rising edge of ``adc_clk`` and needs outputs valid 10 ns before the next rising edge. The
 test-mode rows of the margin table are measured against these figures.
 
@@ -304,10 +309,9 @@ Known limits
   SPI master's own output timing enters only through the budgets.
 - The margins are read on the hand-off SPEF, which equals the sign-off's extraction. The
   sign-off's slack check is the judge of timing.
-- ``spi_miso`` cannot be tri-stated.
-- ``status_lock`` is the PLL's lock flop ANDed with ``CONTROL.RUN`` ahead of its pad. If ``RUN`` is
-  cleared at the edge at which the lock flop is set, the pin can pulse high for the skew between the
-  two flops. The FPGA should read it as a level, not as an edge.
+- The kit's tri-state pads are characterized up to 10 pF, the board load itself. With the pad's own
+  0.25 pF, ``spi_miso``'s delays are extrapolated about 3% past the tables.
+- The ``status_lock`` register is not on a scan chain. It is seen at its pin in test mode.
 - Scan is tested by shifting alone. No test patterns are delivered, capture runs at the 25 MHz scan
   clock only, and there is no scan compression.
 - The memories' test ports are tied off. The coefficient memories can be written and read back over

@@ -186,7 +186,7 @@ Positions are relative to the core edges.
 Clocking
 --------
 
-``adc_clk`` enters in the middle of the west side and feeds 4,056 flops, the nine macro clock
+``adc_clk`` enters in the middle of the west side and feeds 4,057 flops, the nine macro clock
 pins, the ADC and host port registers, and ``host_clk``, which is the core clock inverted so the FPGA
 samples in the middle of each byte. In test mode the same pad carries the 25 MHz scan clock, and a
 clock mux puts the SPI domain on it.
@@ -273,6 +273,68 @@ the SPI domain's flops from the core's within a chain. ``scan_en`` and ``test_mo
 No chain ends on a synchronizer's first stage. In test mode ``adc_d3[3:0]`` carry the scan inputs and
 ``host_data[3:0]`` the scan outputs.
 
+Engineering changes
+-------------------
+
+Release 1.1 is an ECO on the routed database of release 1.0, which keeps its placement, clock tree
+and closure. The database is rebuilt from release 1.0's own commit and must equal the released DEF.
+The new RTL is synthesized, and ``flow/eco_cones.py`` takes the fan-in cones of the changed points
+from that netlist: the new ``status_lock`` register and the two pad pins whose drivers changed. The
+cones stop at registers, pads, macros and RTL-placed cells, which keep their names in the database,
+and pass through buffers and inverter pairs. A signal that a cone takes from the database is joined
+at its nearest buffered copy with room under the fanout limit of 8, and a clock pin at a leaf of the
+tree. The ``spi_miso`` pad is replaced at the same place by the tri-state pad. New cells go into the
+free sites nearest the middle of their pins, taking out the fill under them, with every existing
+cell left where it is. Only nets whose pins changed lose their wires and are routed again.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO also places spare cells for later metal-only fixes. A cluster goes on each point of a 200 um
+grid over the core where at least 150 logic cells lie within the 120 um square around it, which puts
+29 clusters over the logic and none in the macro rows or the empty channels. Each cluster holds the
+cells below, placed in the free sites nearest its point, and three ``sg13g2_tielo`` cells that tie
+every input low, eight inputs to a tie. The register's clock is tied low too, so it stays off the
+clock tree, and its reset holds it at 0. Outputs are left open, and the cells are marked dont_touch so
+that no repair resizes or removes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - cell
+     - per cluster
+     - chip
+   * - ``sg13g2_dfrbpq_1`` (register with reset)
+     - 1
+     - 29
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 29
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 58
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 58
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 29
+   * - ``sg13g2_inv_1``
+     - 2
+     - 58
+   * - ``sg13g2_buf_1``
+     - 1
+     - 29
+   * - ``sg13g2_tielo``
+     - 3
+     - 87
+
+The ECO stage's log lists each cluster's position. A metal-only fix takes the nearest cluster's cells:
+their inputs are cut from the tie net and joined to the nets of the fix, and their outputs to the
+loads, by new wires on Metal1 and above. Base layers, cells and fill stay as they are, so such a
+change is signed off with ``base_layers`` kept in ``[frozen]``.
+
 Power
 -----
 
@@ -291,11 +353,12 @@ Budgets
    * - item
      - budget
    * - cells
-     - 25,987 synthesized at ``TAPS`` = 8 in the released chip, about 31% of them in the three
-       matched filters, and 32,780 placed with scan, clock tree, repair and ties. The first estimate was 32,000 synthesized at
+     - 25,965 synthesized at ``TAPS`` = 8 for release 1.1 (25,987 for release 1.0), about 31% of
+       them in the three matched filters, and 33,161 placed with scan, clock tree, repair, ties and
+       the ECO's 377 spare and tie cells (32,780 in release 1.0). The first estimate was 32,000 synthesized at
        ``TAPS`` = 6 with 40% in the filters. Synthesis gave 23,821 at ``TAPS`` = 6 with 26% in the
        filters, because the 9x8 products and their adder tree map to fewer cells than estimated and the
-       design has 4,056 flops where 5,000 were assumed. The locked ``cells`` limit of 64,000 is a
+       design has 4,057 flops where 5,000 were assumed. The locked ``cells`` limit of 64,000 is a
        ceiling of twice the first estimate, because synthesis settings alone move the count by half
    * - standard-cell area
      - 0.60 to 0.72 mm2 with scan, tree and repair

@@ -64,6 +64,15 @@ foreach port [get_ports {host_data* host_valid}] {
 # Arrivals count from the clock pad's bond pin, so the board's driver model stays out.
 set clock_pad [pad_of $block adc_clk]
 set pad_arrival [get_property [lindex [get_pins [$clock_pad getName]/pad] 0] arrival_max_rise]
+# Spare registers have their clock tied low and are no sinks.
+proc is_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return 1
+  }
+  return [string match sg13g2_tie* [[[[$net getFirstOutput] getInst] getMaster] getName]]
+}
+
 set sinks {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -71,7 +80,7 @@ foreach inst [$block getInsts] {
     lappend sinks [list macro_64x64 [$inst getName]/A_CLK [$inst getName]]
   } elseif {$master eq $line_macro} {
     lappend sinks [list macro_1024x32 [$inst getName]/A_CLK [$inst getName]]
-  } elseif {[$inst findITerm SCD] ne "NULL"} {
+  } elseif {[string match sg13g2_*dfr* $master] && ![is_tied [$inst findITerm CLK]]} {
     set group [expr {[dict exists $group_of [$inst getName]] ? [dict get $group_of [$inst getName]] : "core_flops"}]
     lappend sinks [list $group [$inst getName]/CLK [$inst getName]]
   }

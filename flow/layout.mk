@@ -91,11 +91,26 @@ export METAL3_ADJUSTMENT  ?= 0.5
 export UPPER_ADJUSTMENT   ?= 0.15
 
 # ECO
+# The patch's points: the new status register, and the two pad pins whose fan-in changed.
+ECO_DIR                   ?= $(BUILD)/eco
+ECO_REGISTERS             ?= u_core.status_lock_pin
+ECO_PINS                  ?= u_pad_status_lock/c2p u_pad_spi_miso/c2p_en
 export ECO_DELAY_CELL     ?= sg13g2_dlygate4sd3_1
-export ECO_SETUP_ROOM     ?= 1.0
+export ECO_MAX_FANOUT     ?= 8
+export ECO_PLACE_RADIUS   ?= 100
 
-# The GDS, the views and the reports take the last stage that holds the whole chip.
-export FINAL_STAGE        ?= 5_final
+# SPARE CELLS
+# About 30 clusters over the logic of the core, each of ten cells and three tie cells.
+export SPARE_PITCH        ?= 200
+export SPARE_REACH        ?= 40
+export SPARE_NEIGHBOURS   ?= 150
+export SPARE_TIE_FANOUT   ?= 8
+export SPARE_CELLS        ?= sg13g2_dfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+                             sg13g2_a21oi_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1
+
+# The GDS, the views and the reports take the ECO's final database.
+export FINAL_DIR          ?= $(ECO_DIR)
+export FINAL_STAGE        ?= 6_final
 
 # STAGES
 # A stage that fails leaves no database behind, so make starts again from it.
@@ -138,9 +153,29 @@ $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_1_groute.odb $(LAYOUT_SETUP) flow/rou
 $(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_route.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/finish.tcl
 	$(call run_stage,5_final,finish)
 
-# Repairs on the routed chip, rerouting only the nets they touch.
-$(LAYOUT_DIR)/5_eco.odb: $(LAYOUT_DIR)/5_final.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/eco.tcl
-	$(call run_stage,5_eco,eco)
+# ECO ON RELEASE 1.0
+# The patch's cones are read from the resynthesized netlist. The stage starts from release 1.0's
+# routed database and reroutes only the nets it touches.
+ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+
+$(ECO_DIR)/cones.tcl: $(LAYOUT_NETLIST) flow/eco_cones.py flow/layout.mk
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) flow/eco_cones.py --netlist $(LAYOUT_NETLIST) --lef $(ECO_LEFS) $(addprefix --register ,$(ECO_REGISTERS)) \
+	  $(addprefix --pin ,$(ECO_PINS)) --output $@
+
+$(ECO_DIR)/6_eco.odb: $(BASE_LAYOUT)/5_final.odb $(ECO_DIR)/cones.tcl $(LAYOUT_SETUP) flow/eco.tcl flow/eco_sites.tcl \
+    flow/eco_patch.tcl flow/eco_spares.tcl flow/eco_route.tcl
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@rm -f $@
+	LAYOUT_DIR=$(ECO_DIR) ECO_START=$(BASE_LAYOUT)/5_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl $(PNR) -exit flow/eco.tcl \
+	  > $(ECO_DIR)/logs/6_eco.log 2>&1 || (tail -n 30 $(ECO_DIR)/logs/6_eco.log; exit 1)
+	@grep -h "^stage \|^ECO [a-z]*:" $(ECO_DIR)/logs/6_eco.log || true
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_eco.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/finish.tcl
+	LAYOUT_DIR=$(ECO_DIR) FINISH_FROM=6_eco FINISH_TO=6_final $(PNR) -exit flow/finish.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
+	  || (tail -n 30 $(ECO_DIR)/logs/6_final.log; exit 1)
+	@grep -h "^stage " $(ECO_DIR)/logs/6_final.log || true
 
 # GDS
 # Cell layouts come from the kit. The bond pads are cells of the database, streamed with the
@@ -151,27 +186,27 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
   $(SRAM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds
 
-$(LAYOUT_DIR)/stanwood.gds: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/gds_merge.py
-	KLAYOUT_TECH_DIR=$(KLAYOUT_TECH_DIR) KLAYOUT=$(KLAYOUT) $(PYTHON_EXE) flow/gds_merge.py --def $(LAYOUT_DIR)/$(FINAL_STAGE).def \
-	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --map $(PLATFORM_DIR)/sg13g2.map --out $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
-	  || (tail -n 30 $(LAYOUT_DIR)/logs/gds.log; exit 1)
-	@tail -n 12 $(LAYOUT_DIR)/logs/gds.log
+$(FINAL_DIR)/stanwood.gds: $(FINAL_DIR)/$(FINAL_STAGE).odb flow/gds_merge.py
+	KLAYOUT_TECH_DIR=$(KLAYOUT_TECH_DIR) KLAYOUT=$(KLAYOUT) $(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DIR)/$(FINAL_STAGE).def \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --map $(PLATFORM_DIR)/sg13g2.map --out $@ > $(FINAL_DIR)/logs/gds.log 2>&1 \
+	  || (tail -n 30 $(FINAL_DIR)/logs/gds.log; exit 1)
+	@tail -n 12 $(FINAL_DIR)/logs/gds.log
 
 # HAND-OFF VIEWS
 # One session writes the abstract and the netlists, and one session a corner its SPEF and
 # timing model, so the corners run side by side under make -j. The constraints are handed over
 # as committed, with their reasons.
-VIEWS_DIR = $(LAYOUT_DIR)/views
-VIEWS_NOMINAL_SPEF = $(LAYOUT_DIR)/views_nominal.spef
+VIEWS_DIR = $(FINAL_DIR)/views
+VIEWS_NOMINAL_SPEF = $(FINAL_DIR)/views_nominal.spef
 VIEW_CORNERS = slow typ fast
-VIEW_FILES = $(LAYOUT_DIR)/stanwood.gds $(VIEWS_DIR)/stanwood.lef $(VIEWS_DIR)/stanwood.v $(VIEWS_DIR)/stanwood.pg.v \
+VIEW_FILES = $(FINAL_DIR)/stanwood.gds $(VIEWS_DIR)/stanwood.lef $(VIEWS_DIR)/stanwood.v $(VIEWS_DIR)/stanwood.pg.v \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stanwood_$(corner).lib $(VIEWS_DIR)/stanwood_$(corner).spef) \
   $(VIEWS_DIR)/stanwood_func.sdc $(VIEWS_DIR)/stanwood_scan.sdc
 
-$(VIEWS_DIR)/stanwood.lef $(VIEWS_DIR)/stanwood.v $(VIEWS_DIR)/stanwood.pg.v &: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/views_abstract.tcl
-	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
-	LAYOUT_CORNERS=slow $(PNR) -exit flow/views_abstract.tcl > $(LAYOUT_DIR)/logs/views_abstract.log 2>&1 \
-	  || (tail -n 30 $(LAYOUT_DIR)/logs/views_abstract.log; exit 1)
+$(VIEWS_DIR)/stanwood.lef $(VIEWS_DIR)/stanwood.v $(VIEWS_DIR)/stanwood.pg.v &: $(FINAL_DIR)/$(FINAL_STAGE).odb flow/views_abstract.tcl
+	@mkdir -p $(VIEWS_DIR) $(FINAL_DIR)/logs
+	LAYOUT_DIR=$(FINAL_DIR) LAYOUT_CORNERS=slow $(PNR) -exit flow/views_abstract.tcl > $(FINAL_DIR)/logs/views_abstract.log 2>&1 \
+	  || (tail -n 30 $(FINAL_DIR)/logs/views_abstract.log; exit 1)
 
 $(VIEWS_DIR)/func_undriven.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS_DIR)
@@ -179,14 +214,14 @@ $(VIEWS_DIR)/func_undriven.sdc: $(FUNC_SDC)
 
 # The open extractor reads the DEF as sign-off does and gives its SPEF line for line. The
 # router's own extraction read about 4% more wire capacitance.
-$(VIEWS_NOMINAL_SPEF): $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/views_extract.tcl
-	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
-	VIEWS_NOMINAL_SPEF=$@ openroad -no_init -exit flow/views_extract.tcl > $(LAYOUT_DIR)/logs/views_extract.log 2>&1 \
-	  || (tail -n 30 $(LAYOUT_DIR)/logs/views_extract.log; exit 1)
+$(VIEWS_NOMINAL_SPEF): $(FINAL_DIR)/$(FINAL_STAGE).odb flow/views_extract.tcl
+	@mkdir -p $(VIEWS_DIR) $(FINAL_DIR)/logs
+	LAYOUT_DIR=$(FINAL_DIR) VIEWS_NOMINAL_SPEF=$@ openroad -no_init -exit flow/views_extract.tcl > $(FINAL_DIR)/logs/views_extract.log 2>&1 \
+	  || (tail -n 30 $(FINAL_DIR)/logs/views_extract.log; exit 1)
 
-$(VIEWS_DIR)/stanwood_%.lib $(VIEWS_DIR)/stanwood_%.spef: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(VIEWS_NOMINAL_SPEF) $(VIEWS_DIR)/func_undriven.sdc flow/views.tcl
-	LAYOUT_CORNERS=$* VIEWS_NOMINAL_SPEF=$(VIEWS_NOMINAL_SPEF) $(PNR) -exit flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
-	  || (tail -n 30 $(LAYOUT_DIR)/logs/views_$*.log; exit 1)
+$(VIEWS_DIR)/stanwood_%.lib $(VIEWS_DIR)/stanwood_%.spef: $(FINAL_DIR)/$(FINAL_STAGE).odb $(VIEWS_NOMINAL_SPEF) $(VIEWS_DIR)/func_undriven.sdc flow/views.tcl
+	LAYOUT_DIR=$(FINAL_DIR) LAYOUT_CORNERS=$* VIEWS_NOMINAL_SPEF=$(VIEWS_NOMINAL_SPEF) $(PNR) -exit flow/views.tcl > $(FINAL_DIR)/logs/views_$*.log 2>&1 \
+	  || (tail -n 30 $(FINAL_DIR)/logs/views_$*.log; exit 1)
 
 $(VIEWS_DIR)/stanwood_func.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS_DIR)
@@ -206,69 +241,87 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/2_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/2_place.def LAYOUT_PICTURE=$@ LAYOUT_PICTURE_GRID=0 \
 	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/placed_picture.log 2>&1
 
-$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_DEF=$(LAYOUT_DIR)/$(FINAL_STAGE).def LAYOUT_PICTURE=$@ LAYOUT_PICTURE_GRID=0 \
-	  LAYOUT_PICTURE_WIDTH=800 openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/layout_picture.log 2>&1
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/$(FINAL_STAGE).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_DEF=$(FINAL_DIR)/$(FINAL_STAGE).def LAYOUT_PICTURE=$@ LAYOUT_PICTURE_GRID=0 \
+	  LAYOUT_PICTURE_WIDTH=800 openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/logs/layout_picture.log 2>&1
 
 # REPORTS ON THE ROUTED CHIP
 # One session a corner. The clock report reads the hand-off SPEF of its corner, which equals
 # sign-off's extraction, and also writes its figures and limits as JSON beside the table.
-$(LAYOUT_DIR)/reports/clock_groups_%.txt: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(VIEWS_DIR)/stanwood_%.spef flow/clock_report.tcl
+$(FINAL_DIR)/reports/clock_groups_%.txt: $(FINAL_DIR)/$(FINAL_STAGE).odb $(VIEWS_DIR)/stanwood_%.spef flow/clock_report.tcl
 	LAYOUT_CORNERS=$* LAYOUT_REPORT_ODB=$< LAYOUT_REPORT_SPEF=$(VIEWS_DIR)/stanwood_$*.spef LAYOUT_REPORT_FILE=$@ \
-	  LAYOUT_REPORT_COMMIT=$(COMMIT) $(PNR) -exit flow/clock_report.tcl > $(LAYOUT_DIR)/logs/clock_groups_$*.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/clock_groups_$*.log; exit 1)
+	  LAYOUT_REPORT_COMMIT=$(COMMIT) $(PNR) -exit flow/clock_report.tcl > $(FINAL_DIR)/logs/clock_groups_$*.log 2>&1 || (tail -n 30 $(FINAL_DIR)/logs/clock_groups_$*.log; exit 1)
 	@cat $@
 
-$(LAYOUT_DIR)/reports/timing_%.txt: $(LAYOUT_DIR)/$(FINAL_STAGE).odb $(SCAN_SDC) flow/timing_report.tcl
-	LAYOUT_CORNERS=$* LAYOUT_REPORT_ODB=$< LAYOUT_REPORT_SPEF=$(LAYOUT_DIR)/$(FINAL_STAGE).spef LAYOUT_REPORT_FILE=$@ \
-	  $(PNR) -exit flow/timing_report.tcl > $(LAYOUT_DIR)/logs/timing_$*.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/timing_$*.log; exit 1)
+$(FINAL_DIR)/reports/timing_%.txt: $(FINAL_DIR)/$(FINAL_STAGE).odb $(SCAN_SDC) flow/timing_report.tcl
+	LAYOUT_CORNERS=$* LAYOUT_REPORT_ODB=$< LAYOUT_REPORT_SPEF=$(FINAL_DIR)/$(FINAL_STAGE).spef LAYOUT_REPORT_FILE=$@ \
+	  $(PNR) -exit flow/timing_report.tcl > $(FINAL_DIR)/logs/timing_$*.log 2>&1 || (tail -n 30 $(FINAL_DIR)/logs/timing_$*.log; exit 1)
 	@grep -h "^timing" $@
 
 # A one-off trace of one mode at one corner: clock arrivals at TRACE_PINS and the ten worst hold
 # paths, on the sign-off extraction when TRACE_SPEF names it.
 TRACE_MODE   ?= func
 TRACE_CORNER ?= fast
-TRACE_SPEF   ?= $(LAYOUT_DIR)/$(FINAL_STAGE).spef
+TRACE_SPEF   ?= $(FINAL_DIR)/$(FINAL_STAGE).spef
 TRACE_PINS   ?=
 .PHONY: timing-trace
-timing-trace: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/timing_trace.tcl
+timing-trace: $(FINAL_DIR)/$(FINAL_STAGE).odb flow/timing_trace.tcl
 	LAYOUT_CORNERS=$(TRACE_CORNER) TRACE_MODE=$(TRACE_MODE) TRACE_PINS='$(TRACE_PINS)' LAYOUT_REPORT_ODB=$< \
-	  LAYOUT_REPORT_SPEF=$(TRACE_SPEF) LAYOUT_REPORT_FILE=$(LAYOUT_DIR)/reports/trace_$(TRACE_MODE)_$(TRACE_CORNER).txt \
-	  $(PNR) -exit flow/timing_trace.tcl > $(LAYOUT_DIR)/logs/trace_$(TRACE_MODE)_$(TRACE_CORNER).log 2>&1 \
-	  || (tail -n 30 $(LAYOUT_DIR)/logs/trace_$(TRACE_MODE)_$(TRACE_CORNER).log; exit 1)
-	@head -n 12 $(LAYOUT_DIR)/reports/trace_$(TRACE_MODE)_$(TRACE_CORNER).txt
+	  LAYOUT_REPORT_SPEF=$(TRACE_SPEF) LAYOUT_REPORT_FILE=$(FINAL_DIR)/reports/trace_$(TRACE_MODE)_$(TRACE_CORNER).txt \
+	  $(PNR) -exit flow/timing_trace.tcl > $(FINAL_DIR)/logs/trace_$(TRACE_MODE)_$(TRACE_CORNER).log 2>&1 \
+	  || (tail -n 30 $(FINAL_DIR)/logs/trace_$(TRACE_MODE)_$(TRACE_CORNER).log; exit 1)
+	@head -n 12 $(FINAL_DIR)/reports/trace_$(TRACE_MODE)_$(TRACE_CORNER).txt
+
+# The ten worst setup paths of each mode at the slow corner and hold paths at the fast corner, on
+# the hand-off SPEF, as tables for the run record.
+WORST_PATH_REPORTS = $(foreach mode,func scan,$(FINAL_DIR)/reports/setup_$(mode)_slow.tsv $(FINAL_DIR)/reports/hold_$(mode)_fast.tsv)
+
+$(FINAL_DIR)/reports/setup_%_slow.tsv: $(FINAL_DIR)/$(FINAL_STAGE).odb $(VIEWS_DIR)/stanwood_slow.spef flow/worst_paths.tcl
+	LAYOUT_CORNERS=slow REPORT_MODE=$* REPORT_DELAY=max LAYOUT_REPORT_ODB=$< LAYOUT_REPORT_SPEF=$(VIEWS_DIR)/stanwood_slow.spef \
+	  LAYOUT_REPORT_FILE=$@ $(PNR) -exit flow/worst_paths.tcl > $(FINAL_DIR)/logs/setup_$*_slow.log 2>&1 \
+	  || (tail -n 30 $(FINAL_DIR)/logs/setup_$*_slow.log; exit 1)
+
+$(FINAL_DIR)/reports/hold_%_fast.tsv: $(FINAL_DIR)/$(FINAL_STAGE).odb $(VIEWS_DIR)/stanwood_fast.spef flow/worst_paths.tcl
+	LAYOUT_CORNERS=fast REPORT_MODE=$* REPORT_DELAY=min LAYOUT_REPORT_ODB=$< LAYOUT_REPORT_SPEF=$(VIEWS_DIR)/stanwood_fast.spef \
+	  LAYOUT_REPORT_FILE=$@ $(PNR) -exit flow/worst_paths.tcl > $(FINAL_DIR)/logs/hold_$*_fast.log 2>&1 \
+	  || (tail -n 30 $(FINAL_DIR)/logs/hold_$*_fast.log; exit 1)
+
+$(FINAL_DIR)/reports/worst_paths.rst: $(WORST_PATH_REPORTS) flow/worst_paths.py
+	$(PYTHON) flow/worst_paths.py $(WORST_PATH_REPORTS) > $@
 
 # Static IR drop of the placed design, fed at the supply pads alone.
 $(LAYOUT_DIR)/reports/ir_VDD.csv: $(LAYOUT_DIR)/2_place.odb flow/ir_drop.tcl
 	LAYOUT_IR_ODB=$< $(PNR) -exit flow/ir_drop.tcl > $(LAYOUT_DIR)/logs/ir_drop.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/ir_drop.log; exit 1)
 	@grep -h "^Net\|^Percentage" $(LAYOUT_DIR)/logs/ir_drop.log
 
-.PHONY: floorplan place cts route finish eco layout gds views picture check-floorplan ir-drop clock-report timing-report clean-layout
+.PHONY: floorplan place cts route finish eco layout gds views picture check-floorplan ir-drop clock-report timing-report worst-paths clean-layout
 floorplan: $(LAYOUT_DIR)/1_pdn.odb $(LAYOUT_DIR)/floorplan.png
 place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/placed.png
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
 finish: $(LAYOUT_DIR)/5_final.odb
-eco: $(LAYOUT_DIR)/5_eco.odb
-layout: finish $(LAYOUT_DIR)/stanwood.gds
-gds: $(LAYOUT_DIR)/stanwood.gds
+eco: $(ECO_DIR)/6_final.odb
+layout: eco $(FINAL_DIR)/stanwood.gds
+gds: $(FINAL_DIR)/stanwood.gds
 views: $(VIEW_FILES)
-picture: $(LAYOUT_DIR)/layout.png
+picture: $(FINAL_DIR)/layout.png
 ir-drop: $(LAYOUT_DIR)/reports/ir_VDD.csv
-clock-report: $(LAYOUT_DIR)/reports/clock_groups_slow.txt $(LAYOUT_DIR)/reports/clock_groups_fast.txt
-timing-report: $(LAYOUT_DIR)/reports/timing_slow.txt $(LAYOUT_DIR)/reports/timing_fast.txt
+clock-report: $(FINAL_DIR)/reports/clock_groups_slow.txt $(FINAL_DIR)/reports/clock_groups_fast.txt
+timing-report: $(FINAL_DIR)/reports/timing_slow.txt $(FINAL_DIR)/reports/timing_fast.txt
+worst-paths: $(FINAL_DIR)/reports/worst_paths.rst
 
 check-floorplan: $(LAYOUT_DIR)/2_place.odb
 	$(PYTHON_EXE) flow/check_floorplan.py --def $(LAYOUT_DIR)/2_place.def --settings flow/layout.mk
 
 clean-layout:
-	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	rm -rf $(FINAL_DIR)/*.odb $(FINAL_DIR)/*.def $(FINAL_DIR)/logs $(FINAL_DIR)/reports
 
 # SUPPLY FEED POINTS
 # Sign-off's feed points follow the pad ring, so they are written from the routed database and
 # kept beside the sign-off configuration, which checks that the committed copy was rebuilt.
-$(LAYOUT_DIR)/power_sources.toml: $(LAYOUT_DIR)/$(FINAL_STAGE).odb flow/power_sources.tcl
-	LAYOUT_DB=$< POWER_SOURCES=$@ $(PNR) -exit flow/power_sources.tcl > $(LAYOUT_DIR)/logs/power_sources.log 2>&1 \
-	  || (tail -n 30 $(LAYOUT_DIR)/logs/power_sources.log; exit 1)
+$(FINAL_DIR)/power_sources.toml: $(FINAL_DIR)/$(FINAL_STAGE).odb flow/power_sources.tcl
+	LAYOUT_DB=$< POWER_SOURCES=$@ $(PNR) -exit flow/power_sources.tcl > $(FINAL_DIR)/logs/power_sources.log 2>&1 \
+	  || (tail -n 30 $(FINAL_DIR)/logs/power_sources.log; exit 1)
 
 .PHONY: power-sources
-power-sources: $(LAYOUT_DIR)/power_sources.toml
+power-sources: $(FINAL_DIR)/power_sources.toml

@@ -44,13 +44,13 @@ $(READBACK_DIR)/models.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stanwo
 	  || (tail -n 30 $(READBACK_DIR)/models.log; exit 1)
 	mv $@.new $@
 
-$(READBACK_DIR)/gds.txt: $(LAYOUT_DIR)/stanwood.gds flow/readback_gds.py
+$(READBACK_DIR)/gds.txt: $(FINAL_DIR)/stanwood.gds flow/readback_gds.py
 	@mkdir -p $(READBACK_DIR)
 	$(PYTHON_EXE) flow/readback_gds.py $< > $@.new && mv $@.new $@
 
 .PHONY: views-readback
 views-readback: $(READBACK_SLACKS) $(READBACK_DIR)/abstract.txt $(READBACK_DIR)/models.txt $(READBACK_DIR)/gds.txt
-	$(PYTHON) flow/readback_report.py --signoff $(READBACK_SIGNOFF)/report.json --def $(LAYOUT_DIR)/$(FINAL_STAGE).def \
+	$(PYTHON) flow/readback_report.py --signoff $(READBACK_SIGNOFF)/report.json --def $(FINAL_DIR)/$(FINAL_STAGE).def \
 	  --slacks $(READBACK_SLACKS) --abstract $(READBACK_DIR)/abstract.txt --models $(READBACK_DIR)/models.txt \
 	  --gds $(READBACK_DIR)/gds.txt --tolerance $(READBACK_TOLERANCE) > $(READBACK_DIR)/summary.rst; \
 	  status=$$?; cat $(READBACK_DIR)/summary.rst; exit $$status
