@@ -330,7 +330,32 @@ that no repair resizes or removes them.
      - 3
      - 87
 
-The ECO stage's log lists each cluster's position. A metal-only fix takes the nearest cluster's cells:
+The clusters sit at these grid points (die coordinates, um), each cell in the free site nearest its
+point:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - y
+     - x
+     - where
+   * - 444
+     - 842, 1042, 1242, 1442
+     - south band, above the ADC pads
+   * - 644, 844
+     - 442 to 1842 (8 points), 442 to 1642 (7 points)
+     - between the coefficient memories, where the filters sit
+   * - 1044, 1244
+     - 442
+     - west column, beside the memory rows
+   * - 1444
+     - 442 to 1842 (8 points)
+     - the channel between the memory rows: accumulators and readout
+
+The band between the north memory row and the north pads holds almost no logic (under 30 cells in
+any 120 um square), so it gets no cluster. The ECO stage's log lists each cluster with its position.
+A metal-only fix takes the nearest cluster's cells:
 their inputs are cut from the tie net and joined to the nets of the fix, and their outputs to the
 loads, by new wires on Metal1 and above. Base layers, cells and fill stay as they are, so such a
 change is signed off with ``base_layers`` kept in ``[frozen]``.

@@ -125,6 +125,15 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 531,926, 55.94%
      - Release 1.0
+   * - ``b416dbd``
+     - release 1.1 (ECO on 1.0), whole sign-off with ``--record``, OPEN on one tool item
+     - +0.788
+     - 0
+     - +0.088
+     - 0
+     - 0 router, 0 deck
+     - 536,204, 56.10%
+     - Release 1.1
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off
@@ -133,4 +142,5 @@ views and their read-back; Clock figures traced.
 The per-group clock tables of the routed chip, ``clock_groups_slow.txt`` and
 ``clock_groups_fast.txt``, are written by ``make clock-report`` on the hand-off SPEF, and ``make
 signoff`` compares them with the tables it regenerates. ``signoff.csv`` holds the main figures of
-the last run made with ``--record``, which the sign-off's record check compares.
+the last run made with ``--record`` (release 1.1's, on ``b416dbd``), which the sign-off's record check
+compares.

@@ -3,17 +3,17 @@ stanwood,bench_dwell_cycles,16
 stanwood,bench_laser_period_ps,31250
 stanwood,bench_missed_pulses,0
 stanwood,bench_pulses,2622
-stanwood,cell_area_um2,531926
+stanwood,cell_area_um2,536204
 stanwood,core_area_um2,2.72517e+06
 stanwood,die_area_um2,5.47476e+06
-stanwood,excepted_endpoints,1522
-stanwood,exceptions,16
-stanwood,hold_slack_ns,0.088177
+stanwood,excepted_endpoints,1524
+stanwood,exceptions,18
+stanwood,hold_slack_ns,0.088173
 stanwood,max_delays_ns,10
 stanwood,multicycles,12
 stanwood,period_ns,10
-stanwood,power_mw,23.2329
-stanwood,setup_slack_ns,0.788401
-stanwood,synth_cells,25987
-stanwood,timed_endpoints,29392
-stanwood,wire_length_um,1.82245e+06
+stanwood,power_mw,23.3412
+stanwood,setup_slack_ns,0.788398
+stanwood,synth_cells,25965
+stanwood,timed_endpoints,29396
+stanwood,wire_length_um,1.82935e+06

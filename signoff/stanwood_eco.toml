@@ -13,7 +13,9 @@ gds = "$layout/stanwood.gds"
 
 # ECO
 # Placement, clock tree, pins and outline stay those of release 1.0. The routing is not held,
-# since the router moves neighbours of the nets it reroutes.
+# since the router moves neighbours of the nets it reroutes. The spi_miso pad, replaced in place
+# by the tri-state pad of the same footprint, counts as a resized cell, which placement allows,
+# so it needs no entry below.
 [frozen]
 start = "$base/5_final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
