@@ -134,6 +134,15 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 536,204, 56.10%
      - Release 1.1
+   * - ``8c84706``
+     - release 1.1, whole sign-off, OPEN on one tool item, record passed
+     - +0.788
+     - 0
+     - +0.088
+     - 0
+     - 0 router, 0 deck
+     - 536,204, 56.10%
+     - Release 1.1
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off

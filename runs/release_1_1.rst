@@ -12,6 +12,19 @@ its placement, clock tree and closure. Three things changed:
 - 29 clusters of spare cells, 290 cells and 87 tie cells, lie over the logic of the core for later
   metal-only fixes (the plan, section Spare cells).
 
+The release run is ``make signoff`` on a clean clone of commit ``8c84706`` with ``build/`` empty. It
+gave SIGNOFF OPEN in 43 minutes: 31 checks passed, among them the record, whose 20 figures agreed
+with those of the record run below, the electrical check is open on the tool item described below,
+and levels and faults were not applicable. The nine own checks passed. It built the same routed DEF,
+byte for byte, as the record run.
+
+::
+
+    PASS  drc          3 of 3 items passed, 2138 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN stanwood (not signed off): 31 passed; open: electrical; not applicable: levels, faults
+    own checks: 9 run, failed: none
+
 The record run is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit ``b416dbd``
 with ``build/`` empty. It rebuilt release 1.0, ran the ECO, built the GDS and views, ran every
 check of the sign-off command and then the project's nine own checks, in 47 minutes at 8 threads,
