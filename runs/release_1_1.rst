@@ -71,8 +71,8 @@ this run wrote into ``runs/signoff.csv``.
      - 25,965 synthesized cells of 64,000, 4,057 registers; 33,161 placed
    * - bench, coverage, mutants
      - 15 of 15 runs; lines 100%, branches 100%; mutants 93.3% of 30 and 85% of 20 in control
-       logic, the same five survivors as release 1.0; the runs took 41 s in all, against the
-       bar's 40 s, on a machine shared with another run
+       logic, the same five survivors as release 1.0; the runs took 41 s in all, over the 40 s
+       that the command advises, on a machine shared with a CI run, and 36 s in the release run
    * - gatesim, equiv, rtl
      - bench on the synthesized and final netlists; the final netlist proved equal to the
        resynthesized one; against the RTL by proof but for 441 of 13,966 compare points left to
