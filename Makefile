@@ -87,7 +87,7 @@ early: $(LAYOUT_DIR)/2_place.odb
 # The project's own checks run after the command, each to its end, so one miss hides no other.
 # The chip is release 1.0's with the ECO, so the full flow's placement is not part of it.
 OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-margins check-scan-final check-xprop \
-              check-pad-drivers check-pad-tables
+              check-pad-drivers
 
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -208,23 +208,6 @@ port-margins: $(foreach corner,slow fast,$(VIEWS_DIR)/stanwood_$(corner).spef)
 	    $(PNR) -exit flow/port_margins.tcl > $$report.log 2>&1 || { tail -n 20 $$report.log; exit 1; }; \
 	  echo "port margins: $$mode mode, $$corner corner"; \
 	done; done
-
-# The kit's tri-state pads have delay tables up to 10 pF, the board's load on spi_miso, so the
-# pad's own capacitance and the wire lie past them. The timer extrapolates. This check bounds how
-# far, at each corner, while sign-off's table-range item for that pin stays open. The wire from the
-# pad to its bond pad is only in the router's own extraction, which is taken for every corner.
-IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
-IO_LIB_slow = $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib
-IO_LIB_typ  = $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib
-IO_LIB_fast = $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-
-.PHONY: check-pad-tables
-check-pad-tables: $(FINAL_DIR)/$(FINAL_STAGE).odb
-	@status=0; for corner in $(VIEW_CORNERS); do \
-	  case $$corner in slow) lib=$(IO_LIB_slow);; typ) lib=$(IO_LIB_typ);; fast) lib=$(IO_LIB_fast);; esac; \
-	  echo -n "$$corner: "; $(PYTHON) checks/pad_tables.py --liberty $$lib --cell sg13g2_IOPadTriOut16mA --pin pad \
-	    --spef $(FINAL_DIR)/$(FINAL_STAGE).spef --net spi_miso --board-pf 10 --margin 0.03 || status=1; \
-	done; exit $$status
 
 # The shared MISO line: delay from spi_cs_n to spi_miso driven and released, at each corner.
 MISO_REPORTS = $(foreach corner,slow fast,$(HANDOFF_DIR)/miso_enable_$(corner).tsv)

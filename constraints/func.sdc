@@ -30,6 +30,9 @@ set_case_analysis 0 [get_ports scan_en]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# MISO is specified at 9.5 pF on the board. The tri-state pad's delay tables end at 10 pF on its pin,
+# and the pad's own 0.25 pF and its bond-pad wire take the rest.
+set_load 9.5 [get_ports spi_miso]
 set_max_fanout 8 [current_design]
 
 # DERATES

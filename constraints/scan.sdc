@@ -14,6 +14,8 @@ set_case_analysis 1 [get_ports test_mode]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# MISO's board load, as in functional mode
+set_load 9.5 [get_ports spi_miso]
 set_max_fanout 8 [current_design]
 
 # DERATES

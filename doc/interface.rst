@@ -43,7 +43,7 @@ Pins
    * - ``spi_miso``
      - out
      - SPI data out, changes on the falling edge of ``spi_sck``, low outside read data. High
-       impedance while ``spi_cs_n`` is high
+       impedance while ``spi_cs_n`` is high. Board load 9.5 pF at most
    * - ``line_sync``, ``frame_sync``
      - in
      - asynchronous, active on the rising edge
@@ -59,6 +59,10 @@ Pins
    * - ``test_mode``, ``scan_en``
      - in
      - scan test; both low in normal operation
+
+Every output is specified into a board load of 10 pF, except ``spi_miso``, whose load is 9.5 pF at
+most. The kit's tri-state pads are characterized up to 10 pF on their pin, and the pad's own 0.25 pF
+and its bond-pad wire take the rest.
 
 Time and samples
 ----------------
@@ -311,7 +315,7 @@ Frames are MSB first, mode 0: ``spi_mosi`` is sampled on the rising edge of ``sp
   register is read once the 8th bit has been sampled.
 
 ``spi_miso`` is driven only while ``spi_cs_n`` is low, so other devices can share the line. The
-delays below run from the ``spi_cs_n`` pin to the ``spi_miso`` pin with the 10 pF board load. Since
+delays below run from the ``spi_cs_n`` pin to the ``spi_miso`` pin with the 9.5 pF board load. Since
 ``spi_cs_n`` may fall only 5 ns before the first rising edge of ``spi_sck``, the host can find the
 line still released at that edge, whose bit carries no data. From the second rising edge on, the line
 is driven.
@@ -324,11 +328,11 @@ is driven.
      - slow corner
      - fast corner
    * - ``spi_cs_n`` falling to ``spi_miso`` driven
-     - 5.2 to 6.3 ns
-     - 2.0 to 2.7 ns
+     - 5.15 to 6.10 ns
+     - 1.98 to 2.60 ns
    * - ``spi_cs_n`` rising to ``spi_miso`` released
-     - 2.6 to 3.7 ns
-     - 1.0 to 1.3 ns
+     - 2.66 to 3.62 ns
+     - 1.05 to 1.26 ns
 
 A frame that ends early has no effect beyond a read already made. ``spi_cs_n`` falls while
 ``spi_sck`` is low, every change of ``spi_cs_n`` keeps 5 ns clear of the rising edges of ``spi_sck``,

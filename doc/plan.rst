@@ -239,7 +239,7 @@ All budgets are at the pads.
      - 5 ns setup and hold at SCK rising
      - 
    * - ``spi_miso``
-     - valid 15 ns after SCK falls, 10 pF
+     - valid 15 ns after SCK falls, 9.5 pF (tri-state pad)
      - launched on the falling edge, so the SCK pad, the clock mux, the flop and the output pad share
        15 ns, which leaves 10 ns before the next rising edge at 20 MHz
    * - ``line_sync``, ``frame_sync``, ``rst_n``

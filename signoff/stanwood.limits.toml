@@ -78,11 +78,15 @@ input_ns = [5.0, 45.0]             # 5 ns setup and hold at the pads, SCK rising
 driver = "sg13g2_buf_4"
 against = "pin"
 
+# MISO is a line that other SPI devices may share, so it leaves the chip through a tri-state pad.
+# The requirements give no load for it. It is specified at 9.5 pF on the board: the kit's
+# tri-state pads are characterized up to 10 pF on their pin, and the pad's own 0.25 pF and its
+# bond-pad wire take the rest. The host port keeps the requirements' 10 pF.
 [[timing.port]]
 name = ["spi_miso"]
 modes = ["func"]
 output_ns = [0.0, 10.0]            # valid 15 ns after SCK falls, so 10 ns before the next rising edge at 20 MHz
-load_ff = 10000.0
+load_ff = 9500.0
 against = "pin"
 
 [[timing.port]]
@@ -94,6 +98,15 @@ load_ff = 10000.0
 # PORTS IN SCAN MODE
 # Tester timing at 25 MHz: inputs change 5 ns after the scan clock edge at the pads and settle
 # by 10 ns; outputs are strobed 10 ns before the next edge.
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["scan"]
+input_ns = [5.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 9500.0                   # the tri-state pad's load, as in functional mode
+against = "pin"
 
 [[timing.port]]
 name = ["*"]
