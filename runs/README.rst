@@ -143,6 +143,15 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 536,204, 56.10%
      - Release 1.1
+   * - ``b7ccb9b``
+     - 1.1's chip with MISO at 9.5 pF, whole sign-off with ``--release``, PASS
+     - +0.788
+     - 0
+     - +0.088
+     - 0
+     - 0 router, 0 deck
+     - 536,204, 56.10%
+     - Release 1.2
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off
