@@ -741,19 +741,26 @@ module stanwood_tb;
   endtask
 
   // RESETS
-  // rst_n is low from the start, high for five edges so that the reset synchronizers release, and
-  // then low again. The simulator resets an asynchronously reset flop only at an edge of its reset,
-  // and only this second fall reaches every flop as one, whatever state the run starts from.
+  // rst_n is low from the start, high until the reset synchronizers have released and the SPI has
+  // armed, and then low again. The simulator resets an asynchronously reset flop only at an edge of
+  // its reset, and only this second fall reaches every flop as one, whatever state the run starts
+  // from. The SPI shift logic is also held in reset by spi_cs_n high, so an empty frame, opened
+  // 100 ns after the release, is kept open across the fall to give that reset its edge as well.
   task automatic power_on_reset();
     drive_quiet();
     repeat (2) @(posedge adc_clk);
     #3.0;
     rst_n = 1'b1;
-    repeat (5) @(posedge adc_clk);
+    #100.0;
+    spi_cs_n = 1'b0;
+    @(posedge adc_clk);
     #3.0;
     rst_n = 1'b0;
-    repeat (8) @(posedge adc_clk);
+    #10.0;
+    spi_cs_n = 1'b1;
+    @(posedge adc_clk);
     judge = 1'b1;
+    $asserton;
     repeat (2) @(posedge adc_clk);
     #3.0;
     rst_n = 1'b1;
@@ -1646,6 +1653,11 @@ module stanwood_tb;
   end
 
   // RUNS
+  // Assertions in the design wait for the power-on reset. rst_n is low from the start without an
+  // edge, so the simulator clears the reset synchronizers only at the first adc_clk edge, and an
+  // assertion sampled at that edge still sees the power-up state.
+  initial $assertoff;
+
   initial begin
     string test;
     void'($value$plusargs("cases=%s", case_root));
