@@ -110,3 +110,35 @@ check-xprop: $(DESIGN_FILES) checks/xprop_tb.sv
 	  > $(BUILD)/checks/xprop.log 2>&1 || { tail -20 $(BUILD)/checks/xprop.log; exit 1; }
 	@grep -q "XPROP PASS" $(BUILD)/checks/xprop.log || { tail -20 $(BUILD)/checks/xprop.log; exit 1; }
 	@echo "four-state check passed"
+
+# POWER-UP RUNS
+# Silicon powers up at random, so short bench runs start from random two-state values of every
+# flop and memory word of the chip, one seed each, and every bench run starts once from unknown
+# values. reset_chip and saturation never load the coefficient memories, and from unknown values
+# the filter sum is X, which the classifier's if chain turns into class 0 where any memory content
+# gives class 3 (every threshold is -32768). Both are listed misses from an unknown start and run
+# again with only the memories' words drawn at random, which must pass.
+POWER_UP_DIR     ?= $(BUILD)/power-up
+POWER_UP_SEEDS   ?= 1 2 3 4 5 6 7 8
+POWER_UP_RUNS    ?= spi reset_chip
+BENCH_RUNS       := $(patsubst +test=%,%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))"))
+FOUR_STATE_MISSES = reset_chip saturation
+POWER_UP_JOBS     = $(foreach run,$(FOUR_STATE_MISSES),memories:$(run):1) \
+                    $(foreach run,$(BENCH_RUNS),unknown:$(run):1) \
+                    $(foreach run,$(POWER_UP_RUNS),$(foreach seed,$(POWER_UP_SEEDS),random:$(run):$(seed)))
+
+.PHONY: check-power-up
+check-power-up: $(DESIGN_FILES) tb/stanwood_tb.sv tools/power_up.sh
+	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR)
+	@test -n "$(BENCH_RUNS)" || { echo "no bench runs in design.json"; exit 1; }
+	@printf '%s\n' $(POWER_UP_JOBS) | tr ':' ' ' | xargs -P $(THREADS) -L 1 sh -c \
+	  'tools/power_up.sh $(POWER_UP_DIR) "$$0" "$$1" "$$2" $(DESIGN_FILES) tb/stanwood_tb.sv $(KIT_MODELS)' \
+	  > $(POWER_UP_DIR)/results.txt || true
+	@sort $(POWER_UP_DIR)/results.txt
+	@jobs=$$(printf '%s\n' $(POWER_UP_JOBS) | wc -l); lines=$$(wc -l < $(POWER_UP_DIR)/results.txt); \
+	failed=$$(grep -c ": FAIL" $(POWER_UP_DIR)/results.txt); listed=0; \
+	for run in $(FOUR_STATE_MISSES); do \
+	  if grep -q "^$$run, unknown start, seed 1: FAIL" $(POWER_UP_DIR)/results.txt; then listed=$$((listed + 1)); fi; \
+	done; \
+	echo "$$lines of $$jobs runs reported, $$failed failed, $$listed of them listed misses (unknown start, X pessimism)"; \
+	test $$lines -eq $$jobs && test $$failed -eq $$listed
