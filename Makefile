@@ -87,7 +87,7 @@ early: $(LAYOUT_DIR)/2_place.odb
 # The project's own checks run after the command, each to its end, so one miss hides no other.
 # The chip is release 1.0's with the ECO, so the full flow's placement is not part of it.
 OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-margins check-scan-final check-xprop \
-              check-pad-drivers
+              check-pad-drivers check-power-up
 
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -162,7 +162,7 @@ check-pad-drivers: $(SCAN_FINAL_NETLIST)
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --only $(CI_GROUPS)
 
-CI_STEPS := check-tools ci-signoff check-xprop ci-flow equiv early check-floorplan check-scan
+CI_STEPS := check-tools ci-signoff check-xprop check-power-up ci-flow equiv early check-floorplan check-scan
 
 ci:
 	@passed=0; failed=0; \
