@@ -88,3 +88,131 @@ Only the MISO figures moved. The electrical check's worst capacitance is now a h
    * - own checks
      - 9 of 9, with ``check-pad-tables``
      - 8 of 8
+
+Power-up state
+--------------
+
+Flops and memory words power up at random in silicon, so a failure from a random start is a design
+fault until it is traced to the testbench. Release 1.1's record listed two such failures, neither
+traced. Both were traced to a first divergence by signal and cycle. Neither is a fault of the RTL:
+one is the testbench's, the other is the four-state simulator's pessimism. The RTL and the layout
+are unchanged, so no ECO was made.
+
+Random start: the SPI shift logic never saw its reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Verilator, built as the sign-off builds the bench and run with ``+verilator+rand+reset+2``, failed
+at seeds 3 and 8 of 1 to 8 in ``spi`` (ID register read as 0x0000 at 1943 ns) and ``saturation``
+(19 errors from record byte 1 on), and stopped every run at 5 ns at seeds 4 and 6 on a design
+assertion (``readout.sv:85``). Seeds 9 to 40 showed the same failures and two more forms of them:
+``spi_miso high outside the read data phase`` at 275 ns (seeds 10, 16, 31, 35) and the assertion
+at ``pixel_accumulator.sv:80`` (seed 15). The simulator's own random two-state start failed the same
+way at every seed tried.
+
+First divergence, ``spi``, seed 3 against seed 2: in seed 2, ``u_core.u_spi_slave.bit_count`` and
+``shift_register`` are clear by 5 ns; in seed 3 they keep their start values (``bit_count`` 3,
+``shift_register`` 0x4f2033) until the first frame begins at 268 ns.
+
+- These flops, ``read_frame`` and the MISO flop are cleared by ``shift_rst_n``, which is low while
+  ``rst_n`` is low, ``spi_cs_n`` is high or the SPI is not armed. The bench held ``spi_cs_n`` high
+  from time 0, so ``shift_rst_n`` was low from the start and never fell, and the simulator clears
+  an asynchronously reset flop only at an edge of its reset.
+- With ``bit_count`` at 3, ``read_start`` fired on the 5th rising edge (493 ns) instead of the 8th,
+  and the address was taken from three start bits and five frame bits (0x60, unlisted), so the read
+  returned 0x0000. In ``saturation`` the first frame, the write of ``PERIOD_INIT_HI``, was lost the
+  same way, the PLL never locked to the 2-sample laser, and every later error follows from that.
+  Where the MISO flop started at 1, the pad drove it as soon as ``spi_cs_n`` fell.
+- The assertion stops have the same root: ``rst_n`` is low from time 0 with no edge, so the reset
+  synchronizers are cleared only at the first ``adc_clk`` edge, and an assertion sampled at that
+  edge sees ``acq_rst_n`` and the datapath's start values.
+
+The design is right: the specification's Resets section makes ``rst_n`` low clear everything
+asynchronously and ``spi_cs_n`` high hold the SPI shift logic clear, and in silicon both are levels.
+Release 1.0 has the same SPI slave, register file and reset sequence and fails the same way
+(seed 8: the ID read; seed 3: MISO high from 145 ns on its push-pull pad).
+
+The fix is in the bench's power-on reset: an empty frame opens 100 ns after ``rst_n`` rises (the
+specification's first-frame rule) and is cut by the second fall of ``rst_n``, which gives
+``shift_rst_n`` its falling edge, and the design's assertions stay off until that fall has acted.
+Only pins are driven. The later timing of every run is unchanged.
+
+Unknown start: X pessimism on the unwritten coefficient memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From an unknown start, ``reset_chip`` and ``saturation`` read 0 where the pixel words carry counts.
+The log stops at 8 mismatches; in all, 172 of 392 host bytes of ``reset_chip`` and 12 of 24 of
+``saturation`` are wrong, every pixel word of class-3 counts. A zero start and every random start
+pass. First divergence, ``reset_chip``, unknown start against zero start, in detector 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - time
+     - signal
+     - unknown
+     - zero
+   * - 10,875 ns
+     - ``u_filter.coef_word``, phase 18, never written
+     - X
+     - 0
+   * - 10,895 ns
+     - ``u_filter.result_value``, ``u_classifier.scaled``
+     - X
+     - 0
+   * - 22,085 ns
+     - ``u_classifier.class_next``, thresholds now -32768
+     - 0
+     - 3
+   * - 40,475 ns
+     - ``u_readout.read_word``
+     - 0
+     - 0x00800018
+   * - 40,510 ns
+     - host byte 13
+     - 0x00
+     - 0x80
+
+Neither run writes the coefficient memories, whose content the specification leaves undefined, and
+both set every threshold to -32768, so ``scaled >= threshold[2]`` holds for every value of the
+filter sum and the class is 3 whatever the memories hold. The simulator evaluates the classifier's
+``if`` chain with an X condition as false and takes the last branch, class 0. This is the
+simulator's pessimism on an X, not a fault of the RTL or the bench. The bench is left as it is, so
+the two runs stay listed misses from an unknown start. They pass when only the memories' words
+start at random and every flop starts unknown, and from random starts of the whole chip.
+
+Runs in CI
+~~~~~~~~~~
+
+``make check-power-up``, a CI step and an own check of ``make signoff``, runs ``spi`` and
+``reset_chip`` from random two-state starts with seeds 1 to 8, every bench run from an unknown
+start, and the two listed misses with random memories. Each line gives the run, the start and the
+seed.
+
+.. list-table:: make check-power-up, four jobs
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - runs
+     - bench of ``f7404af``
+     - bench of ``4a440a4``
+   * - ``spi``, random start, seeds 1 to 8
+     - 8 fail: MISO high at 275 ns (6), ID read as 0 (2)
+     - 8 pass
+   * - ``reset_chip``, random start, seeds 1 to 8
+     - 6 fail: MISO high at 275 ns
+     - 8 pass
+   * - every run, unknown start
+     - 9 pass, the 2 listed misses
+     - 9 pass, the 2 listed misses
+   * - ``reset_chip``, ``saturation``, random memories
+     - 2 pass
+     - 2 pass
+   * - target
+     - fails, 14 failures beyond the listed misses
+     - passes, 4 minutes
+
+Verilator from random starts is not in CI, since building the bench takes about five minutes. Built
+as the sign-off builds the bench, from commit ``7c2381d``, it passed all 11 runs at seeds 0 (zero
+start) to 16, 187 runs, outside the sign-off. The same bench logic, before its comments were
+reworded, also passed seeds 17 to 40.
