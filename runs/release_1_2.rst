@@ -4,6 +4,65 @@ Release 1.2
 Release 1.2 signs off release 1.1's routed chip at the MISO load that the specification now gives,
 and traces the two power-up failures that release 1.1's record left open.
 
+The release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit ``a3f2060``
+with ``build/`` empty, 40 minutes at 8 threads. It rebuilt release 1.0 from its commit (DEF as
+released), ran the ECO to release 1.1's DEF (MD5 ``31157b9abbcce55163214461ecf4d238``), and gave
+SIGNOFF PASS with the release bars. All nine own checks passed, the power-up runs among them. The
+RTL and layout are release 1.1's; the limits, constraints, testbench and own checks are new.
+
+::
+
+    PASS  electrical   19 of 19 items passed, 196 s
+    PASS  slack        42 of 42 items passed, 201 s
+    PASS  frozen       6 of 6 items passed, 276 s
+    PASS  bench        15 of 15 items passed, 312 s
+    PASS  mutants      2 of 2 items passed, 1373 s
+    PASS  lvs          24 of 24 items passed, 1533 s
+    PASS  drc          3 of 3 items passed, 1753 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS stanwood: 32 passed; not applicable: levels, faults
+    29 of 29 runs reported, 2 failed, 2 of them listed misses (unknown start, X pessimism)
+    own checks: 9 run, failed: none
+
+.. list-table:: Figures of the release run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1 (``8c84706``)
+     - release 1.2 (``a3f2060``)
+   * - verdict
+     - SIGNOFF OPEN, electrical
+     - SIGNOFF PASS, release bars
+   * - setup slack, slow, functional and test mode
+     - +0.788 ns, +1.741 ns
+     - +0.788 ns, +1.830 ns
+   * - hold slack, fast and slow
+     - +0.088 ns, +0.253 ns
+     - +0.088 ns, +0.253 ns
+   * - bench, coverage
+     - 15 of 15 runs; lines and branches 100%
+     - 15 of 15 runs; lines and branches 100%
+   * - mutants, all and control
+     - 93.3% and 85%, five survivors
+     - 93.3% and 85%, the same five
+   * - bench run time
+     - 36 s
+     - 32 s
+   * - power, workload
+     - 23.3 mW
+     - 23.3 mW
+   * - cells, utilization, die
+     - 33,161 placed, 56.10%, 5,474,758 um2
+     - the same
+   * - own checks
+     - 9 of 9
+     - 9 of 9, ``check-power-up`` in place of ``check-pad-tables``
+
+The MISO load's change, signed off first on its own on commit ``b7ccb9b`` (below), accounts for the
+electrical items and the test-mode setup slack. The bench change moved the power figures in the
+fifth digit and nothing else. Both runs built the same routed DEF.
+
 MISO load
 ---------
 
@@ -141,8 +200,8 @@ Unknown start: X pessimism on the unwritten coefficient memories
 
 From an unknown start, ``reset_chip`` and ``saturation`` read 0 where the pixel words carry counts.
 The log stops at 8 mismatches; in all, 172 of 392 host bytes of ``reset_chip`` and 12 of 24 of
-``saturation`` are wrong, every pixel word of class-3 counts. A zero start and every random start
-pass. First divergence, ``reset_chip``, unknown start against zero start, in detector 1:
+``saturation`` are wrong, every pixel word of class-3 counts. From a zero start and from every
+random start tried, the pixel words are right. First divergence, ``reset_chip``, unknown start against zero start, in detector 1:
 
 .. list-table::
    :header-rows: 1
@@ -216,3 +275,17 @@ Verilator from random starts is not in CI, since building the bench takes about 
 as the sign-off builds the bench, from commit ``7c2381d``, it passed all 11 runs at seeds 0 (zero
 start) to 16, 187 runs, outside the sign-off. The same bench logic, before its comments were
 reworded, also passed seeds 17 to 40.
+
+Not run or not checked
+----------------------
+
+- Verilator from random starts is outside CI and the sign-off; its 187 runs above were made by
+  hand. The sign-off's own bench and gate-level runs start as the command chooses.
+- The simulator marks its two-state start as a trial mode. Its random starts reproduced every form
+  of the SPI failure on the old bench, but its draw is not compared with Verilator's.
+- The two unknown-start runs remain listed misses; no run checks the classifier from an unknown
+  filter sum with thresholds that leave the class undecided.
+- Release 1.0's bench was run with the fix for ``spi`` only (seeds 0 to 8, all passing); its other
+  runs were not repeated.
+- The four mutants of registers that are never reset still survive the sign-off's mutant runs,
+  which start from the command's own state. The power-up runs were not used against them.
