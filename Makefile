@@ -141,9 +141,8 @@ $(SCAN_FINAL_NETLIST): $(FINAL_DIR)/$(FINAL_STAGE).odb tools/write_netlist.tcl
 	LAYOUT_DB=$< LAYOUT_NETLIST_OUT=$@ $(PNR) -exit tools/write_netlist.tcl > $(FINAL_DIR)/logs/$(FINAL_STAGE)_logic.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/logs/$(FINAL_STAGE)_logic.log; exit 1; }
 
-# The ECO's status register and the spare registers stay off the chains: the first drives a pin that
-# the tester strobes, and the others have their clocks tied low.
-SCAN_FINAL_OFF_CHAIN := u_core.status_lock_pin* spare_*_0
+# The spare registers stay off the chains. Their clocks are tied low and they serve no function.
+SCAN_FINAL_OFF_CHAIN := spare_*_0
 
 check-scan-final: $(SCAN_FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan-final \
