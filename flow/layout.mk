@@ -108,9 +108,15 @@ export SPARE_TIE_FANOUT   ?= 8
 export SPARE_CELLS        ?= sg13g2_dfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
                              sg13g2_a21oi_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1
 
-# The GDS, the views and the reports take the ECO's final database.
-export FINAL_DIR          ?= $(ECO_DIR)
-export FINAL_STAGE        ?= 6_final
+# SCAN ECO
+# Release 1.3 puts the status register on a scan chain through a spare multiplexer, in metal and
+# vias alone, on release 1.2's routed chip.
+SCAN_ECO_DIR              ?= $(BUILD)/scan-eco
+export SCAN_ECO_REGISTER  ?= $(ECO_REGISTERS)
+
+# The GDS, the views and the reports take the scan ECO's final database.
+export FINAL_DIR          ?= $(SCAN_ECO_DIR)
+export FINAL_STAGE        ?= 7_final
 
 # STAGES
 # A stage that fails leaves no database behind, so make starts again from it.
@@ -176,6 +182,60 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_eco.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/fi
 	LAYOUT_DIR=$(ECO_DIR) FINISH_FROM=6_eco FINISH_TO=6_final $(PNR) -exit flow/finish.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
 	  || (tail -n 30 $(ECO_DIR)/logs/6_final.log; exit 1)
 	@grep -h "^stage " $(ECO_DIR)/logs/6_final.log || true
+
+# RELEASE 1.2 DATABASE
+# Release 1.2 is release 1.1's chip, so the ECO above rebuilds it. Its DEF must be the released one
+# byte for byte before the scan ECO changes anything.
+RELEASE_1_2_DEF_MD5 := 31157b9abbcce55163214461ecf4d238
+
+$(ECO_DIR)/release-1.2.done: $(ECO_DIR)/6_final.odb
+	@echo "$(RELEASE_1_2_DEF_MD5)  $(ECO_DIR)/6_final.def" | md5sum --check --quiet \
+	  || { echo "the rebuilt release 1.2 DEF differs from the released one"; exit 1; }
+	@echo "release 1.2 rebuilt, DEF as released"
+	touch $@
+
+# SCAN ECO ON RELEASE 1.2
+# No cell is added, removed or moved. Only the nets that the stage rewires are routed again.
+$(SCAN_ECO_DIR)/7_scan_eco.odb: $(ECO_DIR)/release-1.2.done $(LAYOUT_SETUP) $(SCAN_SDC) flow/scan_eco.tcl
+	@mkdir -p $(SCAN_ECO_DIR)/logs $(SCAN_ECO_DIR)/reports
+	@rm -f $@
+	LAYOUT_DIR=$(SCAN_ECO_DIR) SCAN_ECO_START=$(ECO_DIR)/6_final.odb $(PNR) -exit flow/scan_eco.tcl \
+	  > $(SCAN_ECO_DIR)/logs/7_scan_eco.log 2>&1 || (tail -n 30 $(SCAN_ECO_DIR)/logs/7_scan_eco.log; exit 1)
+	@grep -h "^stage \|^ECO [a-z ]*:" $(SCAN_ECO_DIR)/logs/7_scan_eco.log || true
+
+$(SCAN_ECO_DIR)/7_final.odb: $(SCAN_ECO_DIR)/7_scan_eco.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/finish.tcl
+	LAYOUT_DIR=$(SCAN_ECO_DIR) FINISH_FROM=7_scan_eco FINISH_TO=7_final $(PNR) -exit flow/finish.tcl \
+	  > $(SCAN_ECO_DIR)/logs/7_final.log 2>&1 || (tail -n 30 $(SCAN_ECO_DIR)/logs/7_final.log; exit 1)
+	@grep -h "^stage " $(SCAN_ECO_DIR)/logs/7_final.log || true
+
+# The nets whose wiring differs from release 1.2's, against those that the stage meant to reroute.
+$(SCAN_ECO_DIR)/reports/route_diff.txt: $(SCAN_ECO_DIR)/7_final.odb flow/route_diff.py
+	$(PYTHON) flow/route_diff.py --start $(ECO_DIR)/6_final.def --patched $(SCAN_ECO_DIR)/7_final.def \
+	  $$(sed 's/^/--touched /' $(SCAN_ECO_DIR)/reports/scan_eco_nets.txt) --report $@ > /dev/null \
+	  || { rm -f $@; exit 1; }
+	@head -n 1 $@
+
+# The slack of the paths that the scan ECO makes or changes, on its database and on release 1.2's,
+# each mode at each corner on the hand-off SPEF of its database, for the run record.
+SCAN_PATHS_DIR = $(SCAN_ECO_DIR)/reports/paths
+
+.PHONY: scan-paths
+scan-paths: $(SCAN_ECO_DIR)/7_final.odb $(foreach corner,slow fast,$(FINAL_DIR)/views/stanwood_$(corner).spef) flow/scan_eco_paths.tcl
+	$(MAKE) --no-print-directory FINAL_DIR=$(ECO_DIR) FINAL_STAGE=6_final $(foreach corner,slow fast,$(ECO_DIR)/views/stanwood_$(corner).spef)
+	@mkdir -p $(SCAN_PATHS_DIR) && rm -f $(SCAN_PATHS_DIR)/*.tsv
+	@for stage in before after; do for mode in func scan; do for corner in slow fast; do \
+	  if [ $$stage = before ]; then database=$(ECO_DIR)/6_final.odb; spef=$(ECO_DIR)/views/stanwood_$$corner.spef; \
+	  else database=$(SCAN_ECO_DIR)/7_final.odb; spef=$(VIEWS_DIR)/stanwood_$$corner.spef; fi; \
+	  test -s $$spef || { echo "$$spef is missing"; exit 1; }; \
+	  report=$(SCAN_PATHS_DIR)/$${stage}_$${mode}_$${corner}; \
+	  REPORT_MODE=$$mode LAYOUT_CORNERS=$$corner LAYOUT_REPORT_ODB=$$database LAYOUT_REPORT_SPEF=$$spef \
+	    LAYOUT_REPORT_FILE=$$report.tsv SCAN_ECO_POINTS=$(SCAN_ECO_DIR)/reports/scan_eco_points.txt \
+	    $(PNR) -exit flow/scan_eco_paths.tcl > $$report.log 2>&1 || { tail -n 20 $$report.log; exit 1; }; \
+	done; done; done
+	@head -n 1 $(SCAN_PATHS_DIR)/after_func_slow.tsv | sed 's/^/stage\t/'
+	@for stage in before after; do for mode in func scan; do for corner in slow fast; do \
+	  tail -n +2 $(SCAN_PATHS_DIR)/$${stage}_$${mode}_$${corner}.tsv | sed "s/^/$$stage\t/"; \
+	done; done; done
 
 # GDS
 # Cell layouts come from the kit. The bond pads are cells of the database, streamed with the
@@ -294,14 +354,16 @@ $(LAYOUT_DIR)/reports/ir_VDD.csv: $(LAYOUT_DIR)/2_place.odb flow/ir_drop.tcl
 	LAYOUT_IR_ODB=$< $(PNR) -exit flow/ir_drop.tcl > $(LAYOUT_DIR)/logs/ir_drop.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/ir_drop.log; exit 1)
 	@grep -h "^Net\|^Percentage" $(LAYOUT_DIR)/logs/ir_drop.log
 
-.PHONY: floorplan place cts route finish eco layout gds views picture check-floorplan ir-drop clock-report timing-report worst-paths clean-layout
+.PHONY: floorplan place cts route finish eco release-1.2 scan-eco layout gds views picture check-floorplan ir-drop clock-report timing-report worst-paths clean-layout
 floorplan: $(LAYOUT_DIR)/1_pdn.odb $(LAYOUT_DIR)/floorplan.png
 place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/placed.png
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
 finish: $(LAYOUT_DIR)/5_final.odb
 eco: $(ECO_DIR)/6_final.odb
-layout: eco $(FINAL_DIR)/stanwood.gds
+release-1.2: $(ECO_DIR)/release-1.2.done
+scan-eco: $(SCAN_ECO_DIR)/7_final.odb $(SCAN_ECO_DIR)/reports/route_diff.txt
+layout: scan-eco $(FINAL_DIR)/stanwood.gds
 gds: $(FINAL_DIR)/stanwood.gds
 views: $(VIEW_FILES)
 picture: $(FINAL_DIR)/layout.png
