@@ -215,6 +215,14 @@ $(SCAN_ECO_DIR)/reports/route_diff.txt: $(SCAN_ECO_DIR)/7_final.odb flow/route_d
 	  || { rm -f $@; exit 1; }
 	@head -n 1 $@
 
+# The rerouted nets alone, over the part of the die that they cross.
+$(SCAN_ECO_DIR)/scan_eco.png: $(SCAN_ECO_DIR)/7_final.odb flow/picture_nets.py flow/picture.tcl
+	area=$$($(PYTHON) flow/picture_nets.py --def $(SCAN_ECO_DIR)/7_final.def --nets $(SCAN_ECO_DIR)/reports/scan_eco_nets.txt \
+	  --output $(SCAN_ECO_DIR)/scan_eco_nets.def) && \
+	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_DEF=$(SCAN_ECO_DIR)/scan_eco_nets.def LAYOUT_PICTURE=$@ LAYOUT_PICTURE_GRID=0 \
+	  LAYOUT_PICTURE_AREA="$$area" LAYOUT_PICTURE_WIDTH=800 openroad -no_init -exit flow/picture.tcl \
+	  > $(SCAN_ECO_DIR)/logs/scan_eco_picture.log 2>&1
+
 # The slack of the paths that the scan ECO makes or changes, on its database and on release 1.2's,
 # each mode at each corner on the hand-off SPEF of its database, for the run record.
 SCAN_PATHS_DIR = $(SCAN_ECO_DIR)/reports/paths
@@ -366,7 +374,7 @@ scan-eco: $(SCAN_ECO_DIR)/7_final.odb $(SCAN_ECO_DIR)/reports/route_diff.txt
 layout: scan-eco $(FINAL_DIR)/stanwood.gds
 gds: $(FINAL_DIR)/stanwood.gds
 views: $(VIEW_FILES)
-picture: $(FINAL_DIR)/layout.png
+picture: $(FINAL_DIR)/layout.png $(SCAN_ECO_DIR)/scan_eco.png
 ir-drop: $(LAYOUT_DIR)/reports/ir_VDD.csv
 clock-report: $(FINAL_DIR)/reports/clock_groups_slow.txt $(FINAL_DIR)/reports/clock_groups_fast.txt
 timing-report: $(FINAL_DIR)/reports/timing_slow.txt $(FINAL_DIR)/reports/timing_fast.txt

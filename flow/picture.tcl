@@ -11,12 +11,17 @@ read_def $::env(LAYOUT_PICTURE_DEF)
 
 # VIEW
 # The floorplan shows the power grid. Once cells are placed the grid is left out, and signal
-# wires too, so that cells, macros and regions stay legible.
+# wires too, so that cells, macros and regions stay legible. A picture of a few nets, from a DEF
+# that holds only those, shows their wires over a part of the die.
 set options {}
 if {$::env(LAYOUT_PICTURE_GRID) eq "0"} {
   lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 }
-lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+if {![info exists ::env(LAYOUT_PICTURE_AREA)]} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+} else {
+  lappend options -area $::env(LAYOUT_PICTURE_AREA)
+}
 if {[info exists ::env(LAYOUT_PICTURE_WIDTH)]} {
   lappend options -width $::env(LAYOUT_PICTURE_WIDTH)
 } else {
