@@ -4,7 +4,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 # The released chip's configuration; signoff/stanwood.toml judges the full flow from synthesis.
-SIGNOFF_CONFIG ?= signoff/stanwood_eco.toml
+SIGNOFF_CONFIG ?= signoff/stanwood_scan_eco.toml
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -85,13 +85,13 @@ early: $(LAYOUT_DIR)/2_place.odb
 
 # SIGN-OFF
 # The project's own checks run after the command, each to its end, so one miss hides no other.
-# The chip is release 1.0's with the ECO, so the full flow's placement is not part of it.
+# The chip is release 1.0's with both ECOs, so the full flow's placement is not part of it.
 OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-margins check-scan-final check-xprop \
               check-pad-drivers check-power-up
 
 signoff:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory eco views power-sources clock-report
+	$(MAKE) --no-print-directory scan-eco views power-sources clock-report
 	$(MAKE) --no-print-directory equiv-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); signoff=$$?; \
 	failed=""; \

@@ -7,9 +7,11 @@ latch of the SPI domain run on ``spi_sck``. In test mode the same pad carries th
 to every flop, the SPI domain included. This note describes the tree as built, where hold repair
 put its delay cells, and the margin each group keeps. The figures are from the routed database of
 the released chip, read by the timer on the hand-off SPEF, which equals the sign-off's extraction
-(release 1.1). Release 1.1 is an ECO that kept release 1.0's tree as it was. It added one sink,
+(release 1.3). Release 1.1 is an ECO that kept release 1.0's tree as it was. It added one sink,
 the ``status_lock`` register, on the leaf nearest to it that had room under the fanout limit, and
-no delay cell. The 29 spare registers have their clocks tied low and are no sinks.
+no delay cell. The 29 spare registers have their clocks tied low and are no sinks. Release 1.3
+changed metal and vias alone and routed no clock net again, but its rerouted wires pass three leaf
+nets at new places. Their extracted load moves by 5 fF at most, and group arrivals by 2 ps.
 
 Structure
 ---------
@@ -34,10 +36,10 @@ Structure
 - **SRAM clock pins.** The builder clocks the SRAMs ahead of the flops, for the macros' own clock
   delay. After the tree, each SRAM whose clock pin leads the flop mean by more than 0.15 ns gets one
   ``sg13g2_buf_2`` ahead of its pin. All nine needed it on this layout. The leads left are 0.060 ns
-  (64x64) and 0.047 ns (1024x32) at the slow corner, against the plan's 0.2 ns.
+  (64x64) and 0.046 ns (1024x32) at the slow corner, against the plan's 0.2 ns.
 - **Forwarded clock.** ``host_clk`` is ``core_clk`` inverted in the core and driven out through its
   own 16 mA pad on the east side. It is timed as a generated clock on its port, and the host port
-  registers are balanced with the core flops (skew 0.057 ns in their group at the slow corner).
+  registers are balanced with the core flops (skew 0.056 ns in their group at the slow corner).
 
 Arrivals and margins by group
 -----------------------------
@@ -68,10 +70,10 @@ Slow corner (1.08 V, 125 C):
      - 1,524
    * - host port registers
      - 9
-     - 1.844 to 1.901
-     - 0.057
-     - +2.939
-     - +0.601
+     - 1.846 to 1.901
+     - 0.056
+     - +2.938
+     - +0.600
      - 0
    * - 64x64 macros
      - 3
@@ -82,9 +84,9 @@ Slow corner (1.08 V, 125 C):
      - 2,912
    * - 1024x32 macros
      - 6
-     - 1.736 to 1.851
-     - 0.115
-     - +6.095
+     - 1.736 to 1.853
+     - 0.116
+     - +6.086
      - +0.448
      - 6,122
    * - core flops
@@ -117,9 +119,9 @@ Fast corner (1.32 V, -40 C):
    * - host port registers
      - 9
      - 0.785 to 0.801
-     - 0.017
+     - 0.016
      - +7.363
-     - +0.203
+     - +0.202
      - 0
    * - 64x64 macros
      - 3
@@ -130,10 +132,10 @@ Fast corner (1.32 V, -40 C):
      - 2,912
    * - 1024x32 macros
      - 6
-     - 0.727 to 0.782
-     - 0.055
-     - +8.184
-     - +0.135
+     - 0.727 to 0.783
+     - 0.056
+     - +8.182
+     - +0.134
      - 6,122
    * - core flops
      - 3,960

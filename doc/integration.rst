@@ -175,11 +175,11 @@ interface                                     setup, slow hold, slow  setup, fas
 ADC inputs at ``adc_clk``                     +3.73       +0.73       +4.61       +0.86
 host port outputs at ``host_clk``             +0.81       +2.65       +1.05       +3.16
 ``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.39       +3.51       +4.16       +4.33
-``spi_miso`` at ``spi_sck``                   +7.40       +7.61       +11.61      +6.00
+``spi_miso`` at ``spi_sck``                   +7.41       +7.61       +11.61      +6.00
 ``line_sync``, ``frame_sync``, ``rst_n``      +5.66       not checked +8.23       not checked
-``status_lock``, ``status_irq``               +4.35       not checked +7.66       not checked
+``status_lock``, ``status_irq``               +4.15       not checked +7.61       not checked
 every path, functional mode                   +0.79       +0.25       +1.05       +0.09
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.32      +4.74       +10.02      +4.87
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.32      +4.74       +10.01      +4.87
 test mode: ``scan_en``                        +6.69       +4.74       +8.78       +4.76
 test mode: ``rst_n``                          +7.78       +3.97       +8.95       +4.52
 test mode: ``scan_out`` on ``host_data[3:0]`` +20.24      +6.62       +25.88      +2.54
@@ -191,7 +191,7 @@ Edges at the pins, ns, early to late:
 =================================================== ============ ============
 edge                                                slow         fast
 =================================================== ============ ============
-``adc_clk`` falling to ``host_clk`` rising          6.65 to 7.42 2.84 to 3.17
+``adc_clk`` falling to ``host_clk`` rising          6.65 to 7.43 2.84 to 3.17
 ``adc_clk`` rising to ``host_data``, ``host_valid`` 5.96 to 7.04 2.31 to 2.99
 =================================================== ============ ============
 
@@ -290,12 +290,13 @@ With ``test_mode`` high, ``adc_clk`` is the scan clock of every flop, the SPI do
    * - 3
      - ``adc_d3[3]``
      - ``host_data[3]``
-     - 1,014
-     - core flops
+     - 1,015
+     - core flops, the ``status_lock`` register among them
 
-Every one of the 4,056 flops of release 1.0 is on a chain. The ``status_lock`` register that
-release 1.1 added by ECO is not, nor are the 29 spare registers, whose clocks are tied low. The
-shift latency equals the chained flop count, so a load takes 1,014 scan clocks. The scan clock is 25 MHz (40 ns). The tester drives inputs 5 ns to 10 ns
+Every functional flop is on a chain: the 4,056 flops of release 1.0, and the ``status_lock``
+register that release 1.1 added, which release 1.3 put on chain 3 through a spare multiplexer. The
+29 spare registers, whose clocks are tied low, are not. A load takes as many scan clocks as the
+longest chain has flops (1,015). The scan clock is 25 MHz (40 ns). The tester drives inputs 5 ns to 10 ns
 after the rising edge of ``adc_clk`` and needs outputs valid 10 ns before the next rising edge. The
 test-mode rows of the margin table are measured against these figures.
 
@@ -313,7 +314,6 @@ Known limits
 - The kit's tri-state pads are characterized up to 10 pF on their pin. The MISO line's 9.5 pF, the
   pad's own 0.25 pF and the bond-pad wire stay inside the tables. A heavier MISO line is not
   characterized.
-- The ``status_lock`` register is not on a scan chain. It is seen at its pin in test mode.
 - Scan is tested by shifting alone. No test patterns are delivered, capture runs at the 25 MHz scan
   clock only, and there is no scan compression.
 - The memories' test ports are tied off. The coefficient memories can be written and read back over

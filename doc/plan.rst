@@ -298,6 +298,26 @@ every input low, eight inputs to a tie. The register's clock is tied low too, so
 clock tree, and its reset holds it at 0. Outputs are left open, and the cells are marked dont_touch so
 that no repair resizes or removes them.
 
+Scan on the status register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 left its ``status_lock`` register, a plain ``sg13g2_dfrbpq_1``, off the scan chains.
+Release 1.3 puts it on a chain in metal and vias alone, on release 1.2's routed database, which is
+rebuilt as above and must equal the released DEF. ``flow/scan_eco.tcl`` makes these choices from
+the database:
+
+- the free spare ``sg13g2_mux2_1`` nearest the register becomes its scan multiplexer, with the
+  functional input on A0, the chain on A1 and ``scan_en`` on S, and its ties are released
+- the register goes between two neighbouring rising-edge core flops of a chain that stays within
+  one flop of the others, where the two new scan wires are shortest together. The rest of the order
+  is kept, so no chain end moves
+- the select comes from the nearest net of the ``scan_en`` buffer tree that has the enable's own
+  polarity and room for one more load under the fanout limit, and that gains no slew, capacitance
+  or fanout violation at the placement estimate
+
+No cell is added, removed or moved. The touched nets lose their wires and are routed again, and
+spare gates would supply any delay that hold needs.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20
