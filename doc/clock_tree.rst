@@ -10,8 +10,8 @@ the released chip, read by the timer on the hand-off SPEF, which equals the sign
 (release 1.3). Release 1.1 is an ECO that kept release 1.0's tree as it was. It added one sink,
 the ``status_lock`` register, on the leaf nearest to it that had room under the fanout limit, and
 no delay cell. The 29 spare registers have their clocks tied low and are no sinks. Release 1.3
-changed metal and vias alone and routed no clock net again, but its rerouted wires pass three leaf
-nets at new places. Their extracted load moves by 5 fF at most, and group arrivals by 2 ps.
+changed metal and vias alone and routed no clock net again, but its rerouted wires pass clock nets
+at new places. Their extracted load moves by 5 fF at most, and group arrivals by 2 ps.
 
 Structure
 ---------

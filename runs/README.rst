@@ -161,6 +161,15 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 536,204, 56.10%
      - Release 1.2
+   * - ``6c224c8``
+     - release 1.3, metal-only scan ECO, whole sign-off with ``--release``, PASS, own checks 9 of 9
+     - +0.788
+     - 0
+     - +0.088
+     - 0
+     - 0 router, 0 deck
+     - 536,204, 56.10%
+     - Release 1.3
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off
