@@ -345,6 +345,16 @@ Spares left
 Cluster 28 keeps its register, gates and three tie cells. Its tie net ``spare_28_low_0`` now holds
 five inputs.
 
+The new scripts on bad input
+----------------------------
+
+- ``flow/scan_eco.tcl`` run with a hold margin of 0.5 ns stopped before routing:
+  ``u_core.status_lock_pin$_DFF_PN0_/D misses setup or the hold margin of 0.5 ns`` (its estimate was
+  +0.279 ns).
+- ``flow/route_diff.py`` on a DEF cut off at line 400,000 exits 2 with ``file ends inside the
+  statement``, and on the same DEF given twice reports no change.
+- ``flow/picture_nets.py`` given a net that the DEF lacks exits 1 with ``nets not found``.
+
 Not checked
 -----------
 
