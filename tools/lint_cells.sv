@@ -5,6 +5,9 @@ endmodule
 module sg13g2_IOPadOut16mA (input logic c2p, output logic pad);
 endmodule
 
+module sg13g2_IOPadOut30mA (input logic c2p, output logic pad);
+endmodule
+
 module sg13g2_IOPadTriOut16mA (input logic c2p, input logic c2p_en, output tri pad);
 endmodule
 

@@ -20,7 +20,7 @@ SYNTH_DIR ?= $(BUILD)/synth
 EQUIV_DIR ?= $(BUILD)/equiv
 LINT_DIR  ?= $(BUILD)/lint
 
-SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc design.json $(DESIGN_FILES)
+SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(DESIGN_FILES)
 
 # SYNTHESIS
 # The netlist is built in a work folder and copied only when it differs, so a rebuild that
@@ -49,7 +49,7 @@ $(SYNTH_DIR)/units.txt: $(SYNTH_DIR)/synth.done $(SYNTH_DIR)/units/cells.rpt too
 
 # LINT
 # Kit cells are declared by their ports alone.
-$(LINT_DIR)/lint.done: $(DESIGN_FILES) design.json tools/lint_cells.sv
+$(LINT_DIR)/lint.done: $(DESIGN_FILES) $(DESIGN_JSON) tools/lint_cells.sv
 	@mkdir -p $(LINT_DIR)
 	$(SYNTH) lint --rules chip --portable --top stanwood --empty-blackboxes --ours tools/lint_cells.sv \
 	  $(DESIGN_FILES) > $(LINT_DIR)/lint.log 2>&1 || { cat $(LINT_DIR)/lint.log; exit 1; }
@@ -63,7 +63,7 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb tools/write_netlist.tcl
 
 # EQUIVALENCE
 # The reference is the RTL as written, with the macros as boxes at their pins.
-$(EQUIV_DIR)/stanwood_ref.v: $(DESIGN_FILES) design.json
+$(EQUIV_DIR)/stanwood_ref.v: $(DESIGN_FILES) $(DESIGN_JSON)
 	@mkdir -p $(EQUIV_DIR)
 	$(SYNTH) ref --top stanwood --lib $(STDCELL_LIB) --lib $(IO_LIB) $(addprefix --lib ,$(MACRO_LIBS)) \
 	  --findings $(EQUIV_DIR)/stanwood_ref.findings -o $@ $(DESIGN_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
@@ -121,7 +121,7 @@ check-xprop: $(DESIGN_FILES) checks/xprop_tb.sv
 POWER_UP_DIR     ?= $(BUILD)/power-up
 POWER_UP_SEEDS   ?= 1 2 3 4 5 6 7 8
 POWER_UP_RUNS    ?= spi reset_chip
-BENCH_RUNS       := $(patsubst +test=%,%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))"))
+BENCH_RUNS       := $(patsubst +test=%,%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))"))
 FOUR_STATE_MISSES = reset_chip saturation
 POWER_UP_JOBS     = $(foreach run,$(FOUR_STATE_MISSES),memories:$(run):1) \
                     $(foreach run,$(BENCH_RUNS),unknown:$(run):1) \
@@ -130,7 +130,7 @@ POWER_UP_JOBS     = $(foreach run,$(FOUR_STATE_MISSES),memories:$(run):1) \
 .PHONY: check-power-up
 check-power-up: $(DESIGN_FILES) tb/stanwood_tb.sv tools/power_up.sh
 	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR)
-	@test -n "$(BENCH_RUNS)" || { echo "no bench runs in design.json"; exit 1; }
+	@test -n "$(BENCH_RUNS)" || { echo "no bench runs in $(DESIGN_JSON)"; exit 1; }
 	@printf '%s\n' $(POWER_UP_JOBS) | tr ':' ' ' | xargs -P $(THREADS) -L 1 sh -c \
 	  'tools/power_up.sh $(POWER_UP_DIR) "$$0" "$$1" "$$2" $(DESIGN_FILES) tb/stanwood_tb.sv $(KIT_MODELS)' \
 	  > $(POWER_UP_DIR)/results.txt || true

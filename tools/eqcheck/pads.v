@@ -7,6 +7,10 @@ module sg13g2_IOPadOut16mA (input c2p, output pad);
   assign pad = c2p;
 endmodule
 
+module sg13g2_IOPadOut30mA (input c2p, output pad);
+  assign pad = c2p;
+endmodule
+
 module sg13g2_IOPadVdd ();
 endmodule
 
