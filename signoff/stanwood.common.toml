@@ -1,4 +1,4 @@
-design = "design.json"
+design = "design125.json"
 # The decks and the gate-level runs of a 2.4 mm die take longer than the default time-outs.
 patience = 2
 
