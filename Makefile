@@ -1,10 +1,11 @@
 THREADS ?= 8
+DESIGN_JSON ?= design125.json
 BUILD   ?= build
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
-# The released chip's configuration; signoff/stanwood.toml judges the full flow from synthesis.
-SIGNOFF_CONFIG ?= signoff/stanwood_scan_eco.toml
+# The 125 MHz grade, built by the full flow. The 100 MHz grade is signed off at its own release.
+SIGNOFF_CONFIG ?= signoff/stanwood125.toml
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -15,7 +16,7 @@ CI_GROUPS  ?= lock,design,bench,coverage,mutants
 
 COMMIT  := $(shell git rev-parse --short=7 HEAD 2>/dev/null || echo unknown)
 
-DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # CONTENT TIMES
 # Run before make looks at any date: unchanged sources get back the date of the last run.
@@ -28,33 +29,31 @@ endif
 
 LAYOUT_THREADS ?= $(THREADS)
 
-# RELEASE 1.0 DATABASE
-# Release 1.1 is an ECO on release 1.0's routed chip. That chip is rebuilt from its own commit,
-# in a folder of its own, at the thread count it was released at, and must give the released
-# DEF byte for byte. A checkout without that commit stops here.
-BASE_COMMIT  := d552f4d996a5fe1213ad3dc1d389f5658097c201
-BASE_DEF_MD5 := 6281de027ef9b88da38b93319c6bb1e7
-BASE_DIR     ?= $(BUILD)/release-1.0
-BASE_LAYOUT   = $(BASE_DIR)/build/layout
+# RELEASE 1.3, THE 100 MHZ GRADE
+# The 100 MHz grade is release 1.3, a metal-only ECO on release 1.2, itself an ECO on release 1.0.
+# It is rebuilt from its own commit, in a folder of its own, at the thread count it was released
+# at, and its routed DEF must be the released one byte for byte. Its configuration and sign-off
+# stand at that commit, where make signoff signs it off. A checkout without that commit stops here.
+RELEASE_1_3_COMMIT  := 6c224c8115aeb070417a013a14182d3a8efd901a
+RELEASE_1_3_DEF_MD5 := cfaaef40a7c8f1a8188e2ef7ee6c00d6
+RELEASE_1_3_DIR     ?= $(BUILD)/release-1.3
+RELEASE_1_3_DEF      = $(RELEASE_1_3_DIR)/build/scan-eco/7_final.def
 
-$(BASE_DIR)/base.done:
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "release 1.0 ($(BASE_COMMIT)) is not in this checkout's history; clone the repository in full"; exit 1; }
-	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
-	git clone --quiet --shared --no-checkout . $(BASE_DIR)/src
-	git -C $(BASE_DIR)/src checkout --quiet --detach $(BASE_COMMIT)
+$(RELEASE_1_3_DIR)/release.done:
+	@git cat-file -e $(RELEASE_1_3_COMMIT)^{commit} 2>/dev/null || { echo "release 1.3 ($(RELEASE_1_3_COMMIT)) is not in this checkout's history; clone the repository in full"; exit 1; }
+	rm -rf $(RELEASE_1_3_DIR) && mkdir -p $(RELEASE_1_3_DIR)
+	git clone --quiet --shared --no-checkout . $(RELEASE_1_3_DIR)/src
+	git -C $(RELEASE_1_3_DIR)/src checkout --quiet --detach $(RELEASE_1_3_COMMIT)
 	env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 PYTHON_EXE="$(PYTHON_EXE)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-	  $(MAKE) --no-print-directory -C $(BASE_DIR)/src BUILD=$(abspath $(BASE_DIR))/build THREADS=8 finish > $(BASE_DIR)/build.log 2>&1 \
-	  || { tail -n 30 $(BASE_DIR)/build.log; exit 1; }
-	@echo "$(BASE_DEF_MD5)  $(BASE_LAYOUT)/5_final.def" | md5sum --check --quiet \
-	  || { echo "the rebuilt release 1.0 DEF differs from the released one"; exit 1; }
-	@echo "release 1.0 rebuilt from $(BASE_COMMIT), DEF as released"
+	  $(MAKE) --no-print-directory -C $(RELEASE_1_3_DIR)/src BUILD=$(abspath $(RELEASE_1_3_DIR))/build THREADS=8 scan-eco \
+	  > $(RELEASE_1_3_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_1_3_DIR)/build.log; exit 1; }
+	@echo "$(RELEASE_1_3_DEF_MD5)  $(RELEASE_1_3_DEF)" | md5sum --check --quiet \
+	  || { echo "the rebuilt release 1.3 DEF differs from the released one"; exit 1; }
+	@echo "release 1.3 rebuilt from $(RELEASE_1_3_COMMIT), DEF as released"
 	touch $@
 
-$(BASE_LAYOUT)/5_final.odb $(BASE_LAYOUT)/5_final.def: $(BASE_DIR)/base.done
-	@test -s $@
-
-.PHONY: release-1.0
-release-1.0: $(BASE_DIR)/base.done
+.PHONY: release-1.3
+release-1.3: $(RELEASE_1_3_DIR)/release.done
 
 include flow/layout.mk
 include flow/readback.mk
@@ -85,13 +84,12 @@ early: $(LAYOUT_DIR)/2_place.odb
 
 # SIGN-OFF
 # The project's own checks run after the command, each to its end, so one miss hides no other.
-# The chip is release 1.0's with both ECOs, so the full flow's placement is not part of it.
-OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-margins check-scan-final check-xprop \
-              check-pad-drivers check-power-up
+OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-pad-order check-margins check-scan-final \
+              check-xprop check-pad-drivers check-power-up check-cases
 
 signoff:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory scan-eco views power-sources clock-report
+	$(MAKE) --no-print-directory layout views power-sources clock-report
 	$(MAKE) --no-print-directory equiv-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); signoff=$$?; \
 	failed=""; \
@@ -106,7 +104,7 @@ signoff:
 # layout's reports. Nothing is rebuilt here, so the figures stay those of the chip that was signed
 # off. The floorplan check runs again on the routed chip for its utilization alone, and its other
 # findings are left to check-floorplan, so its status is not kept here.
-SIGNOFF_DIR ?= $(BUILD)/signoff/stanwood
+SIGNOFF_DIR ?= $(BUILD)/signoff/stanwood125
 TARGETS_DIR ?= $(BUILD)/targets
 
 .PHONY: check-current check-targets
@@ -118,7 +116,7 @@ check-current:
 
 check-targets:
 	@mkdir -p $(TARGETS_DIR)
-	$(PYTHON_EXE) flow/check_floorplan.py --def $(FINAL_DIR)/$(FINAL_STAGE).def --settings flow/layout.mk --routed \
+	$(PYTHON_EXE) flow/check_floorplan.py --def $(FINAL_DIR)/$(FINAL_STAGE).def --settings flow/layout.mk \
 	  > $(TARGETS_DIR)/floorplan_routed.txt || true
 	$(PYTHON) checks/targets.py --floorplan $(TARGETS_DIR)/floorplan_routed.txt \
 	  --clock '$(FINAL_DIR)/reports/clock_groups_{corner}.json' --signoff $(SIGNOFF_DIR)/report.json \
@@ -141,8 +139,7 @@ $(SCAN_FINAL_NETLIST): $(FINAL_DIR)/$(FINAL_STAGE).odb tools/write_netlist.tcl
 	LAYOUT_DB=$< LAYOUT_NETLIST_OUT=$@ $(PNR) -exit tools/write_netlist.tcl > $(FINAL_DIR)/logs/$(FINAL_STAGE)_logic.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/logs/$(FINAL_STAGE)_logic.log; exit 1; }
 
-# The spare registers stay off the chains. Their clocks are tied low and they serve no function.
-SCAN_FINAL_OFF_CHAIN := spare_*_0
+SCAN_FINAL_OFF_CHAIN :=
 
 check-scan-final: $(SCAN_FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan-final \
@@ -157,11 +154,26 @@ STATUS_PAD_PINS := u_pad_status_lock/c2p u_pad_status_irq/c2p
 check-pad-drivers: $(SCAN_FINAL_NETLIST)
 	$(PYTHON) checks/pad_driver.py --netlist $(SCAN_FINAL_NETLIST) $(addprefix --pin ,$(STATUS_PAD_PINS))
 
+# PAD RING
+# The grade keeps release 1.3's package and bond plan: every pad, bond pad and corner of the ring
+# must stand where release 1.3 put it, in a cell of the same footprint.
+PAD_LIST_REFERENCE ?= checks/pad_list_release_1_3.tsv
+
+.PHONY: check-pad-order check-cases
+check-pad-order: $(FINAL_DIR)/$(FINAL_STAGE).odb checks/pad_list.py $(PAD_LIST_REFERENCE)
+	$(PYTHON) checks/pad_list.py --def $(FINAL_DIR)/$(FINAL_STAGE).def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --reference $(PAD_LIST_REFERENCE)
+
+# TESTBENCH CASES
+# The cases of the locked testbench must still come from the model's generator byte for byte.
+check-cases:
+	$(PYTHON) model/generate_cases.py --check
+
 # CI
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --only $(CI_GROUPS)
 
-CI_STEPS := check-tools ci-signoff check-xprop check-power-up ci-flow equiv early check-floorplan check-scan
+CI_STEPS := check-tools ci-signoff check-cases check-xprop check-power-up ci-flow equiv early check-floorplan check-scan
 
 ci:
 	@passed=0; failed=0; \

@@ -6,8 +6,6 @@ import re
 import sys
 
 # REQUIREMENTS
-UTILIZATION_PCT = 56.0
-UTILIZATION_BAND = 0.5
 INSERTION_NS = 3.5
 SKEW_NS = 0.6
 HOLD_BUFFER_PCT = 8.0
@@ -41,18 +39,19 @@ def stale(path, reference):
 
 
 def utilization(path, layout):
-    row = Row("core utilization", f"{UTILIZATION_PCT - UTILIZATION_BAND:.1f} to {UTILIZATION_PCT + UTILIZATION_BAND:.1f} %", path)
+    row = Row("core utilization", "the routable ceiling", path)
     if not os.path.isfile(path):
         row.missing("not found")
     elif reason := stale(path, layout):
         row.missing(reason)
     else:
-        match = re.search(r"utilization (\d+(?:\.\d+)?)%", open(path).read())
+        match = re.search(r"utilization (\d+(?:\.\d+)?)% \(ceiling (\d+(?:\.\d+)?)%\)", open(path).read())
         if not match:
             row.missing("no utilization line")
         else:
-            value = float(match.group(1))
-            row.judge(f"{value:.2f} %", abs(value - UTILIZATION_PCT) <= UTILIZATION_BAND)
+            value, ceiling = float(match.group(1)), float(match.group(2))
+            row.limit = f"at most {ceiling:.1f} %"
+            row.judge(f"{value:.2f} %", value <= ceiling)
     return [row]
 
 

@@ -96,7 +96,6 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/layout.mk")
     parser.add_argument("--pad-order", default="flow/pad_order.tsv")
-    parser.add_argument("--routed", action="store_true", help="hold utilization to the target itself")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -110,29 +109,28 @@ def main():
     cx1, cy1, cx2, cy2 = layout.core
 
     # CORE SIZE
-    # The core side follows from the routed cell area, the macros and the target utilization,
-    # and the west column from the core width less the line-memory rows.
+    # The core and die are the 100 MHz grade's, and the west column is the core width less the
+    # line-memory rows.
     macro_area = 6 * sizes[LINE_MACRO][0] * sizes[LINE_MACRO][1] + 3 * sizes[COEF_MACRO][0] * sizes[COEF_MACRO][1]
-    target = number("TARGET_UTILIZATION")
-    side = math.sqrt((number("ROUTED_CELL_AREA") + macro_area) * 100 / target)
+    side = number("CORE_SIZE")
     for extent, name in ((cx2 - cx1, "width"), (cy2 - cy1, "height")):
-        check.require(abs(extent - side) <= 3.78, f"core {name} {extent:.1f} um, derived {side:.1f} um")
+        check.require(abs(extent - side) <= 3.78, f"core {name} {extent:.1f} um, set {side:.1f} um")
+    check.require(abs(layout.die[2] - number("DIE_SIZE")) < 0.005 and abs(layout.die[3] - number("DIE_SIZE")) < 0.005,
+                  f"die {layout.die[2]:.2f} x {layout.die[3]:.2f} um, set {number('DIE_SIZE'):.2f} um")
     line_width = sizes[LINE_MACRO][0]
     west_column = (cx2 - cx1) - 3 * line_width - 2 * number("LINE_CHANNEL") - number("LINE_EAST_OFFSET")
 
     # UTILIZATION
-    # At placement the clock tree and hold repair are still to come, so utilization may lie up to
-    # PLACED_UTILIZATION_MARGIN points below the target, never above it. After routing it lies
-    # within half a point of the target.
+    # Utilization is what the netlist gives in the fixed core, held below the routable ceiling at
+    # placement and after routing alike.
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values()
                     if master.startswith("sg13g2_") and not master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "sg13g2_fill", "sg13g2_decap")))
     macros = {name: entry for name, entry in layout.components.items() if entry[0] in (LINE_MACRO, COEF_MACRO)}
     utilization = 100 * (cell_area + macro_area) / ((cx2 - cx1) * (cy2 - cy1))
-    low = target - (0.5 if args.routed else number("PLACED_UTILIZATION_MARGIN"))
-    check.require(low <= utilization <= target + 0.5,
-                  f"utilization {utilization:.1f}% lies outside {low:.1f} to {target + 0.5:.1f}%")
-    print(f"core {cx2 - cx1:.1f} x {cy2 - cy1:.1f} um (derived {side:.1f}), die {layout.die[2]:.1f} um, "
-          f"cells {cell_area:.0f} um2, utilization {utilization:.2f}%")
+    ceiling = number("UTILIZATION_CEILING")
+    check.require(utilization <= ceiling, f"utilization {utilization:.1f}% lies above the ceiling of {ceiling:.1f}%")
+    print(f"core {cx2 - cx1:.1f} x {cy2 - cy1:.1f} um (set {side:.1f}), die {layout.die[2]:.2f} um, "
+          f"cells {cell_area:.0f} um2, utilization {utilization:.2f}% (ceiling {ceiling:.1f}%)")
 
     # MACROS
     boxes = {}

@@ -86,6 +86,25 @@ foreach inst [$block getInsts] {
   puts [format "%s clock lead %.3f ns" [$inst getName] $lead]
 }
 
+# FORWARDED CLOCK DELAY
+# The host port's data leave about 0.9 ns too late for the FPGA's setup at the forwarded clock at
+# 8 ns. A chain of delay cells between the clock's inverter and its pad moves host_clk later by
+# that much at the slow corner, and by less than half of it at the fast corner, where the setup
+# margin is small as well. Hold at the host keeps over a nanosecond at both corners.
+set clock_pad_pin [[pad_of $block host_clk] getName]/c2p
+lassign [[[pad_of $block host_clk] findITerm c2p] getAvgXY] found pad_x pad_y
+set delay_index 0
+foreach cell $::env(HOST_CLOCK_DELAY_CELLS) {
+  incr delay_index
+  set delay_cell [insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pad_pin] \
+    -location [list [ord::dbu_to_microns $pad_x] [ord::dbu_to_microns $pad_y]] \
+    -buffer_name host_clock_delay_$delay_index -net_name host_clock_delay_net_$delay_index]
+  set_dont_touch [get_cells [get_full_name $delay_cell]]
+}
+set_dont_touch [get_nets [[[[pad_of $block host_clk] findITerm c2p] getNet] getName]]
+detailed_placement
+puts "host clock delay: $delay_index cells ($::env(HOST_CLOCK_DELAY_CELLS))"
+
 # CONSTRAINTS AFTER THE TREE
 # The estimated source latencies give way to the built tree.
 set ::clock_tree_built 1

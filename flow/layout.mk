@@ -17,17 +17,20 @@ export SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export KLAYOUT_TECH_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # FLOORPLAN
-# The core is sized for the target utilization, standard cells and macros over the core with
-# fill left out. The cell area is the one measured after routing, with scan, clock tree, hold
-# buffers and repair in: sqrt((532,000 + 992,564) um2 / 0.56) = 1,650 um square. The macros are
+# The die, the pad ring and the pad order are those of the 100 MHz grade, so that the package, the
+# bond plan and the board carry over. Its core was sized for 56% utilization, standard cells and
+# macros over the core with fill left out: sqrt((532,000 + 992,564) um2 / 0.56) = 1,650 um square.
+# This grade keeps that core, and its utilization is what its netlist gives there. The macros are
 # six line memories of 416.64 x 336.46 um and three coefficient memories of 784.48 x 64.36 um.
-export TARGET_UTILIZATION ?= 56
-ROUTED_CELL_AREA ?= 532000
+export CORE_SIZE          ?= 1650.00
+export DIE_SIZE           ?= 2339.82
+# The first routed trial of the grade's netlist, at 55.97%, routed without a violation, but global
+# routing overflowed at the mouths of the line-memory channels. The ceiling leaves room for the
+# cell area to grow by about a fifth, the share that the tree and the repairs add, before those
+# channels fill.
+export UTILIZATION_CEILING ?= 60
 MACRO_AREA := $(shell awk 'BEGIN { print 6 * 416.64 * 336.46 + 3 * 784.48 * 64.36 }')
-ifndef CORE_SIZE
-CORE_SIZE := $(shell awk 'BEGIN { printf "%.2f", sqrt(($(ROUTED_CELL_AREA) + $(MACRO_AREA)) * 100 / $(TARGET_UTILIZATION)) }')
-endif
-export CORE_SIZE
+export MACRO_AREA
 export IO_OFFSET          ?= 132
 export RING_SPACE         ?= 30
 export PAD_ORDER          ?= flow/pad_order.tsv
@@ -78,6 +81,7 @@ export HOLD_MARGIN        ?= 0.05
 export SRAM_HOLD_MARGIN   ?= 0.1
 export CLOCK_INSERTION_LIMIT ?= 3.5
 export CLOCK_SKEW_LIMIT   ?= 0.6
+export HOST_CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export HOLD_BUFFER_LIMIT  ?= 8
 
 # ROUTING
@@ -90,33 +94,10 @@ export METAL2_ADJUSTMENT  ?= 0.65
 export METAL3_ADJUSTMENT  ?= 0.5
 export UPPER_ADJUSTMENT   ?= 0.15
 
-# ECO
-# The patch's points: the new status register, and the two pad pins whose fan-in changed.
-ECO_DIR                   ?= $(BUILD)/eco
-ECO_REGISTERS             ?= u_core.status_lock_pin
-ECO_PINS                  ?= u_pad_status_lock/c2p u_pad_spi_miso/c2p_en
-export ECO_DELAY_CELL     ?= sg13g2_dlygate4sd3_1
-export ECO_MAX_FANOUT     ?= 8
-export ECO_PLACE_RADIUS   ?= 100
-
-# SPARE CELLS
-# About 30 clusters over the logic of the core, each of ten cells and three tie cells.
-export SPARE_PITCH        ?= 200
-export SPARE_REACH        ?= 40
-export SPARE_NEIGHBOURS   ?= 150
-export SPARE_TIE_FANOUT   ?= 8
-export SPARE_CELLS        ?= sg13g2_dfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
-                             sg13g2_a21oi_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1
-
-# SCAN ECO
-# Release 1.3 puts the status register on a scan chain through a spare multiplexer, in metal and
-# vias alone, on release 1.2's routed chip.
-SCAN_ECO_DIR              ?= $(BUILD)/scan-eco
-export SCAN_ECO_REGISTER  ?= $(ECO_REGISTERS)
-
-# The GDS, the views and the reports take the scan ECO's final database.
-export FINAL_DIR          ?= $(SCAN_ECO_DIR)
-export FINAL_STAGE        ?= 7_final
+# FINAL DATABASE
+# The GDS, the views and the reports take the full flow's final database.
+export FINAL_DIR          ?= $(LAYOUT_DIR)
+export FINAL_STAGE        ?= 5_final
 
 # STAGES
 # A stage that fails leaves no database behind, so make starts again from it.
@@ -158,92 +139,6 @@ $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_1_groute.odb $(LAYOUT_SETUP) flow/rou
 
 $(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_route.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/finish.tcl
 	$(call run_stage,5_final,finish)
-
-# ECO ON RELEASE 1.0
-# The patch's cones are read from the resynthesized netlist. The stage starts from release 1.0's
-# routed database and reroutes only the nets it touches.
-ECO_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
-  $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
-
-$(ECO_DIR)/cones.tcl: $(LAYOUT_NETLIST) flow/eco_cones.py flow/layout.mk
-	@mkdir -p $(ECO_DIR)
-	$(PYTHON) flow/eco_cones.py --netlist $(LAYOUT_NETLIST) --lef $(ECO_LEFS) $(addprefix --register ,$(ECO_REGISTERS)) \
-	  $(addprefix --pin ,$(ECO_PINS)) --output $@
-
-$(ECO_DIR)/6_eco.odb: $(BASE_LAYOUT)/5_final.odb $(ECO_DIR)/cones.tcl $(LAYOUT_SETUP) flow/eco.tcl flow/eco_sites.tcl \
-    flow/eco_patch.tcl flow/eco_spares.tcl flow/eco_route.tcl
-	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	@rm -f $@
-	LAYOUT_DIR=$(ECO_DIR) ECO_START=$(BASE_LAYOUT)/5_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl $(PNR) -exit flow/eco.tcl \
-	  > $(ECO_DIR)/logs/6_eco.log 2>&1 || (tail -n 30 $(ECO_DIR)/logs/6_eco.log; exit 1)
-	@grep -h "^stage \|^ECO [a-z]*:" $(ECO_DIR)/logs/6_eco.log || true
-
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_eco.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/finish.tcl
-	LAYOUT_DIR=$(ECO_DIR) FINISH_FROM=6_eco FINISH_TO=6_final $(PNR) -exit flow/finish.tcl > $(ECO_DIR)/logs/6_final.log 2>&1 \
-	  || (tail -n 30 $(ECO_DIR)/logs/6_final.log; exit 1)
-	@grep -h "^stage " $(ECO_DIR)/logs/6_final.log || true
-
-# RELEASE 1.2 DATABASE
-# Release 1.2 is release 1.1's chip, so the ECO above rebuilds it. Its DEF must be the released one
-# byte for byte before the scan ECO changes anything.
-RELEASE_1_2_DEF_MD5 := 31157b9abbcce55163214461ecf4d238
-
-$(ECO_DIR)/release-1.2.done: $(ECO_DIR)/6_final.odb
-	@echo "$(RELEASE_1_2_DEF_MD5)  $(ECO_DIR)/6_final.def" | md5sum --check --quiet \
-	  || { echo "the rebuilt release 1.2 DEF differs from the released one"; exit 1; }
-	@echo "release 1.2 rebuilt, DEF as released"
-	touch $@
-
-# SCAN ECO ON RELEASE 1.2
-# No cell is added, removed or moved. Only the nets that the stage rewires are routed again.
-$(SCAN_ECO_DIR)/7_scan_eco.odb: $(ECO_DIR)/release-1.2.done $(LAYOUT_SETUP) $(SCAN_SDC) flow/scan_eco.tcl
-	@mkdir -p $(SCAN_ECO_DIR)/logs $(SCAN_ECO_DIR)/reports
-	@rm -f $@
-	LAYOUT_DIR=$(SCAN_ECO_DIR) SCAN_ECO_START=$(ECO_DIR)/6_final.odb $(PNR) -exit flow/scan_eco.tcl \
-	  > $(SCAN_ECO_DIR)/logs/7_scan_eco.log 2>&1 || (tail -n 30 $(SCAN_ECO_DIR)/logs/7_scan_eco.log; exit 1)
-	@grep -h "^stage \|^ECO [a-z ]*:" $(SCAN_ECO_DIR)/logs/7_scan_eco.log || true
-
-$(SCAN_ECO_DIR)/7_final.odb: $(SCAN_ECO_DIR)/7_scan_eco.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/finish.tcl
-	LAYOUT_DIR=$(SCAN_ECO_DIR) FINISH_FROM=7_scan_eco FINISH_TO=7_final $(PNR) -exit flow/finish.tcl \
-	  > $(SCAN_ECO_DIR)/logs/7_final.log 2>&1 || (tail -n 30 $(SCAN_ECO_DIR)/logs/7_final.log; exit 1)
-	@grep -h "^stage " $(SCAN_ECO_DIR)/logs/7_final.log || true
-
-# The nets whose wiring differs from release 1.2's, against those that the stage meant to reroute.
-$(SCAN_ECO_DIR)/reports/route_diff.txt: $(SCAN_ECO_DIR)/7_final.odb flow/route_diff.py
-	$(PYTHON) flow/route_diff.py --start $(ECO_DIR)/6_final.def --patched $(SCAN_ECO_DIR)/7_final.def \
-	  $$(sed 's/^/--touched /' $(SCAN_ECO_DIR)/reports/scan_eco_nets.txt) --report $@ > /dev/null \
-	  || { rm -f $@; exit 1; }
-	@head -n 1 $@
-
-# The rerouted nets alone, over the part of the die that they cross.
-$(SCAN_ECO_DIR)/scan_eco.png: $(SCAN_ECO_DIR)/7_final.odb flow/picture_nets.py flow/picture.tcl
-	area=$$($(PYTHON) flow/picture_nets.py --def $(SCAN_ECO_DIR)/7_final.def --nets $(SCAN_ECO_DIR)/reports/scan_eco_nets.txt \
-	  --output $(SCAN_ECO_DIR)/scan_eco_nets.def) && \
-	QT_QPA_PLATFORM=offscreen LAYOUT_PICTURE_DEF=$(SCAN_ECO_DIR)/scan_eco_nets.def LAYOUT_PICTURE=$@ LAYOUT_PICTURE_GRID=0 \
-	  LAYOUT_PICTURE_AREA="$$area" LAYOUT_PICTURE_WIDTH=800 openroad -no_init -exit flow/picture.tcl \
-	  > $(SCAN_ECO_DIR)/logs/scan_eco_picture.log 2>&1
-
-# The slack of the paths that the scan ECO makes or changes, on its database and on release 1.2's,
-# each mode at each corner on the hand-off SPEF of its database, for the run record.
-SCAN_PATHS_DIR = $(SCAN_ECO_DIR)/reports/paths
-
-.PHONY: scan-paths
-scan-paths: $(SCAN_ECO_DIR)/7_final.odb $(foreach corner,slow fast,$(FINAL_DIR)/views/stanwood_$(corner).spef) flow/scan_eco_paths.tcl
-	$(MAKE) --no-print-directory FINAL_DIR=$(ECO_DIR) FINAL_STAGE=6_final $(foreach corner,slow fast,$(ECO_DIR)/views/stanwood_$(corner).spef)
-	@mkdir -p $(SCAN_PATHS_DIR) && rm -f $(SCAN_PATHS_DIR)/*.tsv
-	@for stage in before after; do for mode in func scan; do for corner in slow fast; do \
-	  if [ $$stage = before ]; then database=$(ECO_DIR)/6_final.odb; spef=$(ECO_DIR)/views/stanwood_$$corner.spef; \
-	  else database=$(SCAN_ECO_DIR)/7_final.odb; spef=$(VIEWS_DIR)/stanwood_$$corner.spef; fi; \
-	  test -s $$spef || { echo "$$spef is missing"; exit 1; }; \
-	  report=$(SCAN_PATHS_DIR)/$${stage}_$${mode}_$${corner}; \
-	  REPORT_MODE=$$mode LAYOUT_CORNERS=$$corner LAYOUT_REPORT_ODB=$$database LAYOUT_REPORT_SPEF=$$spef \
-	    LAYOUT_REPORT_FILE=$$report.tsv SCAN_ECO_POINTS=$(SCAN_ECO_DIR)/reports/scan_eco_points.txt \
-	    $(PNR) -exit flow/scan_eco_paths.tcl > $$report.log 2>&1 || { tail -n 20 $$report.log; exit 1; }; \
-	done; done; done
-	@head -n 1 $(SCAN_PATHS_DIR)/after_func_slow.tsv | sed 's/^/stage\t/'
-	@for stage in before after; do for mode in func scan; do for corner in slow fast; do \
-	  tail -n +2 $(SCAN_PATHS_DIR)/$${stage}_$${mode}_$${corner}.tsv | sed "s/^/$$stage\t/"; \
-	done; done; done
 
 # GDS
 # Cell layouts come from the kit. The bond pads are cells of the database, streamed with the
@@ -357,24 +252,37 @@ $(FINAL_DIR)/reports/hold_%_fast.tsv: $(FINAL_DIR)/$(FINAL_STAGE).odb $(VIEWS_DI
 $(FINAL_DIR)/reports/worst_paths.rst: $(WORST_PATH_REPORTS) flow/worst_paths.py
 	$(PYTHON) flow/worst_paths.py $(WORST_PATH_REPORTS) > $@
 
+# Every failing endpoint of each mode at the slow corner, by unit and class of path, of a routed
+# database on its hand-off SPEF, or of a placed one on the placement's estimate (SURVEY_SPEF empty).
+SURVEY_ODB   ?= $(FINAL_DIR)/$(FINAL_STAGE).odb
+SURVEY_SPEF  ?= $(VIEWS_DIR)/stanwood_slow.spef
+SURVEY_DIR   ?= $(BUILD)/survey
+SURVEY_SLACK ?= 0
+.PHONY: survey
+survey: flow/survey.tcl
+	@mkdir -p $(SURVEY_DIR)
+	@for mode in func scan; do \
+	  SURVEY_SLACK=$(SURVEY_SLACK) LAYOUT_CORNERS=slow REPORT_MODE=$$mode REPORT_DELAY=max LAYOUT_REPORT_ODB=$(SURVEY_ODB) \
+	    LAYOUT_REPORT_SPEF="$(SURVEY_SPEF)" LAYOUT_REPORT_FILE=$(SURVEY_DIR)/setup_$${mode}_slow.tsv \
+	    $(PNR) -exit flow/survey.tcl > $(SURVEY_DIR)/setup_$${mode}_slow.log 2>&1 || { tail -n 20 $(SURVEY_DIR)/setup_$${mode}_slow.log; exit 1; }; \
+	  grep -h "^survey" $(SURVEY_DIR)/setup_$${mode}_slow.log; \
+	done
+
 # Static IR drop of the placed design, fed at the supply pads alone.
 $(LAYOUT_DIR)/reports/ir_VDD.csv: $(LAYOUT_DIR)/2_place.odb flow/ir_drop.tcl
 	LAYOUT_IR_ODB=$< $(PNR) -exit flow/ir_drop.tcl > $(LAYOUT_DIR)/logs/ir_drop.log 2>&1 || (tail -n 30 $(LAYOUT_DIR)/logs/ir_drop.log; exit 1)
 	@grep -h "^Net\|^Percentage" $(LAYOUT_DIR)/logs/ir_drop.log
 
-.PHONY: floorplan place cts route finish eco release-1.2 scan-eco layout gds views picture check-floorplan ir-drop clock-report timing-report worst-paths clean-layout
+.PHONY: floorplan place cts route finish layout gds views picture check-floorplan ir-drop clock-report timing-report worst-paths clean-layout
 floorplan: $(LAYOUT_DIR)/1_pdn.odb $(LAYOUT_DIR)/floorplan.png
 place: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_DIR)/placed.png
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
 finish: $(LAYOUT_DIR)/5_final.odb
-eco: $(ECO_DIR)/6_final.odb
-release-1.2: $(ECO_DIR)/release-1.2.done
-scan-eco: $(SCAN_ECO_DIR)/7_final.odb $(SCAN_ECO_DIR)/reports/route_diff.txt
-layout: scan-eco $(FINAL_DIR)/stanwood.gds
+layout: $(FINAL_DIR)/$(FINAL_STAGE).odb $(FINAL_DIR)/stanwood.gds
 gds: $(FINAL_DIR)/stanwood.gds
 views: $(VIEW_FILES)
-picture: $(FINAL_DIR)/layout.png $(SCAN_ECO_DIR)/scan_eco.png
+picture: $(FINAL_DIR)/layout.png
 ir-drop: $(LAYOUT_DIR)/reports/ir_VDD.csv
 clock-report: $(FINAL_DIR)/reports/clock_groups_slow.txt $(FINAL_DIR)/reports/clock_groups_fast.txt
 timing-report: $(FINAL_DIR)/reports/timing_slow.txt $(FINAL_DIR)/reports/timing_fast.txt

@@ -80,7 +80,9 @@ module stanwood (
   assign spi_miso_enable = ~spi_cs_n_core;
 
   // FORWARDED HOST CLOCK
-  // The inverted core clock lets the host sample in the middle of each byte.
+  // The inverted core clock lets the host sample in the middle of each byte. Its pad is the 30 mA
+  // driver, whose edges into the board's 10 pF (about 2.4 ns at the slow corner) leave the clock
+  // at full swing in a 4 ns half period, where the 16 mA pad's take about 3.7 ns.
   assign host_clk_pad = ~core_clk;
 
   // INPUT PADS
@@ -108,7 +110,7 @@ module stanwood (
   end
 
   sg13g2_IOPadOut16mA u_pad_host_valid  (.pad(host_valid),  .c2p(host_valid_core));
-  sg13g2_IOPadOut16mA u_pad_host_clk    (.pad(host_clk),    .c2p(host_clk_pad));
+  sg13g2_IOPadOut30mA u_pad_host_clk    (.pad(host_clk),    .c2p(host_clk_pad));
   sg13g2_IOPadTriOut16mA u_pad_spi_miso (.pad(spi_miso), .c2p(spi_miso_core), .c2p_en(spi_miso_enable));
   sg13g2_IOPadOut16mA u_pad_status_lock (.pad(status_lock), .c2p(status_lock_core));
   sg13g2_IOPadOut16mA u_pad_status_irq  (.pad(status_irq),  .c2p(status_irq_core));
