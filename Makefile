@@ -139,7 +139,7 @@ $(SCAN_FINAL_NETLIST): $(FINAL_DIR)/$(FINAL_STAGE).odb tools/write_netlist.tcl
 	LAYOUT_DB=$< LAYOUT_NETLIST_OUT=$@ $(PNR) -exit tools/write_netlist.tcl > $(FINAL_DIR)/logs/$(FINAL_STAGE)_logic.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/logs/$(FINAL_STAGE)_logic.log; exit 1; }
 
-SCAN_FINAL_OFF_CHAIN :=
+SCAN_FINAL_OFF_CHAIN := $(SCAN_OFF_CHAIN)
 
 check-scan-final: $(SCAN_FINAL_NETLIST)
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_FINAL_NETLIST) SCAN_DIR=$(BUILD)/scan-final \

@@ -2,6 +2,7 @@
 """Holds a placed layout and the flow's settings to the floorplan and scan plan."""
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -278,7 +279,10 @@ def main():
 
     # SCAN CHAINS
     # Each chain runs from adc_d3[i] through the scan data inputs to the mux before host_data[i].
-    flops = {name for name, entry in layout.components.items() if entry[0].startswith("sg13g2_") and "df" in entry[0]}
+    # The spare registers stay off the chains.
+    off_chain = settings.get("SCAN_OFF_CHAIN", "").split()
+    flops = {name for name, entry in layout.components.items() if entry[0].startswith("sg13g2_") and "df" in entry[0]
+             and not any(fnmatch.fnmatchcase(name, pattern) for pattern in off_chain)}
     plain_flops = {name for name in flops if not layout.components[name][0].startswith("sg13g2_sdf")}
     check.require(not plain_flops, f"{len(plain_flops)} flops have no scan input, such as {sorted(plain_flops)[:1]}")
     # Repair and hold fixing may put buffers and delay cells into the chain's wires.

@@ -70,6 +70,17 @@ export TREE_FANOUT        ?= 64
 export MAX_WIRE_LENGTH    ?= 700
 export SCAN_CHAINS        ?= 4
 
+# SPARE CELLS
+# About 30 clusters over the logic of the core, each of ten cells and three tie cells. The spare
+# registers stay off the scan chains: their clocks are tied low and they serve no function.
+export SPARE_PITCH        ?= 200
+export SPARE_REACH        ?= 40
+export SPARE_NEIGHBOURS   ?= 150
+export SPARE_TIE_FANOUT   ?= 8
+export SPARE_CELLS        ?= sg13g2_dfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+                             sg13g2_a21oi_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_1
+SCAN_OFF_CHAIN            ?= spare_*_0
+
 # CLOCK TREE AND HOLD
 export CLOCK_TRUNK_BUFFERS ?= 3
 export CLOCK_TRUNK_CELL   ?= sg13g2_buf_16
@@ -125,7 +136,7 @@ $(LAYOUT_DIR)/2_1_global.odb: $(LAYOUT_DIR)/1_pdn.odb $(LAYOUT_SETUP) flow/place
 $(LAYOUT_DIR)/2_2_stitch.odb: $(LAYOUT_DIR)/2_1_global.odb $(LAYOUT_SETUP) flow/scan_stitch.tcl
 	$(call run_stage,2_2_stitch,scan_stitch)
 
-$(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/2_2_stitch.odb $(LAYOUT_SETUP) flow/legalize.tcl
+$(LAYOUT_DIR)/2_place.odb: $(LAYOUT_DIR)/2_2_stitch.odb $(LAYOUT_SETUP) flow/legalize.tcl flow/spares.tcl
 	$(call run_stage,2_place,legalize)
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_DIR)/2_place.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/cts.tcl

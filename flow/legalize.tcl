@@ -133,6 +133,8 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -skip_pin_swap
 
+source flow/spares.tcl
+
 # LEGALIZATION
 detailed_placement
 improve_placement
