@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # One bench run in the four-state simulator from a chosen start state; prints one result line.
-#   power_up.sh FOLDER START RUN SEED FILE...
+#   power_up.sh FOLDER START RUN SEED PERIOD_NS FILE...
 # START is random (every flop and memory word of the chip drawn from SEED), unknown (all X), or
 # memories (the memories' words drawn from SEED, the rest X).
 set -u
-folder=$1 start=$2 run=$3 seed=$4
-shift 4
+# PERIOD_NS is the core clock's period, taken from the design JSON.
+folder=$1 start=$2 run=$3 seed=$4 period=$5
+shift 5
 
 case $start in
   random)   state=(--two-state=random:$seed --two-state-module stanwood) ;;
@@ -17,7 +18,7 @@ esac
 
 log=$folder/$start.$run.$seed.log
 poppy sim +define+FUNCTIONAL -nospecify --timescale 1ns/1ps --top stanwood_tb --seed "$seed" "${state[@]}" \
-  "$@" +test="$run" +period_ns=10 > "$log" 2>&1
+  "$@" +test="$run" +period_ns="$period" > "$log" 2>&1
 status=$?
 
 if [ $status -eq 0 ] && grep -q "^BENCH PASS" "$log"; then

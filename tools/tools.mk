@@ -122,6 +122,7 @@ POWER_UP_DIR     ?= $(BUILD)/power-up
 POWER_UP_SEEDS   ?= 1 2 3 4 5 6 7 8
 POWER_UP_RUNS    ?= spi reset_chip
 BENCH_RUNS       := $(patsubst +test=%,%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))"))
+CORE_PERIOD_NS   := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['clocks'][0]['period_ns'])")
 FOUR_STATE_MISSES = reset_chip saturation
 POWER_UP_JOBS     = $(foreach run,$(FOUR_STATE_MISSES),memories:$(run):1) \
                     $(foreach run,$(BENCH_RUNS),unknown:$(run):1) \
@@ -132,7 +133,7 @@ check-power-up: $(DESIGN_FILES) tb/stanwood_tb.sv tools/power_up.sh
 	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR)
 	@test -n "$(BENCH_RUNS)" || { echo "no bench runs in $(DESIGN_JSON)"; exit 1; }
 	@printf '%s\n' $(POWER_UP_JOBS) | tr ':' ' ' | xargs -P $(THREADS) -L 1 sh -c \
-	  'tools/power_up.sh $(POWER_UP_DIR) "$$0" "$$1" "$$2" $(DESIGN_FILES) tb/stanwood_tb.sv $(KIT_MODELS)' \
+	  'tools/power_up.sh $(POWER_UP_DIR) "$$0" "$$1" "$$2" $(CORE_PERIOD_NS) $(DESIGN_FILES) tb/stanwood_tb.sv $(KIT_MODELS)' \
 	  > $(POWER_UP_DIR)/results.txt || true
 	@sort $(POWER_UP_DIR)/results.txt
 	@jobs=$$(printf '%s\n' $(POWER_UP_JOBS) | wc -l); lines=$$(wc -l < $(POWER_UP_DIR)/results.txt); \
@@ -142,3 +143,27 @@ check-power-up: $(DESIGN_FILES) tb/stanwood_tb.sv tools/power_up.sh
 	done; \
 	echo "$$lines of $$jobs runs reported, $$failed failed, $$listed of them listed misses (unknown start, X pessimism)"; \
 	test $$lines -eq $$jobs && test $$failed -eq $$listed
+
+# LOOP COMPARISON
+# The grade's PLL moves work between its pipeline stages, and its arithmetic is to stay bit-exact.
+# checks/dpll_compare_tb.sv runs it beside release 1.3's PLL, taken from the repository's history
+# and renamed, on the same random stimulus, and compares every output in every cycle. A missing
+# commit, a failed compile or a missing result line is a failure.
+LOOP_REFERENCE_COMMIT ?= 6c224c8115aeb070417a013a14182d3a8efd901a
+LOOP_SEEDS            ?= 1 2 3 4
+LOOP_DIR              ?= $(BUILD)/checks/loop
+
+.PHONY: check-loop
+check-loop: rtl/stanwood_pkg.sv rtl/dpll.sv checks/dpll_compare_tb.sv
+	@rm -rf $(LOOP_DIR) && mkdir -p $(LOOP_DIR)
+	git show $(LOOP_REFERENCE_COMMIT):rtl/dpll.sv > $(LOOP_DIR)/dpll_release_1_3.orig.sv
+	sed 's/^module dpll$$/module dpll_release_1_3/' $(LOOP_DIR)/dpll_release_1_3.orig.sv > $(LOOP_DIR)/dpll_release_1_3.sv
+	@grep -q '^module dpll_release_1_3$$' $(LOOP_DIR)/dpll_release_1_3.sv || { echo "reference module not renamed"; exit 1; }
+	@for seed in $(LOOP_SEEDS); do \
+	  $(SIM) sim --top dpll_compare_tb --seed $$seed rtl/stanwood_pkg.sv rtl/dpll.sv $(LOOP_DIR)/dpll_release_1_3.sv \
+	    checks/dpll_compare_tb.sv > $(LOOP_DIR)/seed_$$seed.log 2>&1; status=$$?; \
+	  grep "runs of" $(LOOP_DIR)/seed_$$seed.log | sed "s/^/seed $$seed: /"; \
+	  test $$status -eq 0 && grep -q "^LOOP COMPARE PASS" $(LOOP_DIR)/seed_$$seed.log \
+	    || { tail -5 $(LOOP_DIR)/seed_$$seed.log; echo "loop comparison failed at seed $$seed"; exit 1; }; \
+	done
+	@echo "loop comparison passed"
