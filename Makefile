@@ -80,12 +80,12 @@ ci-flow: synth
 	$(MAKE) --no-print-directory place
 
 early: $(LAYOUT_DIR)/2_place.odb
-	$(SIGNOFF) run signoff/stanwood.toml -j $(THREADS) $(SIGNOFF_FLAGS) --early $(LAYOUT_DIR)/2_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --early $(LAYOUT_DIR)/2_place.def
 
 # SIGN-OFF
 # The project's own checks run after the command, each to its end, so one miss hides no other.
 OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-pad-order check-margins check-scan-final \
-              check-xprop check-pad-drivers check-power-up check-cases
+              check-xprop check-pad-drivers check-power-up check-cases check-loop
 
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -173,7 +173,7 @@ check-cases:
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --only $(CI_GROUPS)
 
-CI_STEPS := check-tools ci-signoff check-cases check-xprop check-power-up ci-flow equiv early check-floorplan check-scan
+CI_STEPS := check-tools ci-signoff check-cases check-loop check-xprop check-power-up ci-flow equiv early check-floorplan check-scan
 
 ci:
 	@passed=0; failed=0; \

@@ -9,12 +9,13 @@ create_clock -name spi_clk -period $spi_period [get_ports spi_sck]
 # so the host port is timed against the clock as it leaves the chip.
 create_generated_clock -name host_clk -source [get_ports adc_clk] -divide_by 1 -invert [get_ports host_clk]
 
-# Until the tree is built the clocks are ideal, which leaves out the forwarded clock's inverter,
-# its delay cells and its output pad (about 5.4 ns at the slow corner) less the core's own tree
-# (about 1.2 ns). Synthesis and the flow see that difference as source latency; afterwards the
-# propagated clocks count.
+# Until the tree is built the clocks are ideal, which leaves out the forwarded clock's path to its
+# pad: the adc_clk pad, the tree to the inverter, the inverter, its delay cells and the 30 mA output
+# pad, 7.43 ns at the slow corner on the grade's first routed layout, less the tree's latency at the
+# port registers there, 2.23 ns. Synthesis and the flow see that difference as source latency;
+# afterwards the propagated clocks count.
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  set_clock_latency -source 4.2 [get_clocks host_clk]
+  set_clock_latency -source 5.2 [get_clocks host_clk]
 }
 
 set_clock_uncertainty -setup 0.3 [all_clocks]

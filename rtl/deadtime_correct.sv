@@ -4,7 +4,8 @@ module deadtime_correct (
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             count_valid,
-  input  logic [15:0]      count,
+  input  logic [1:0][15:0] count,           // both counter sets
+  input  logic             count_set,       // the set that closes
   input  logic [2:0][15:0] knee,
   input  logic [3:0][7:0]  slope,
   input  logic [2:0][15:0] offset,
@@ -13,22 +14,31 @@ module deadtime_correct (
 );
 
   // SEGMENT SELECT
-  // The borrow of count - knee is the comparison count < knee. The chosen difference can never be
-  // negative, because segment j is only taken when count >= K_j.
-  logic [2:0][16:0] difference;
-  logic [1:0]       segment_next;
-  logic [15:0]      excess_next;
+  // Both counter sets are compared with the knees, and the closing set is chosen afterwards, so that
+  // the set select from the line timer does not lead the subtractions. The borrow of count - knee is
+  // the comparison count < knee. The chosen difference can never be negative, because segment j is
+  // only taken when count >= K_j.
+  logic [1:0][2:0][16:0] set_difference;
+  logic [2:0][16:0]      difference;
+  logic [15:0]           closed_count;
+  logic [1:0]            segment_next;
+  logic [15:0]           excess_next;
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      difference[k] = {1'b0, count} - {1'b0, knee[k]};
+    for (int set = 0; set < 2; set++) begin
+      for (int k = 0; k < 3; k++) begin
+        set_difference[set][k] = {1'b0, count[set]} - {1'b0, knee[k]};
+      end
     end
   end
+
+  assign difference   = set_difference[count_set];
+  assign closed_count = count[count_set];
 
   always_comb begin
     if (difference[0][16]) begin
       segment_next = 2'd0;
-      excess_next = count;
+      excess_next = closed_count;
     end else if (difference[1][16]) begin
       segment_next = 2'd1;
       excess_next = difference[0][15:0];
@@ -63,7 +73,7 @@ module deadtime_correct (
       excess <= '0;
       segment_slope <= '0;
     end else begin
-      scale_count <= count;
+      scale_count <= closed_count;
       segment <= segment_next;
       excess <= excess_next;
       segment_slope <= slope[segment_next];

@@ -83,7 +83,6 @@ module pixel_accumulator
   // CLOSE LATCH
   logic                   close_keep;
   logic                   latch_clk;
-  logic [COUNT_W-1:0]     close_photons;
   logic [MULTI_W-1:0]     close_multi;
   logic [PIXEL_W-1:0]     word_pixel;
   logic                   word_bank;
@@ -91,9 +90,8 @@ module pixel_accumulator
   logic                   word_last;
   logic [MULTI_W-1:0]     word_multi;
 
-  assign close_keep    = close_valid & ~close_discard;
-  assign close_photons = photons[close_set];
-  assign close_multi   = multi[close_set];
+  assign close_keep  = close_valid & ~close_discard;
+  assign close_multi = multi[close_set];
 
   clock_gate u_gate_latch (
     .clk         (clk),
@@ -127,7 +125,8 @@ module pixel_accumulator
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .count_valid     (close_keep),
-    .count           (close_photons),
+    .count           (photons),
+    .count_set       (close_set),
     .knee            (dt_knee),
     .slope           (dt_slope),
     .offset          (dt_offset),
@@ -136,9 +135,10 @@ module pixel_accumulator
   );
 
   // MERGE
-  // Later repeats read the old word one cycle after the close, so that it is registered when the
-  // corrected count leaves the last correction stage. The merged word is registered before the
-  // write because the add and saturation would not fit in front of the macro's input setup.
+  // Later repeats read the old word in the close cycle itself. The read takes two cycles, so the
+  // word is registered when the corrected count leaves the last correction stage. The merged word
+  // is registered before the write because the add and saturation would not fit in front of the
+  // macro's input setup.
   logic                   merge_read;
   logic                   write_valid;
   logic                   write_clk;
@@ -148,13 +148,13 @@ module pixel_accumulator
   logic [LINE_WORD_W-1:0] merged_word;
   logic [LINE_WORD_W-1:0] write_word;
 
+  assign merge_read = close_keep & ~close_first;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      merge_read <= 1'b0;
       write_valid <= 1'b0;
       bank_done <= 1'b0;
     end else begin
-      merge_read <= close_keep & ~close_first;
       write_valid <= corrected_valid;
       bank_done <= write_valid & word_last;
     end
@@ -188,42 +188,71 @@ module pixel_accumulator
   end
 
   // LINE MEMORIES
-  // The accumulator wins a bank over the readout. The line timer keeps them on different banks.
+  // The macro's read access does not fit in one cycle, so the word register takes A_DOUT at the
+  // second edge after the macro's read edge, and the bank stays idle in the cycle between to hold
+  // A_DOUT. The accumulator wins a bank over the readout, also in the cycle after its own read.
+  // The line timer keeps them on different banks.
   logic [1:0][LINE_WORD_W-1:0] bank_word;
-  logic [1:0]                  bank_read;    // the bank was read in the previous cycle
-  logic [1:0]                  bank_read_next;
-  logic [1:0]                  read_bank_delay;  // read_bank of the last two cycles
+  logic [1:0]                  bank_enable;      // the bank is accessed in this cycle
+  logic [1:0]                  bank_read;        // the bank is read in this cycle
+  logic [1:0]                  bank_word_load;   // the bank's word register loads at the next edge
+  logic [1:0]                  bank_host_read;   // the bank takes the readout's read in this cycle
+  logic [READ_LATENCY-1:0]     read_bank_delay;  // read_bank of the last READ_LATENCY cycles
 
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
     logic                   own_read;
     logic                   own_write;
     logic                   own_access;
     logic                   host_read;
+    logic                   memory_enable;
+    logic                   read_now;       // a read is presented in this cycle
+    logic                   read_sampled;   // the macro took a read at the last edge
+    logic                   read_settled;   // that read's output has had two cycles
+    logic                   word_load;      // the word register takes A_DOUT at the next edge
     logic [PIXEL_W-1:0]     macro_addr;
     logic [LINE_WORD_W-1:0] macro_rdata;
     logic                   word_clk;
     logic [LINE_WORD_W-1:0] word;
 
-    assign own_read   = merge_read & (word_bank == 1'(bank));
-    assign own_write  = write_valid & (word_bank == 1'(bank));
-    assign own_access = own_read | own_write;
-    assign host_read  = read_valid & (read_bank == 1'(bank)) & ~own_access;
-    assign macro_addr = own_access ? word_pixel : read_addr;
+    assign own_read      = merge_read & (close_bank == 1'(bank));
+    assign own_write     = write_valid & (word_bank == 1'(bank));
+    assign own_access    = own_read | own_write;
+    assign host_read     = read_valid & (read_bank == 1'(bank)) & ~own_access & ~read_sampled;
+    assign memory_enable = own_access | host_read;
+    assign read_now      = memory_enable & ~own_write;
 
-    assign bank_read_next[bank] = own_read | host_read;
+    always_comb begin
+      if (own_write) begin
+        macro_addr = word_pixel;
+      end else if (own_read) begin
+        macro_addr = close_pixel;
+      end else begin
+        macro_addr = read_addr;
+      end
+    end
 
     sram_line u_memory (
       .clk    (clk),
-      .enable (own_access | host_read),
+      .enable (memory_enable),
       .write  (own_write),
       .addr   (macro_addr),
       .wdata  (write_word),
       .rdata  (macro_rdata)
     );
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_sampled <= 1'b0;
+        read_settled <= 1'b0;
+      end else begin
+        read_sampled <= read_now;
+        read_settled <= read_sampled;
+      end
+    end
+
     clock_gate u_gate_word (
       .clk         (clk),
-      .enable      (bank_read[bank]),
+      .enable      (word_load),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
@@ -236,20 +265,36 @@ module pixel_accumulator
       end
     end
 
-    assign bank_word[bank] = word;
+    assign bank_word[bank]      = word;
+    assign bank_enable[bank]    = memory_enable;
+    assign bank_read[bank]      = read_now;
+    assign word_load            = read_settled;
+    assign bank_word_load[bank] = word_load;
+    assign bank_host_read[bank] = host_read;
   end
+
+  // The functional constraints give the path from A_DOUT to the word registers two cycles. That
+  // holds while a bank is idle in the cycle after a read and its word loads two cycles after it.
+  // Both are written over the bank vectors outside the loop, because Verilator takes $past inside
+  // a generate loop from the loop's first iteration.
+  bank_idle_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(bank_read) & bank_enable) == 2'b00);
+  word_two_cycles_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+    bank_word_load == $past(bank_read, 2));
+  // The idle cycle never refuses the readout: the line timer keeps the readout off the
+  // accumulator's bank, and the readout's reads are a pixel's bytes apart.
+  readout_read_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    read_valid |-> bank_host_read[read_bank]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_read <= '0;
       read_bank_delay <= '0;
     end else begin
-      bank_read <= bank_read_next;
-      read_bank_delay <= {read_bank_delay[0], read_bank};
+      read_bank_delay <= {read_bank_delay[READ_LATENCY-2:0], read_bank};
     end
   end
 
   assign old_word  = bank_word[word_bank];
-  assign read_word = bank_word[read_bank_delay[1]];
+  assign read_word = bank_word[read_bank_delay[READ_LATENCY-1]];
 
 endmodule

@@ -17,7 +17,7 @@ package stanwood_pkg;
 
   // LATENCIES
   localparam int CLASS_LATENCY_MAX = 10;  // strobe to classified result, cycles, upper bound
-  localparam int READ_LATENCY      = 2;   // line-memory read request to read_word
+  localparam int READ_LATENCY      = 3;   // line-memory read request to read_word, two-cycle macro read
 
   // REGISTER ADDRESSES
   localparam logic [6:0] REG_ID             = 7'h00;
