@@ -84,7 +84,7 @@ pad name         side  cell                   dir    type                   func
 45  host_data[1] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 1                                   scan_out[1], chain 1
 46  host_data[2] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 2                                   scan_out[2], chain 2
 47  host_data[3] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 3                                   scan_out[3], chain 3
-48  host_clk     east  sg13g2_IOPadOut16mA    out    16 mA output           forwarded clock, adc_clk inverted                       scan clock inverted
+48  host_clk     east  sg13g2_IOPadOut30mA    out    30 mA output           forwarded clock, adc_clk inverted                       scan clock inverted
 49  host_valid   east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte valid
 50  host_data[4] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 4
 51  host_data[5] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 5
@@ -172,18 +172,18 @@ in ``build/handoff``.
 ============================================= =========== =========== =========== ===========
 interface                                     setup, slow hold, slow  setup, fast hold, fast
 ============================================= =========== =========== =========== ===========
-ADC inputs at ``adc_clk``                     +3.73       +0.73       +4.61       +0.86
-host port outputs at ``host_clk``             +0.81       +2.65       +1.05       +3.16
-``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.39       +3.51       +4.16       +4.33
-``spi_miso`` at ``spi_sck``                   +7.41       +7.61       +11.61      +6.00
-``line_sync``, ``frame_sync``, ``rst_n``      +5.66       not checked +8.23       not checked
-``status_lock``, ``status_irq``               +4.15       not checked +7.61       not checked
-every path, functional mode                   +0.79       +0.25       +1.05       +0.09
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.32      +4.74       +10.01      +4.87
-test mode: ``scan_en``                        +6.69       +4.74       +8.78       +4.76
-test mode: ``rst_n``                          +7.78       +3.97       +8.95       +4.52
-test mode: ``scan_out`` on ``host_data[3:0]`` +20.24      +6.62       +25.88      +2.54
-every path, test mode                         +1.83       +0.25       +6.36       +0.09
+ADC inputs at ``adc_clk``                     +1.71       +0.69       +2.58       +0.85
+host port outputs at ``host_clk``             +0.42       +0.90       +0.36       +1.82
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +2.87       +3.55       +3.95       +4.37
+``spi_miso`` at ``spi_sck``                   +6.27       +7.61       +11.23      +6.00
+``line_sync``, ``frame_sync``, ``rst_n``      +4.73       not checked +6.65       not checked
+``status_lock``, ``status_irq``               +2.44       not checked +5.69       not checked
+every path, functional mode                   +0.42       +0.29       +0.36       +0.06
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.50      +4.75       +10.07      +4.86
+test mode: ``scan_en``                        +6.83       +5.14       +8.75       +4.93
+test mode: ``rst_n``                          +9.06       +3.81       +9.46       +4.48
+test mode: ``scan_out`` on ``host_data[3:0]`` +20.43      +6.55       +25.95      +2.50
+every path, test mode                         +0.65       +0.29       +5.97       +0.06
 ============================================= =========== =========== =========== ===========
 
 Edges at the pins, ns, early to late:
@@ -191,9 +191,18 @@ Edges at the pins, ns, early to late:
 =================================================== ============ ============
 edge                                                slow         fast
 =================================================== ============ ============
-``adc_clk`` falling to ``host_clk`` rising          6.65 to 7.43 2.84 to 3.17
-``adc_clk`` rising to ``host_data``, ``host_valid`` 5.96 to 7.04 2.31 to 2.99
+``adc_clk`` falling to ``host_clk`` rising          7.27 to 8.12 3.12 to 3.48
+``adc_clk`` rising to ``host_data``, ``host_valid`` 5.94 to 7.13 2.29 to 3.00
 =================================================== ============ ============
+
+Transitions at the bond pins into 10 pF, 10% to 90%, rise / fall, ns:
+
+========================================== =========== ===========
+pin                                        slow        fast
+========================================== =========== ===========
+``host_clk``                               2.44 / 2.54 1.18 / 1.22
+``host_data``, ``host_valid``, slowest pad 3.75 / 3.54 1.73 / 1.61
+========================================== =========== ===========
 
 .. END OF PORT MARGINS
 

@@ -331,6 +331,21 @@ def clock_rows(clocks):
     return rows
 
 
+def transition_rows(clocks):
+    labels = {"host_clk_transition": "``host_clk``",
+              "host_data_transition": "``host_data``, ``host_valid``, slowest pad"}
+    rows = []
+    for name, label in labels.items():
+        row = [label]
+        for corner in CORNERS:
+            if (name, corner) not in clocks:
+                raise TableError(f"no {name} at the {corner} corner")
+            rise, fall = clocks[(name, corner)]
+            row.append(f"{rise:.2f} / {fall:.2f}")
+        rows.append(row)
+    return rows
+
+
 # OUTPUT
 def simple_table(header, rows):
     widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
@@ -384,6 +399,8 @@ def main():
             lines = simple_table(header, margin_rows(ports))
             lines += ["", "Edges at the pins, ns, early to late:", ""]
             lines += simple_table(["edge", "slow", "fast"], clock_rows(clocks))
+            lines += ["", "Transitions at the bond pins into 10 pF, 10% to 90%, rise / fall, ns:", ""]
+            lines += simple_table(["pin", "slow", "fast"], transition_rows(clocks))
             lines = block("margins", lines)
 
         if args.output:

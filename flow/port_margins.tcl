@@ -104,6 +104,20 @@ if {$mode eq "func"} {
     }
   }
   puts $report [format "clock\t%s\thost_data_delay\t%.3f\tlate\t%.3f\tearly" $corner $late $early]
+
+  # Pin waveforms: the late transition at the bond pin, 10% to 90% as the pad Liberty's thresholds
+  # give it, of the forwarded clock and of the slowest of the port's data pads, rising and falling.
+  set rise [get_property $forwarded_pin slew_max_rise]
+  set fall [get_property $forwarded_pin slew_max_fall]
+  puts $report [format "clock\t%s\thost_clk_transition\t%.3f\trise\t%.3f\tfall" $corner $rise $fall]
+  set rise 0.0
+  set fall 0.0
+  foreach port [get_ports {host_data* host_valid}] {
+    set pin [get_pins [[pad_of $block [get_full_name $port]] getName]/pad]
+    set rise [expr {max($rise, [get_property $pin slew_max_rise])}]
+    set fall [expr {max($fall, [get_property $pin slew_max_fall])}]
+  }
+  puts $report [format "clock\t%s\thost_data_transition\t%.3f\trise\t%.3f\tfall" $corner $rise $fall]
 }
 close $report
 puts [read [open $::env(LAYOUT_REPORT_FILE)]]
