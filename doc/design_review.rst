@@ -147,3 +147,94 @@ Second review
      - medium
      - the lock falls when ``LOCK_COUNT + 4`` events pass without a paired crossing
      - ``pll20`` (signal lost and regained)
+
+125 MHz grade
+-------------
+
+The plan for the 125 MHz grade (release 2.0: release 1.3's die, pads and package, the function in
+core cycles unchanged, the testbench and its cases locked) was reviewed once more, across ordinary
+operation, limits, mode changes and the budgets, with release 1.3's reports. Findings DR-13 to
+DR-19 are that review's; G-1 and G-2 are risks of the grade that the plan itself names. Figures are
+from the grade's routed chip and its sign-off run, named in the run record Release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - The host port cannot be balanced from the launch side: at 8.0 ns its setup is about -0.19 ns
+       at slow. Clocking the nine port registers 0.9 ns early breaks the 0.6 ns skew target and the
+       window on port registers; a falling-edge launch leaves hold about -2.3 ns
+     - high
+     - a chain of delay cells between the forwarded clock's inverter and its pad, built with the
+       tree; setup tracked at both corners, and the scan-mode ``adc_clk`` to ``host_clk`` path
+       surveyed
+     - host-port rows of the margin table in the Integration notes, both corners; sign-off slack in
+       both modes; the run record's worst paths
+   * - DR-14
+     - The ``spi_cs_n`` multicycle into ``u_cs_sync`` (``-setup 5``) assumes a core edge at every SCK
+       edge, true only at 100 MHz; at 8.0 ns it fails by about 11 ns
+     - high
+     - every cycle count between the SPI and core clocks derived from both periods in the
+       functional constraints (``cs_sync_edges``, 7 at 8.0 ns), with its reason rewritten
+     - the survey (-10.974 ns with the old count); sign-off slack and exceptions in functional mode
+   * - DR-15
+     - The floorplan and target checks derived the core from a cell area and 56%, and held
+       utilization to 56 ± 0.5%; a larger grade netlist fails them, and passing them would move the
+       die
+     - high
+     - core and die fixed at release 1.3's sizes; utilization reported against a routable ceiling
+       of 60%, set from the first routed trial (55.97%, no DRC, overflow only at the line memories'
+       channel mouths)
+     - ``make check-floorplan`` and ``make check-targets`` (utilization row); the die-area goal of
+       the grade's limits
+   * - DR-16
+     - 16 mA output pads into 10 pF have edges of about 3.75 ns rising and 3.55 ns falling at slow,
+       against the 4.0 ns half period of ``host_clk``
+     - medium
+     - ``host_clk`` on the kit's 30 mA pad in the same footprint (2.44 / 2.54 ns at slow); the data
+       pads stay at 16 mA, since each changes at most once a period; the pad supplies' share
+       estimated in the Integration notes
+     - the transition table of the Integration notes, both corners; the pad-list check against
+       release 1.3; sign-off electrical check
+   * - DR-17
+     - ``cells = 64000`` admits 96,000 synthesized cells, which the fixed die cannot hold
+     - medium
+     - none to the limit, as DR-11; the die's capacity is held by the fixed outline and the
+       utilization ceiling
+     - cell count at the grade's first synthesis (26,613); utilization check
+   * - DR-18
+     - ``host_clk`` comes from the falling edge of ``adc_clk``, so the ADC clock's duty-cycle error
+       comes straight off the host port's margins
+     - low
+     - the Integration notes state the duty cycle that the margins assume and the range that keeps
+       them positive
+     - Integration notes, section Forwarded host clock
+   * - DR-19
+     - The line-bank read was quoted as 7.25 to 7.48 ns; the Liberty table runs 7.25 to 7.55 ns, so
+       an early macro clock needs about 0.3 ns more lead than release 1.3's 0.05 ns
+     - low
+     - a two-cycle read, chosen over an early macro clock by the survey's figures; its multicycle
+       path rests on the accumulator's assertions ``bank_idle_after_read``,
+       ``word_two_cycles_after_read`` and ``readout_read_taken``
+     - the locked testbench with those assertions (each seen failing on a broken copy); the clock
+       tables per group at both corners
+   * - G-1
+     - Moving the PLL's work between stages could add a cycle to the 9-cycle loop or change its
+       arithmetic
+     - high
+     - the stages keep their cycles; the loop is compared with release 1.3's bit for bit
+     - assertions ``loop_latency``, ``seed_takes_crossing`` and ``crossing_stamp``; ``make
+       check-loop``; the testbench's ``pll20`` and ``workload`` runs
+   * - G-2
+     - The rebuilt tree could move the ADC port's capture flops against the pad, and its hold
+       margin with them
+     - medium
+     - the ADC port's capture registers are a group of their own in the clock tables, with their
+       hold slack, read after every tree
+     - ``adc_port`` row of the clock tables at both corners; ADC row of the margin table

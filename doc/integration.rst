@@ -2,10 +2,13 @@ Integration notes
 =================
 
 Stanwood-PCD is one flat IHP SG13G2 die in a QFN-72. It samples a quad 8-bit ADC on ``adc_clk``
-(100 MHz), sends finished lines to the acquisition FPGA on an 8-bit source-synchronous host port
+(100 MHz in the 100 MHz grade, release 1.3; 125 MHz in the 125 MHz grade, release 2.0), sends finished lines to the acquisition FPGA on an 8-bit source-synchronous host port
 with a forwarded clock, and is configured over SPI. Pins, registers and their behaviour are defined
 in the specification (Stanwood-PCD interface). These notes give what the board and the FPGA must
-provide, and what the routed chip measures at its pins.
+provide, and what the routed chip measures at its pins. Both grades share the die, the pad ring, the
+pad order and the package, so the board and the bond plan serve both. Where a figure differs, the
+generated tables are the 125 MHz grade's, from its routed chip, and the 100 MHz grade's stand
+beside them as release 1.3 measured them.
 
 Package and pads
 ----------------
@@ -17,8 +20,9 @@ the north side. The die is mounted with its west side along pins 1 to 18, and ea
 the pin of the same number.
 
 There are 54 signal pads (41 inputs in ``sg13g2_IOPadIn`` cells, 12 outputs in
-``sg13g2_IOPadOut16mA`` cells and ``spi_miso`` in a ``sg13g2_IOPadTriOut16mA`` cell, all 16 mA drive)
-and 18 supply pads: four ``VDD`` (core, 1.2 V), four ``VSS``, five ``IOVDD`` (pads, 3.3 V) and five
+``sg13g2_IOPadOut16mA`` cells and ``spi_miso`` in a ``sg13g2_IOPadTriOut16mA`` cell, all 16 mA drive,
+except that the 125 MHz grade drives ``host_clk`` from the kit's ``sg13g2_IOPadOut30mA``, a 30 mA
+pad in the same 80 x 180 um footprint) and 18 supply pads: four ``VDD`` (core, 1.2 V), four ``VSS``, five ``IOVDD`` (pads, 3.3 V) and five
 ``IOVSS``. Signal pads switch at the ``IOVDD`` level, so the ADC, the FPGA and the SPI master must
 drive and accept 3.3 V levels. Every output but ``spi_miso`` is push-pull. ``spi_miso`` is high
 impedance while ``spi_cs_n`` is high, so the MISO line can be shared with other SPI devices.
@@ -26,6 +30,16 @@ impedance while ``spi_cs_n`` is high, so the MISO line can be shared with other 
 The pad supply runs round the ring by abutment. The west and south sides, which carry only inputs,
 have no ``IOVDD`` or ``IOVSS`` pads and draw the pad supply through the ring from the east and
 north.
+
+The host port's ten outputs (pads 44 to 53) sit between three ``IOVDD`` and two ``IOVSS`` pads
+(37 to 43) and two ``IOVSS`` pads (54 and 55). Each 10 pF load takes 33 pC an edge at 3.3 V
+whatever the pad's drive, so the 30 mA ``host_clk`` pad draws no more charge than a 16 mA one; it
+draws it faster. As an estimate from C dV/dt over 80% of the pad supply (3.0 V at
+slow, 3.6 V at fast) and the transitions in the table below, the nine data and valid pads, which
+switch together on the rising edge of ``adc_clk``, draw up to about 60 mA at the slow corner and
+150 mA at the fast one, while ``host_clk`` draws about 10 mA and 24 mA on the falling edge, half a
+period away from them. The faster clock pad therefore adds no current at the port's
+own switching instant. No simultaneous-switching analysis of the pad ring was made.
 
 The list below is generated from the routed layout by ``flow/handoff_tables.py`` (``make
 pad-table``), and ``make check-pads`` fails when the layout no longer matches it. Order, side, cell
@@ -136,8 +150,9 @@ The board must keep the MISO line's load, with every other device on it, at 9.5 
        the rising edge of ``spi_sck``
    * - ``spi_miso``
      - launched on the falling edge of ``spi_sck`` and valid 15 ns later, which leaves the master
-       10 ns before the next rising edge at 20 MHz. Driven at most 6.10 ns after ``spi_cs_n`` falls
-       and released at most 3.62 ns after it rises (slow corner, 9.5 pF), so the line is driven from
+       10 ns before the next rising edge at 20 MHz. Driven at most 6.12 ns after ``spi_cs_n`` falls
+       and released at most 3.63 ns after it rises in the 125 MHz grade (6.10 and 3.62 ns in
+       release 1.3; slow corner, 9.5 pF), so the line is driven from
        the second rising edge of a frame on
    * - ``line_sync``, ``frame_sync``
      - asynchronous, active on the rising edge, high for at least 30 ns. Rising edges of
@@ -148,14 +163,14 @@ The board must keep the MISO line's load, with every other device on it, at 9.5 
      - levels from registers, read without a clock
 
 Paths from the asynchronous inputs to their first flop, and from the status registers to their
-pads, are bounded to 10 ns and have no hold check, because they enter two-flop synchronizers or are
+pads, are bounded to one core period (10 ns in the 100 MHz grade, 8.0 ns in the 125 MHz grade) and have no hold check, because they enter two-flop synchronizers or are
 read as levels.
 
 Margins
 ~~~~~~~
 
-The figures are from the routed database of release 1.1 and its hand-off SPEF, which equals the
-sign-off's extraction. The README names the commit of the release run. The timer reads one corner a session and gives the
+The generated figures are the 125 MHz grade's, from its routed database and hand-off SPEF, which
+equals the sign-off's extraction. The README names the commit of the release run. The timer reads one corner a session and gives the
 worst slack (ns) of each interface against the budgets above. The slow corner is 1.08 V and 125 C
 (pads at 3.0 V), the fast corner 1.32 V and -40 C (pads at 3.6 V). Both take 5% on-chip variation,
 0.3 ns setup and 0.05 ns hold uncertainty. Inputs are driven by the kit's ``sg13g2_buf_4`` model.
@@ -206,6 +221,39 @@ pin                                        slow        fast
 
 .. END OF PORT MARGINS
 
+The 100 MHz grade's margins, from release 1.3's routed database (release 1.1's chip, with metal-only
+changes) by the same timer, as its release left them; this table is not regenerated:
+
+============================================= =========== =========== =========== ===========
+interface, 100 MHz grade (release 1.3)        setup, slow hold, slow  setup, fast hold, fast
+============================================= =========== =========== =========== ===========
+ADC inputs at ``adc_clk``                     +3.73       +0.73       +4.61       +0.86
+host port outputs at ``host_clk``             +0.81       +2.65       +1.05       +3.16
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.39       +3.51       +4.16       +4.33
+``spi_miso`` at ``spi_sck``                   +7.41       +7.61       +11.61      +6.00
+``line_sync``, ``frame_sync``, ``rst_n``      +5.66       not checked +8.23       not checked
+``status_lock``, ``status_irq``               +4.15       not checked +7.61       not checked
+every path, functional mode                   +0.79       +0.25       +1.05       +0.09
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.32      +4.74       +10.01      +4.87
+test mode: ``scan_en``                        +6.69       +4.74       +8.78       +4.76
+test mode: ``rst_n``                          +7.78       +3.97       +8.95       +4.52
+test mode: ``scan_out`` on ``host_data[3:0]`` +20.24      +6.62       +25.88      +2.54
+every path, test mode                         +1.83       +0.25       +6.36       +0.09
+============================================= =========== =========== =========== ===========
+
+=================================================== ============ ============
+edge, 100 MHz grade (release 1.3)                   slow         fast
+=================================================== ============ ============
+``adc_clk`` falling to ``host_clk`` rising          6.65 to 7.43 2.84 to 3.17
+``adc_clk`` rising to ``host_data``, ``host_valid`` 5.96 to 7.04 2.31 to 2.99
+=================================================== ============ ============
+
+In the 125 MHz grade the half period is 1.0 ns shorter. The chain of delay cells ahead of the
+``host_clk`` pad and the 30 mA pad together move the forwarded clock's edge at the pin 0.62 to
+0.69 ns later at the slow corner and 0.28 to 0.31 ns later at the fast one (edge tables), so the
+host port keeps +0.42 ns of setup at slow and +0.36 ns at fast, where the 100 MHz grade had
++0.81 and +1.05 ns. Its hold falls from +2.65 to +0.90 ns at slow.
+
 The hold figure of ``spi_miso`` is that of the pad's enable, which follows ``spi_cs_n``. The data
 itself changes on the falling edge of ``spi_sck``, half a period after the master has sampled.
 ``make miso-enable`` gives the enable and release delays of the specification's shared MISO table.
@@ -213,8 +261,9 @@ itself changes on the falling edge of ``spi_sck``, half a period after the maste
 Forwarded host clock
 --------------------
 
-``host_clk`` is ``adc_clk`` inverted in the core and driven out through its own 16 mA pad, between
-``host_data[3]`` and ``host_valid`` on the east side. The port's bytes change on the rising edge of
+``host_clk`` is ``adc_clk`` inverted in the core and driven out through its own pad, between
+``host_data[3]`` and ``host_valid`` on the east side: a 16 mA pad in the 100 MHz grade, and in the
+125 MHz grade a 30 mA pad behind a chain of delay cells. The port's bytes change on the rising edge of
 ``adc_clk`` and ``host_clk`` rises half a period later, in the middle of each byte. Both go through
 the same pad cell into the same load, so their delays from ``adc_clk`` track over the corners (edge
 table above), while the delay of the port from ``adc_clk`` changes by several nanoseconds.
@@ -224,6 +273,16 @@ table above), while the delay of the port from ``adc_clk`` changes by several na
   straight off the host port's setup or hold margin.
 - ``host_clk`` runs whenever ``adc_clk`` runs, also in reset and in test mode, where it carries the
   scan clock inverted.
+- ``host_clk`` rises on the falling edge of ``adc_clk``. The margins assume a 50% duty cycle of
+  ``adc_clk`` at its pad. A high time shorter than half the period by *d* moves ``host_clk`` *d*
+  earlier against the data: the FPGA's setup margin loses *d* and its hold gains *d*; a longer high
+  time does the reverse. In the 125 MHz grade the port's setup margin (+0.36 ns at fast) allows a
+  high time down to 3.64 ns of 8.0 ns (45.5%), and its hold margin (+0.90 ns at slow) one up to
+  4.90 ns (61%). In the 100 MHz grade the same bounds are 41.9% and 76.5% of 10 ns. The ADC's clock
+  must stay inside them, its jitter included.
+- At 125 MHz the 16 mA pads' edges into 10 pF (3.75 ns rising at slow) are close to the 4.0 ns half
+  period, so ``host_clk`` uses the 30 mA pad (2.44 ns rising, 2.54 ns falling), which reaches full
+  swing within each half period. The data pads stay at 16 mA: each changes at most once a period.
 
 Start-up and reset
 ------------------
@@ -284,7 +343,7 @@ With ``test_mode`` high, ``adc_clk`` is the scan clock of every flop, the SPI do
    * - 0
      - ``adc_d3[0]``
      - ``host_data[0]``
-     - 1,014
+     - 1,028 (1,014 in release 1.3)
      - the falling-edge ``spi_miso`` flop first, then the SPI domain, one lockup latch and core flops
    * - 1
      - ``adc_d3[1]``
@@ -312,8 +371,9 @@ test-mode rows of the margin table are measured against these figures.
 Known limits
 ------------
 
-- The host port's setup margin at the slow corner is the smallest at any pin. Board skew between
-  ``host_clk`` and the data, and any load above 10 pF, come off it directly.
+- The host port's setup margin is the smallest at any pin: at the slow corner in the 100 MHz grade
+  (+0.81 ns), at the fast corner in the 125 MHz grade (+0.36 ns). Board skew between ``host_clk``
+  and the data, the ADC clock's duty-cycle error and any load above 10 pF come off it directly.
 - The 10 pF load lies above the output pad's capacitance limit in the kit's Liberty, though inside
   its delay tables. Heavier loads are not characterized.
 - The margins take the kit's ``sg13g2_buf_4`` as the driver of every input. The ADC's and the

@@ -1,13 +1,19 @@
 Stanwood-PCD interface
 ======================
 
-Stanwood-PCD takes four 8-bit channels from a 100 MS/s ADC, locks a digital PLL to the laser-sync
+Stanwood-PCD takes four 8-bit channels from a 100 MS/s or 125 MS/s ADC, locks a digital PLL to the laser-sync
 pulses on channel 0, classifies every laser pulse on detector channels 1 to 3 into zero, one, two or
 three-plus photons, and sums the results per pixel over up to 16 line repeats. Completed lines leave
 through an 8-bit host port. An SPI register file configures the chip.
 
 This note gives what is seen at the pins and in the registers, exactly enough to verify the chip from
 it. The reference model in ``model/`` follows it.
+
+The chip comes in two speed grades with the same pins, registers and behaviour in core cycles: the
+100 MHz grade (release 1.3) and the 125 MHz grade (release 2.0), whose ``adc_clk`` and ``host_clk``
+run at up to 125 MHz. Every time below that is given in cycles holds for both. At 125 MS/s a 40 MHz
+laser gives 3.125 samples a pulse, as a 32 MHz laser does at 100 MS/s. Where a figure in
+nanoseconds differs between the grades, both are given.
 
 Pins
 ----
@@ -21,7 +27,7 @@ Pins
      - function
    * - ``adc_clk``
      - in
-     - 100 MHz sample clock from the ADC. Core clock in functional mode, scan clock (25 MHz) in test mode
+     - 100 MHz (125 MHz in the 125 MHz grade) sample clock from the ADC. Core clock in functional mode, scan clock (25 MHz) in test mode
    * - ``adc_d0[7:0]``
      - in
      - channel 0, laser-sync photodiode, unsigned code
@@ -327,11 +333,17 @@ is driven.
    * - delay
      - slow corner
      - fast corner
-   * - ``spi_cs_n`` falling to ``spi_miso`` driven
+   * - ``spi_cs_n`` falling to ``spi_miso`` driven, 100 MHz grade
      - 5.15 to 6.10 ns
      - 1.98 to 2.60 ns
-   * - ``spi_cs_n`` rising to ``spi_miso`` released
+   * - ``spi_cs_n`` rising to ``spi_miso`` released, 100 MHz grade
      - 2.66 to 3.62 ns
+     - 1.05 to 1.26 ns
+   * - ``spi_cs_n`` falling to ``spi_miso`` driven, 125 MHz grade
+     - 5.17 to 6.12 ns
+     - 1.98 to 2.61 ns
+   * - ``spi_cs_n`` rising to ``spi_miso`` released, 125 MHz grade
+     - 2.66 to 3.63 ns
      - 1.05 to 1.26 ns
 
 A frame that ends early has no effect beyond a read already made. ``spi_cs_n`` falls while

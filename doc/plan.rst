@@ -191,7 +191,7 @@ pins, the ADC and host port registers, and ``host_clk``, which is the core clock
 samples in the middle of each byte. In test mode the same pad carries the 25 MHz scan clock, and a
 clock mux puts the SPI domain on it.
 
-- Insertion delay from the pad to any clock pin is at most 3.5 ns, and we plan 2.5 ns at the slow
+- Insertion delay from the pad to any clock pin is at most 3.5 ns, and the plan is 2.5 ns at the slow
   corner. Skew over every ``core_clk`` sink, macro pins included, is at most 0.6 ns at each corner.
 - Both are measured on the routed chip in functional mode at the slow and the fast corner, on
   extracted parasitics with the constraints' 5% late derate. Insertion delay is the latest rising
@@ -417,3 +417,35 @@ Budgets
        the scan shift paths
    * - IR drop
      - 3% per rail
+
+125 MHz grade
+-------------
+
+Release 2.0 is a second speed grade: the core and host clocks at 8.0 ns, for 125 MS/s ADCs and
+lasers of 25 to 40 MHz. At 125 MS/s a 40 MHz laser gives 3.125 samples a pulse, as a 32 MHz laser
+does at 100 MS/s, so the function in core cycles, ``TAPS`` and the 9-cycle PLL loop stay as they
+are, and so do the testbench and its cases. Release 1.3 stays the 100 MHz grade.
+
+- **Outline.** Release 1.3's die (2,339.82 um square), core (1,650 um square), pad ring and pad
+  order. The grade's flow fixes core and die at these sizes instead of deriving them from a cell
+  area and 56%. Utilization is what the grade's netlist gives in that core, reported against a
+  routable ceiling of 60%, which the first routed trial set (55.97%, no router DRC, global-route
+  overflow only at the line memories' channel mouths). A pad cell may change its drive within its
+  footprint, and a script compares the ring with release 1.3's.
+- **Pipeline.** Work moves between stages without adding a cycle. The PLL's pairing stage loses
+  its subtractions (each history entry keeps an age in samples), and the nearest-event select and
+  the wrap's fit move into the next cycle; the loop stays bit-exact. The line memories' read takes
+  two cycles, issued in the close cycle, with an idle cycle after each read, which adds one cycle
+  of readout latency inside the 12-cycle readout. The dead-time correction compares both counter
+  sets with the knees before the closing set is selected.
+- **Host port.** A chain of delay cells between the forwarded clock's inverter and its pad moves
+  ``host_clk`` about 0.9 ns later against the data, and ``host_clk`` takes the kit's 30 mA pad,
+  whose edges into 10 pF (about 2.4 ns at slow) fit the 4.0 ns half period. Setup is tracked at
+  both corners, since cell delay shrinks about 2.4 times from slow to fast.
+- **Constraints.** The core period is set once in the functional constraints, and every bound and
+  SPI cycle count is derived from it. The ``spi_cs_n`` multicycle into the chip-select
+  synchronizer counts the core edges that can pass between two SCK edges, 7 at 8.0 ns and 50 ns.
+- **Targets.** Those of the 100 MHz grade: insertion delay 3.5 ns, skew 0.6 ns with macro pins,
+  hold buffers under 8%, IR drop 3% per rail, current density within the technology LEF, setup at
+  slow with 5% OCV and 0.3 ns uncertainty, hold at both corners with 50 ps. Placed timing within
+  5% of the period (-0.40 ns) before the RTL freeze.

@@ -170,6 +170,43 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 536,204, 56.10%
      - Release 1.3
+   * - ``3c90afa``
+     - 125 MHz grade survey: release 1.3's routed chip timed at 8.0 ns
+     - -1.212 (functional, slow)
+     - 
+     - 0 misses (fast)
+     - 
+     - 
+     - 536,204, 56.10%
+     - Release 2.0
+   * - ``5324706``
+     - 125 MHz grade trial: release 1.3's RTL through the grade's flow, routed, own timing
+     - -0.44 (192 line-memory reads)
+     - 
+     - +0.078
+     - at the line memories' channel mouths at global route, 0 after
+     - 0 router
+     - 55.97% (56.12% with spares)
+     - Release 2.0
+   * - ``c5943a7``
+     - 125 MHz grade, RTL freeze: placed, then routed, own timing
+     - placed +0.129; routed +0.428
+     - 0
+     - +0.061
+     - 0
+     - 0 router
+     - 548,968, 56.55%
+     - Release 2.0
+   * - ``c5943a7``
+     - 125 MHz grade, whole sign-off, FAIL on ``record`` alone (no row for the grade), own checks
+       12 of 12
+     - +0.375
+     - 0
+     - +0.060
+     - 0
+     - 0 router, 0 deck
+     - 548,968, 56.55%
+     - Release 2.0
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off
@@ -178,5 +215,5 @@ views and their read-back; Clock figures traced.
 The per-group clock tables of the routed chip, ``clock_groups_slow.txt`` and
 ``clock_groups_fast.txt``, are written by ``make clock-report`` on the hand-off SPEF, and ``make
 signoff`` compares them with the tables it regenerates. ``signoff.csv`` holds the main figures of
-the last run made with ``--record`` (release 1.1's, on ``b416dbd``), which the sign-off's record check
-compares.
+the last runs made with ``--record``: release 1.1's (rows ``stanwood``, on ``b416dbd``) and the 125
+MHz grade's (rows ``stanwood125``), which the sign-off's record check compares.

@@ -28,7 +28,7 @@ slow corner and 0.88 at the fast one, leaving resistance nominal. The views do t
 the SPEF's capacitance unit, so each corner's SPEF is one extraction with a stated spread, not a
 corner extraction.
 
-We first extracted with the router, as the flow's finishing stage does. Against sign-off's SPEF
+The first extraction was the router's, as in the flow's finishing stage. Against sign-off's SPEF
 of the same layout, two faults showed up:
 
 - The database carries the via resistance that the platform's wire estimates set (2 ohm a cut),
