@@ -207,6 +207,16 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 548,968, 56.55%
      - Release 2.0
+   * - ``1d5c6a4``
+     - release 2.0, the 125 MHz grade, whole sign-off with ``--release`` on a clean clone, PASS,
+       own checks 12 of 12
+     - +0.375
+     - 0
+     - +0.060
+     - 0
+     - 0 router, 0 deck
+     - 548,968, 56.55%
+     - Release 2.0
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off

@@ -208,6 +208,17 @@ the PLL whose seed select was registered a cycle early (``loop_latency``, in the
 comparison). The power-up runs (``make check-power-up``) pass at 8.0 ns: 29 runs, the two listed
 four-state misses as before.
 
+Margins that lose 2 ns of period
+--------------------------------
+
+From the port-margin tables of the Integration notes (slow corner, the grade against release 1.3)
+and the clock tables: the ADC port's setup falls from +3.73 to +1.71 ns; the bounds on the
+asynchronous inputs from +5.66 to +4.73 ns, and on the status outputs from +4.15 to +2.44 ns, now
+at one core period of 8.0 ns; the SRAM inputs, which carry the hold delay cells on their write
+paths, keep +3.957 ns (coefficient memories) and +2.183 ns (line memories) of setup in the clock
+tables' macro groups, whose hold stays +0.465 and +0.421 ns at slow and +0.120 and +0.147 ns at
+fast.
+
 Cells
 -----
 
@@ -447,6 +458,14 @@ Release run
 
 ``signoff run signoff/stanwood125.toml --record`` on the same chip and commit wrote the grade's
 figures to ``runs/signoff.csv`` (rows ``stanwood125``; release 1.1's rows ``stanwood`` stay) and gave
-SIGNOFF PASS: 30 checks passed, with ``record`` not applicable in a run that writes it, in 46
+SIGNOFF PASS: 30 checks passed, with ``record`` not applicable in a run that writes it, in 45
 minutes at 8 threads beside a CI run. CI (``.ci/run`` with an empty HOME, four threads) passed 11
 of 11 steps on a clean clone of ``e7e4014`` in 27 minutes.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean clone of
+``1d5c6a4`` with an empty ``build/``, gave SIGNOFF PASS with the release bars: 31 checks passed, the
+lock and the record included; ``frozen``, ``levels`` and ``faults`` had nothing to judge. All 12 own
+checks passed. It took 56 minutes from the clone to the last own check. The clone's routed DEF has
+MD5 ``3dbeef3a159053edf2a1f30b77ea09d3``, and its synthesized netlist and DEF equal the working
+build's byte for byte. ``runs/release_2_0_signoff.txt`` is an excerpt of its log. Its figures equal
+those of the run on ``c5943a7`` above: setup +0.375 ns, hold +0.060 ns, 33.67 mW.
