@@ -138,6 +138,42 @@ PLL to pulse timer, host port
   delay cells between the forwarded clock's inverter and its pad, and the kit's 30 mA output pad
   for ``host_clk`` (section Host port).
 
+Paths moved
+~~~~~~~~~~~
+
+The survey's classes on the grade's routed chip (``c5943a7``), by the same script with every
+endpoint under +1.5 ns counted (``make survey SURVEY_SLACK=1.5``), functional mode, slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - class
+     - release 1.3 at 8.0 ns: endpoints, worst, levels
+     - grade: endpoints under +1.5 ns, worst, levels
+   * - PLL, ``u_dpll``
+     - 36 failing, -1.212 ns, 47
+     - 26, +1.032 ns, 33 (``crossing_time`` to ``pair_nearest``)
+   * - line-memory read, macro to word register
+     - 192 failing, -0.658 ns, 2
+     - none under +1.5 ns (two cycles)
+   * - dead-time correction
+     - 68 failing, -0.577 ns, 39
+     - 90, +0.759 ns, 41 (knee register to ``segment_slope``)
+   * - pulse timer
+     - 3 failing, -0.533 ns, 30
+     - 29, +0.979 ns, 33
+   * - host port
+     - 4 failing, -0.191 ns, 4
+     - 9, +0.417 ns, 4
+   * - accumulator merge
+     - 5 failing, -0.063 ns, 45
+     - none under +1.5 ns
+
+The dead-time path now starts at the knee registers of the register file instead of the line
+timer's ``close_set``, and keeps its depth (41 levels) with +0.759 ns. In scan mode the path from ``adc_clk`` to the ``host_clk`` pin has +1.337 ns (14 levels,
+the delay chain among them), and the worst scan-mode path is ``spi_miso`` at +0.651 ns.
+
 Checks of the changed RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
