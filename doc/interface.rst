@@ -474,6 +474,31 @@ effect in the core within 60 ns of the 24th rising edge.
      - ``LINE_NUMBER``
      - 0x0000
      - read only, line groups finished since ``frame_sync``
+   * - 0x50
+     - ``MBIST_CONTROL``
+     - 0x0000
+     - memory test commands, 125 MHz grade (section Memory test); reads 0
+   * - 0x51
+     - ``MBIST_INJECT``
+     - 0x0000
+     - 9:0 address, 13:10 macro; written only with bits 15:14 = 01
+   * - 0x52
+     - ``MBIST_STATUS``
+     - 0x0000
+     - read only: 8:0 ``FAIL`` per macro, 9 ``BUSY``, 10 ``DONE``, 11 ``ABORTED``, 12 ``REFUSED``,
+       13 ``IGNORED``, 14 ``INJECT``
+   * - 0x53
+     - ``MBIST_FAIL_ADDR``
+     - 0x0000
+     - read only: 9:0 address of the first fail
+   * - 0x54
+     - ``MBIST_FAIL_INFO``
+     - 0x0000
+     - read only: 3:0 macro, 6:4 element, 7 background of the first fail
+   * - 0x55
+     - ``MBIST_REASON``
+     - 0x0000
+     - read only: 4:0 why the last start was refused, 9:8 writes ignored during a test
 
 Register writes take effect in the next cycle, with two exceptions: the line geometry waits for
 ``frame_sync``, and ``PERIOD_INIT`` is taken only while ``RUN`` is 0. A write to a read-only field is
@@ -527,6 +552,203 @@ Where requests meet
      - frame first, then the line
    * - write and read of a sticky status bit together
      - the read returns the old value; a set and a clear in one cycle leave the bit set
+
+Memory test
+-----------
+
+The 125 MHz grade tests its nine SRAM macros by a built-in self-test (BIST) through the macros' own
+BIST ports, at the core clock, started and read over SPI. The 100 MHz grade (release 1.3) has no
+memory test, and its addresses 0x50 to 0x55 are unlisted.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - macro
+     - memory
+     - words and bits
+   * - 0 to 5
+     - line memory of detector *d*, bank *b*, as macro ``2 * (d - 1) + b``
+     - 1,024 words of 32 bits
+   * - 6 to 8
+     - coefficient memory of detector *d*, as macro ``5 + d``
+     - 64 words of 64 bits
+
+Algorithm
+~~~~~~~~~
+
+March C- runs twice on every macro, first with the solid background and then with the checkerboard.
+The six elements are numbered 0 to 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - element
+     - operations
+     - address order
+     - cycles a word
+   * - 0
+     - w0
+     - ascending
+     - 1
+   * - 1
+     - r0, w1
+     - ascending
+     - 2
+   * - 2
+     - r1, w0
+     - ascending
+     - 2
+   * - 3
+     - r0, w1
+     - descending
+     - 2
+   * - 4
+     - r1, w0
+     - descending
+     - 2
+   * - 5
+     - r0
+     - ascending
+     - 2 (the read and an idle cycle)
+
+Data 0 is the background word and data 1 its complement. The solid background is all zeros. The
+checkerboard has bit *i* of the word at address *a* equal to ``(i + a) mod 2``: 0xAAAA... at even
+addresses and 0x5555... at odd ones. Every write is a whole word. A read expects the data that the
+element names, and a word that differs from it in any bit is a fail of that macro at that address,
+element and background.
+
+All nine macros run side by side, the line memories over 1,024 addresses and the coefficient
+memories over 64, each shape with its own sequence. Background 0 takes ``11 * N`` cycles for *N*
+words and background 1 follows at once, so the line memories' sequence takes 22,528 cycles and the
+coefficient memories' 1,408.
+
+Timing, in core cycles counted from edge 0, the rising edge at which the start is taken:
+
+- ``MBIST_STATUS.BUSY`` rises at edge 0. From edge 0 the functional memory ports are held idle;
+  the macros' BIST select rises at edge 1, and the first access of both shapes is made at edge 3.
+- For a shape of *N* words, background *g* begins at edge ``3 + 11 * N * g``. Within it, element 0
+  begins at offset 0, and elements 1 to 5 at offsets ``N``, ``3N``, ``5N``, ``7N`` and ``9N``. In
+  element 0 the *i*-th word is written at offset ``+i``. In elements 1 to 5 the *i*-th word of the
+  element's address order is read at offset ``+2i`` and, in elements 1 to 4, written at ``+2i + 1``.
+- A line memory's read made at edge *k* is compared at edge *k + 3*, a coefficient memory's at edge
+  *k + 2*.
+- The last read of the line memories is made at edge 22,529 and compared at edge 22,532. The BIST
+  select falls at edge 22,532; at edge 22,533 ``BUSY`` falls, ``DONE`` rises and the functional
+  ports are free again. A whole test so takes 22,533 cycles, 180.3 us at 125 MHz.
+
+Registers
+~~~~~~~~~
+
+``MBIST_CONTROL`` (0x50) takes a command only when bits 15:8 hold the key 0x4D. Its bits read back 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bit
+     - command
+   * - 0
+     - ``START``: start a test, unless bit 2 is also set
+   * - 1
+     - ``INJECT``: with ``START``, inject one fail and stop at the first fail
+   * - 2
+     - ``ABORT``: end a test in progress. An abort while no test runs does nothing
+   * - 6:4
+     - the element of the injected fail
+   * - 7
+     - the background of the injected fail
+
+A write without the key does nothing, so an all-ones write does nothing.
+
+``MBIST_INJECT`` (0x51) names the macro (13:10) and the address (9:0) of the injected fail. A write
+is taken only when bits 15:14 are 01, so an all-ones write leaves the register as it was. It reads
+back ``{2'b00, macro, address}`` and keeps its value across tests.
+
+``MBIST_STATUS`` (0x52) is read only:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bit
+     - meaning
+   * - 8:0
+     - ``FAIL``: bit *m* is 1 once macro *m* has failed in this test
+   * - 9
+     - ``BUSY``: a test is in progress
+   * - 10
+     - ``DONE``: the last test ran to its end, or stopped at its first fail with injection on
+   * - 11
+     - ``ABORTED``: the last test was aborted
+   * - 12
+     - ``REFUSED``: a start has been refused since the last test was started (any of
+       ``MBIST_REASON`` bits 4:0)
+   * - 13
+     - ``IGNORED``: a write was ignored during the test (any of ``MBIST_REASON`` bits 9:8)
+   * - 14
+     - ``INJECT``: the last test ran with injection on
+
+``MBIST_FAIL_ADDR`` (0x53) and ``MBIST_FAIL_INFO`` (0x54) hold the first fail of the test: the
+address (9:0), and the macro (3:0), element (6:4) and background (7). The first fail is the one
+compared at the earliest edge; where several macros fail at that edge, the lowest macro number is
+recorded. Both read 0 until a fail is recorded. ``FAIL`` and the first fail are read once ``BUSY``
+is 0.
+
+``MBIST_REASON`` (0x55) is read only. Bits 4:0 give the conditions that refused the last refused
+start: 0 ``RUN`` was 1, 1 the readout was busy (``STATUS.READOUT_BUSY``), 2 a coefficient access was
+pending (``COEF_CMD.BUSY``), 3 ``ACQ_RESET`` was 1, 4 a test was in progress. Bit 8 is set by a write
+of ``CONTROL`` during a test, and bit 9 by a write of ``COEF_CMD`` during a test.
+
+All six registers are 0 after ``rst_n``.
+
+Start, refusal and abort
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A start command is taken only when ``CONTROL.RUN`` is 0, the readout is idle, no coefficient access
+is pending, ``CONTROL.ACQ_RESET`` is 0 and no test is in progress, each as it stands in the cycle in
+which the command takes effect. The readout goes on reading a bank for up to 12,300 cycles after
+``RUN`` falls, so a host polls ``STATUS.READOUT_BUSY`` first. A taken start clears ``FAIL``,
+``DONE``, ``ABORTED``, the first fail and ``MBIST_REASON``, sets ``BUSY`` and sets ``INJECT`` as the
+command gives it. A refused start changes nothing but ``MBIST_REASON`` bits 4:0, which take the
+refusing conditions; the results of the last test stay readable.
+
+While ``BUSY`` is 1, a write of ``CONTROL`` is ignored (``RUN`` and ``ACQ_RESET`` keep their values)
+and sets ``MBIST_REASON`` bit 8, and a write of ``COEF_CMD`` is ignored, starts no coefficient
+access and sets bit 9. Every other register can be written and read as usual.
+
+An abort ends the test within 5 cycles: accesses stop at once, the BIST select falls, ``BUSY``
+falls, ``ABORTED`` rises and ``DONE`` stays 0. ``FAIL`` and the first fail keep what was found up
+to the abort. ``rst_n`` ends a test at once, and clears the BIST select with every register.
+
+Fail injection
+~~~~~~~~~~~~~~
+
+With ``INJECT`` in the start command, the read of macro ``MBIST_INJECT.MACRO`` at address
+``MBIST_INJECT.ADDRESS`` in the element and background that the command gives is compared against
+the complement of the expected word, at that one access alone. The test then stops at its first
+fail, injected or real: no fail compared at a later edge is recorded, accesses stop, and ``BUSY``
+falls and ``DONE`` rises within 6 cycles of the failing compare. An injection that names no read
+(element 0, 6 or 7, a macro above 8, or an address above 63 in a coefficient memory) changes
+nothing, and the test runs to its end. Injection proves on the tester and in the bench that the
+compare, the fail bits and the first-fail record work for any macro and address, in an ascending
+or a descending element.
+
+Memory contents
+~~~~~~~~~~~~~~~
+
+A test overwrites every word of every macro: after a full test each holds its checkerboard
+background word (0xAAAA... at even addresses, 0x5555... at odd ones), and after an abort or a stop
+whatever the test last wrote. The coefficients must be loaded again before an acquisition, and the
+line memories are overwritten by the first repeat of the next line as usual. The coefficient words
+that ``COEF_DATA`` holds are not changed by a test.
+
+In test mode the BIST select is held low, so scan test reaches the memories through their
+functional ports only.
 
 Test mode
 ---------

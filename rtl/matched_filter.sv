@@ -18,7 +18,17 @@ module matched_filter
   output logic [COEF_WORD_W-1:0] coef_rdata,
   output logic                   result_valid,
   output logic [FILTER_W-1:0]    result_value,
-  output logic [TAG_W-1:0]       result_tag
+  output logic [TAG_W-1:0]       result_tag,
+  // memory test
+  input  logic                   bist_hold,
+  input  logic                   bist_en,
+  input  logic                   bist_men,
+  input  logic                   bist_wen,
+  input  logic                   bist_ren,
+  input  logic [PHASE_W-1:0]     bist_addr,
+  input  logic                   bist_din_even,
+  input  logic                   bist_din_odd,
+  input  logic                   bist_load        // the coefficient register takes A_DOUT at the next edge
 );
 
   localparam int PRODUCT_W = SAMPLE_W + COEF_W;
@@ -42,12 +52,20 @@ module matched_filter
   assign macro_addr   = strobe_valid ? strobe_phase : coef_addr;
 
   sram_coef u_memory (
-    .clk    (clk),
-    .enable (macro_enable),
-    .write  (macro_write),
-    .addr   (macro_addr),
-    .wdata  (coef_wdata),
-    .rdata  (macro_rdata)
+    .clk           (clk),
+    .enable        (macro_enable),
+    .write         (macro_write),
+    .addr          (macro_addr),
+    .wdata         (coef_wdata),
+    .rdata         (macro_rdata),
+    .hold          (bist_hold),
+    .bist_en       (bist_en),
+    .bist_men      (bist_men),
+    .bist_wen      (bist_wen),
+    .bist_ren      (bist_ren),
+    .bist_addr     (bist_addr),
+    .bist_din_even (bist_din_even),
+    .bist_din_odd  (bist_din_odd)
   );
 
   always_ff @(posedge clk or negedge reg_rst_n) begin
@@ -116,11 +134,11 @@ module matched_filter
   end
 
   // COEFFICIENT REGISTER
-  // Loaded after every macro read, for a strobe or for SPI. It sits on the register reset so that
-  // SPI reads keep working while the datapath is held in reset.
+  // Loaded after every macro read, for a strobe, for SPI or for the memory test. It sits on the
+  // register reset so that SPI reads keep working while the datapath is held in reset.
   logic [TAG_W-1:0] multiply_tag;
 
-  assign coef_load = fetch_valid | (coef_issued & ~coef_write);
+  assign coef_load = fetch_valid | (coef_issued & ~coef_write) | bist_load;
 
   clock_gate u_gate_coef (
     .clk         (clk),

@@ -24,7 +24,18 @@ module pixel_accumulator
   input  logic                   read_valid,
   input  logic                   read_bank,
   input  logic [PIXEL_W-1:0]     read_addr,
-  output logic [LINE_WORD_W-1:0] read_word
+  output logic [LINE_WORD_W-1:0] read_word,
+  // memory test: both banks take the same BIST access
+  input  logic                   bist_hold,
+  input  logic                   bist_en,
+  input  logic                   bist_men,
+  input  logic                   bist_wen,
+  input  logic                   bist_ren,
+  input  logic [PIXEL_W-1:0]     bist_addr,
+  input  logic                   bist_din_even,
+  input  logic                   bist_din_odd,
+  input  logic                   bist_load,       // the word registers take A_DOUT at the next edge
+  output logic [1:0][LINE_WORD_W-1:0] bist_word
 );
 
   localparam int PHOTON_W = 20;
@@ -198,6 +209,9 @@ module pixel_accumulator
   logic [1:0]                  bank_word_load;   // the bank's word register loads at the next edge
   logic [1:0]                  bank_host_read;   // the bank takes the readout's read in this cycle
   logic [READ_LATENCY-1:0]     read_bank_delay;  // read_bank of the last READ_LATENCY cycles
+  logic                        bist_read;        // the memory test reads both banks in this cycle
+
+  assign bist_read = bist_en & bist_men & bist_ren;
 
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
     logic                   own_read;
@@ -232,12 +246,20 @@ module pixel_accumulator
     end
 
     sram_line u_memory (
-      .clk    (clk),
-      .enable (memory_enable),
-      .write  (own_write),
-      .addr   (macro_addr),
-      .wdata  (write_word),
-      .rdata  (macro_rdata)
+      .clk           (clk),
+      .enable        (memory_enable),
+      .write         (own_write),
+      .addr          (macro_addr),
+      .wdata         (write_word),
+      .rdata         (macro_rdata),
+      .hold          (bist_hold),
+      .bist_en       (bist_en),
+      .bist_men      (bist_men),
+      .bist_wen      (bist_wen),
+      .bist_ren      (bist_ren),
+      .bist_addr     (bist_addr),
+      .bist_din_even (bist_din_even),
+      .bist_din_odd  (bist_din_odd)
     );
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -268,19 +290,21 @@ module pixel_accumulator
     assign bank_word[bank]      = word;
     assign bank_enable[bank]    = memory_enable;
     assign bank_read[bank]      = read_now;
-    assign word_load            = read_settled;
+    // A memory test's read is taken two edges after it, like a functional one.
+    assign word_load            = read_settled | bist_load;
     assign bank_word_load[bank] = word_load;
     assign bank_host_read[bank] = host_read;
   end
 
   // The functional constraints give the path from A_DOUT to the word registers two cycles. That
   // holds while a bank is idle in the cycle after a read and its word loads two cycles after it.
+  // A memory test's write may follow its read at once, because it drives REN low and leaves A_DOUT.
   // Both are written over the bank vectors outside the loop, because Verilator takes $past inside
   // a generate loop from the loop's first iteration.
   bank_idle_after_read: assert property (@(posedge clk) disable iff (!rst_n)
     ($past(bank_read) & bank_enable) == 2'b00);
   word_two_cycles_after_read: assert property (@(posedge clk) disable iff (!rst_n)
-    bank_word_load == $past(bank_read, 2));
+    bank_word_load == $past(bank_read | {2{bist_read}}, 2));
   // The idle cycle never refuses the readout: the line timer keeps the readout off the
   // accumulator's bank, and the readout's reads are a pixel's bytes apart.
   readout_read_taken: assert property (@(posedge clk) disable iff (!rst_n)
@@ -294,6 +318,7 @@ module pixel_accumulator
     end
   end
 
+  assign bist_word = bank_word;
   assign old_word  = bank_word[word_bank];
   assign read_word = bank_word[read_bank_delay[READ_LATENCY-1]];
 

@@ -51,7 +51,11 @@ module regfile
   input  logic                                  readout_busy,
   input  logic                                  acq_bank,
   input  logic [15:0]                           line_number,
-  output logic                                  irq
+  output logic                                  irq,
+  // memory test
+  output logic                                  reg_write,
+  input  logic                                  mbist_busy,
+  input  logic [15:0]                           mbist_read
 );
 
   // CONFIGURATION TABLE
@@ -229,7 +233,8 @@ module regfile
   logic       status_write;
   logic       irq_enable_write;
 
-  assign control_write = write_strobe & (xfer_addr == REG_CONTROL);
+  // During a memory test, CONTROL and COEF_CMD writes are ignored (the memory test flags them).
+  assign control_write = write_strobe & (xfer_addr == REG_CONTROL) & ~mbist_busy;
   assign status_write = write_strobe & (xfer_addr == REG_STATUS);
   assign irq_enable_write = write_strobe & (xfer_addr == REG_IRQ_ENABLE);
 
@@ -271,7 +276,7 @@ module regfile
   assign coef_addr = coef_phase;
   assign coef_wdata = coef_data;
 
-  assign coef_start = write_strobe & (xfer_addr == REG_COEF_CMD) & ~coef_busy
+  assign coef_start = write_strobe & (xfer_addr == REG_COEF_CMD) & ~coef_busy & ~mbist_busy
                     & (xfer_wdata[0] | xfer_wdata[1]) & (coef_detector != 2'd3);
 
   // Only the requested detector acknowledges.
@@ -385,7 +390,8 @@ module regfile
     endcase
   end
 
-  assign read_value = config_read | fixed_read;
+  assign read_value = config_read | fixed_read | mbist_read;
+  assign reg_write  = write_strobe;
 
   clock_gate u_read_gate (
     .clk         (clk),

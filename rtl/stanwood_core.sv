@@ -156,6 +156,28 @@ module stanwood_core
   logic [PIXEL_W-1:0] read_addr;
   logic [DETECTORS-1:0][LINE_WORD_W-1:0] read_word;
 
+  // MEMORY TEST
+  logic                          reg_write;
+  logic                          mbist_busy;
+  logic [15:0]                   mbist_read;
+  logic                          bist_en;
+  logic                          bist_hold;
+  logic                          line_bist_men;
+  logic                          line_bist_wen;
+  logic                          line_bist_ren;
+  logic [PIXEL_W-1:0]            line_bist_addr;
+  logic                          line_bist_din_even;
+  logic                          line_bist_din_odd;
+  logic                          line_bist_load;
+  logic                          coef_bist_men;
+  logic                          coef_bist_wen;
+  logic                          coef_bist_ren;
+  logic [PHASE_W-1:0]            coef_bist_addr;
+  logic                          coef_bist_din_even;
+  logic                          coef_bist_din_odd;
+  logic                          coef_bist_load;
+  logic [DETECTORS-1:0][1:0][LINE_WORD_W-1:0] line_bist_word;
+
   // SPI AND REGISTERS
   spi_slave u_spi_slave (
     .sck         (spi_clk),
@@ -222,7 +244,47 @@ module stanwood_core
     .readout_busy         (readout_busy),
     .acq_bank             (acq_bank),
     .line_number          (line_number),
-    .irq                  (status_irq)
+    .irq                  (status_irq),
+    .reg_write            (reg_write),
+    .mbist_busy           (mbist_busy),
+    .mbist_read           (mbist_read)
+  );
+
+  // MEMORY TEST
+  // Macros 0 to 5 are the line memories (detector d, bank b as 2 * (d - 1) + b), 6 to 8 the
+  // coefficient memories.
+  mbist u_mbist (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .reg_write     (reg_write),
+    .reg_addr      (xfer_addr),
+    .reg_wdata     (xfer_wdata),
+    .reg_rdata     (mbist_read),
+    .run           (run),
+    .acq_reset     (acq_reset),
+    .readout_busy  (readout_busy),
+    .coef_busy     (|coef_req),
+    .busy          (mbist_busy),
+    .bist_en       (bist_en),
+    .func_hold     (bist_hold),
+    .line_men      (line_bist_men),
+    .line_wen      (line_bist_wen),
+    .line_ren      (line_bist_ren),
+    .line_addr     (line_bist_addr),
+    .line_din_even (line_bist_din_even),
+    .line_din_odd  (line_bist_din_odd),
+    .line_load     (line_bist_load),
+    .coef_men      (coef_bist_men),
+    .coef_wen      (coef_bist_wen),
+    .coef_ren      (coef_bist_ren),
+    .coef_addr     (coef_bist_addr),
+    .coef_din_even (coef_bist_din_even),
+    .coef_din_odd  (coef_bist_din_odd),
+    .coef_load     (coef_bist_load),
+    .line_word     (line_bist_word),
+    .coef_word     (coef_rdata)
   );
 
   // STATUS PIN
@@ -389,7 +451,16 @@ module stanwood_core
       .coef_rdata    (coef_rdata[detector]),
       .result_valid  (result_valid[detector]),
       .result_value  (result_value[detector]),
-      .result_tag    (result_tag[detector])
+      .result_tag    (result_tag[detector]),
+      .bist_hold     (bist_hold),
+      .bist_en       (bist_en),
+      .bist_men      (coef_bist_men),
+      .bist_wen      (coef_bist_wen),
+      .bist_ren      (coef_bist_ren),
+      .bist_addr     (coef_bist_addr),
+      .bist_din_even (coef_bist_din_even),
+      .bist_din_odd  (coef_bist_din_odd),
+      .bist_load     (coef_bist_load)
     );
 
     classifier u_classifier (
@@ -425,7 +496,17 @@ module stanwood_core
       .read_valid    (read_valid),
       .read_bank     (read_bank),
       .read_addr     (read_addr),
-      .read_word     (read_word[detector])
+      .read_word     (read_word[detector]),
+      .bist_hold     (bist_hold),
+      .bist_en       (bist_en),
+      .bist_men      (line_bist_men),
+      .bist_wen      (line_bist_wen),
+      .bist_ren      (line_bist_ren),
+      .bist_addr     (line_bist_addr),
+      .bist_din_even (line_bist_din_even),
+      .bist_din_odd  (line_bist_din_odd),
+      .bist_load     (line_bist_load),
+      .bist_word     (line_bist_word[detector])
     );
   end
 

@@ -51,7 +51,15 @@ package stanwood_pkg;
   localparam logic [6:0] REG_DT_OFFSET1     = 7'h47;  // 0x47 to 0x49
   localparam logic [6:0] REG_LINE_NUMBER    = 7'h4A;
 
+  localparam logic [6:0] REG_MBIST_CONTROL   = 7'h50;  // memory test, 0x50 to 0x55
+  localparam logic [6:0] REG_MBIST_INJECT    = 7'h51;
+  localparam logic [6:0] REG_MBIST_STATUS    = 7'h52;
+  localparam logic [6:0] REG_MBIST_FAIL_ADDR = 7'h53;
+  localparam logic [6:0] REG_MBIST_FAIL_INFO = 7'h54;
+  localparam logic [6:0] REG_MBIST_REASON    = 7'h55;
+
   localparam logic [15:0] CHIP_ID = 16'h5350;
+  localparam logic [7:0]  MBIST_KEY = 8'h4D;  // MBIST_CONTROL acts only with this upper byte
 
   // STATUS BITS
   localparam int STATUS_LOCK           = 0;
