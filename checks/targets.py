@@ -8,6 +8,7 @@ import sys
 # REQUIREMENTS
 INSERTION_NS = 3.5
 SKEW_NS = 0.6
+PIN_DIFFERENCE_PS = 20.0
 HOLD_BUFFER_PCT = 8.0
 IR_DROP_PCT = 3.0
 CORNERS = ("slow", "fast")
@@ -83,6 +84,16 @@ def clock(paths, layout):
             else:
                 row.judge(f"{value:.3f} {unit}", value <= limit)
             rows.append(row)
+        row = Row(f"arrival difference of a macro's two clock pins, {corner} corner",
+                  f"at most {PIN_DIFFERENCE_PS:.0f} ps", paths[corner])
+        value = reports.get(corner, {}).get("pin_difference_max_ns")
+        if corner in problems:
+            row.missing(problems[corner])
+        elif not isinstance(value, (int, float)):
+            row.missing("no pin_difference_max_ns")
+        else:
+            row.judge(f"{1000.0 * value:.1f} ps", 1000.0 * value <= PIN_DIFFERENCE_PS)
+        rows.append(row)
 
     # Both corners count the hold buffers of the one database, so the larger share is shown.
     row = Row("hold buffers of standard-cell area", f"under {HOLD_BUFFER_PCT:.0f} %", ", ".join(paths[corner] for corner in CORNERS))

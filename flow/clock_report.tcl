@@ -78,8 +78,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq $coef_macro} {
     lappend sinks [list macro_64x64 [$inst getName]/A_CLK [$inst getName]]
+    lappend sinks [list macro_64x64 [$inst getName]/A_BIST_CLK [$inst getName]]
   } elseif {$master eq $line_macro} {
     lappend sinks [list macro_1024x32 [$inst getName]/A_CLK [$inst getName]]
+    lappend sinks [list macro_1024x32 [$inst getName]/A_BIST_CLK [$inst getName]]
   } elseif {[string match sg13g2_*dfr* $master] && ![is_tied [$inst findITerm CLK]]} {
     set group [expr {[dict exists $group_of [$inst getName]] ? [dict get $group_of [$inst getName]] : "core_flops"}]
     lappend sinks [list $group [$inst getName]/CLK [$inst getName]]
@@ -88,7 +90,7 @@ foreach inst [$block getInsts] {
 
 # HOLD BUFFERS
 # Each delay cell or buffer that hold repair added is charged to the group of the register or
-# macro that its output reaches.
+# macro that its output reaches. The macros' BIST inputs are also counted apart.
 proc endpoint_of {inst} {
   set net [[output_of $inst] getNet]
   for {set depth 0} {$depth < 20} {incr depth} {
@@ -101,7 +103,7 @@ proc endpoint_of {inst} {
       if {[string match hold* [$load getName]] || [is_buffer $load]} {
         set next $load
       } else {
-        return $load
+        return $iterm
       }
     }
     if {$next eq ""} {
@@ -113,20 +115,23 @@ proc endpoint_of {inst} {
 }
 
 set hold_area [dict create]
+set bist_hold_area [dict create macro_64x64 0 macro_1024x32 0]
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {
     continue
   }
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  set endpoint [endpoint_of $inst]
+  set endpoint_pin [endpoint_of $inst]
   set group other
-  if {$endpoint ne ""} {
+  if {$endpoint_pin ne ""} {
+    set endpoint [$endpoint_pin getInst]
     set master_name [[$endpoint getMaster] getName]
-    if {$master_name eq $coef_macro} {
-      set group macro_64x64
-    } elseif {$master_name eq $line_macro} {
-      set group macro_1024x32
+    if {$master_name in [list $coef_macro $line_macro]} {
+      set group [expr {$master_name eq $coef_macro ? "macro_64x64" : "macro_1024x32"}]
+      if {[string match A_BIST_* [[$endpoint_pin getMTerm] getName]]} {
+        dict set bist_hold_area $group [expr {[dict get $bist_hold_area $group] + $area}]
+      }
     } elseif {[dict exists $group_of [$endpoint getName]]} {
       set group [dict get $group_of [$endpoint getName]]
     } elseif {[$endpoint findITerm SCD] ne "NULL"} {
@@ -145,6 +150,7 @@ foreach group $groups {
   set setup($group) {}
 }
 set all_arrivals {}
+set pin_arrival [dict create]
 foreach sink $sinks {
   lassign $sink group pin_name inst_name
   set pin [get_pins $pin_name]
@@ -156,11 +162,12 @@ foreach sink $sinks {
     continue
   }
   set arrival [expr {$arrival - $pad_arrival}]
+  dict set pin_arrival $pin_name $arrival
   lappend arrivals($group) $arrival
   lappend all_arrivals $arrival
   set inst [$block findInst $inst_name]
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK A_CLK}} {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {CLK A_CLK A_BIST_CLK}} {
       set slack [get_property [get_pins [$iterm getName]] slack_min]
       if {$slack ne "" && $slack < 1e9} {
         lappend hold($group) $slack
@@ -226,8 +233,35 @@ foreach group {macro_64x64 macro_1024x32} {
   }
 }
 puts $report [format "hold buffers: %.0f um2, %.2f%% of standard-cell area (%.0f um2)" $hold_total $hold_share $cell_area]
+puts $report [format "hold buffers on the macros' BIST inputs, within their groups: macro_64x64 %.0f um2, macro_1024x32 %.0f um2" \
+  [dict get $bist_hold_area macro_64x64] [dict get $bist_hold_area macro_1024x32]]
 puts $report [format "hold buffers ahead of logic or ports, in no group: %.0f um2" \
   [expr {[dict exists $hold_area other] ? [dict get $hold_area other] : 0}]]
+
+# MACRO CLOCK PINS
+# Both clock pins of a macro share one net; the macro selects between them, so they must arrive
+# together.
+set pin_difference_limit 0.020
+set pin_differences {}
+puts $report ""
+puts $report [format "%-58s %10s %13s %14s" macro "A_CLK ns" "A_BIST_CLK ns" "difference ps"]
+foreach sink $sinks {
+  lassign $sink group pin_name inst_name
+  if {![string match */A_CLK $pin_name]} {
+    continue
+  }
+  set bist_pin $inst_name/A_BIST_CLK
+  if {![dict exists $pin_arrival $pin_name] || ![dict exists $pin_arrival $bist_pin]} {
+    error "no arrival at both clock pins of $inst_name"
+  }
+  set difference [expr {abs([dict get $pin_arrival $bist_pin] - [dict get $pin_arrival $pin_name])}]
+  lappend pin_differences $inst_name $difference
+  puts $report [format "%-58s %10.3f %13.3f %14.1f" $inst_name [dict get $pin_arrival $pin_name] \
+    [dict get $pin_arrival $bist_pin] [expr {1000.0 * $difference}]]
+}
+set pin_difference_max [tcl::mathfunc::max {*}[dict values $pin_differences]]
+puts $report [format "largest difference between a macro's clock pins: %.1f ps (limit %.0f ps)" \
+  [expr {1000.0 * $pin_difference_max}] [expr {1000.0 * $pin_difference_limit}]]
 close $report
 puts [read [open $::env(LAYOUT_REPORT_FILE)]]
 
@@ -235,7 +269,8 @@ puts [read [open $::env(LAYOUT_REPORT_FILE)]]
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set hold_limit $::env(HOLD_BUFFER_LIMIT)
-set pass [expr {$high <= $insertion_limit && $high - $low <= $skew_limit && $hold_share < $hold_limit}]
+set pass [expr {$high <= $insertion_limit && $high - $low <= $skew_limit && $hold_share < $hold_limit \
+  && $pin_difference_max <= $pin_difference_limit}]
 set rows {}
 foreach group $groups {
   set values $arrivals($group)
@@ -255,7 +290,12 @@ puts $json "  \"clock\": \"core_clk\", \"corner\": \"$corner\", \"layout\": \"[f
 puts $json [format {  "insertion_ns": %.4f, "skew_ns": %.4f, "hold_buffer_um2": %.1f, "cell_um2": %.1f, "hold_buffer_percent": %.3f,} \
   $high [expr {$high - $low}] $hold_total $cell_area $hold_share]
 puts $json [format {  "sram_lead_ns": {%s},} [join [lmap {group lead} $leads {format {"%s": %.4f} $group $lead}] ", "]]
-puts $json [format {  "limits": {"insertion_ns": %s, "skew_ns": %s, "hold_buffer_percent": %s},} $insertion_limit $skew_limit $hold_limit]
+puts $json [format {  "bist_hold_buffer_um2": {"macro_64x64": %.1f, "macro_1024x32": %.1f},} \
+  [dict get $bist_hold_area macro_64x64] [dict get $bist_hold_area macro_1024x32]]
+puts $json [format {  "pin_difference_ns": {%s}, "pin_difference_max_ns": %.4f,} \
+  [join [lmap {name value} $pin_differences {format {"%s": %.4f} $name $value}] ", "] $pin_difference_max]
+puts $json [format {  "limits": {"insertion_ns": %s, "skew_ns": %s, "hold_buffer_percent": %s, "pin_difference_ns": %s},} \
+  $insertion_limit $skew_limit $hold_limit $pin_difference_limit]
 puts $json "  \"pass\": [expr {$pass ? "true" : "false"}],"
 puts $json "  \"groups\": {"
 puts $json [join $rows ",\n"]

@@ -54,14 +54,32 @@ puts "clock trunk: $trunk_buffers buffers to ($end_x, $end_y)"
 # it balances against the ungated branches. Fanout stays at eight (the library's limit), and
 # skew is bounded so that the builder does not spend it on data paths.
 set_dont_use $dont_use_cells
+
+# Each macro's A_BIST_CLK leaves the clock net while the tree is built and joins its A_CLK's leaf
+# net afterwards. The builder would otherwise cluster the two pins of one macro onto different
+# leaves, and the macro's select between them would see the difference.
+set bist_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set iterm [$inst findITerm A_BIST_CLK]
+    lappend bist_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
 clock_tree_synthesis -sink_clustering_size 8 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf $::env(CLOCK_TRUNK_CELL) \
   -max_skew $::env(CLOCK_MAX_SKEW)
 report_cts
+foreach iterm $bist_clock_pins {
+  $iterm connect [[[$iterm getInst] findITerm A_CLK] getNet]
+}
+puts "macro clock pins joined: [llength $bist_clock_pins]"
 
 # SRAM CLOCK PINS
 # The builder clocks the SRAMs ahead of the flops, for the macros' inner clock delay. One
-# buffer before each clock pin brings them back within the allowed lead.
+# buffer before each macro's two clock pins brings them back within the allowed lead, and keeps
+# both pins on one net.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set flop_arrivals {}
@@ -79,7 +97,7 @@ foreach inst [$block getInsts] {
   set lead [expr {$flop_mean - [get_property [lindex [get_pins $pin] 0] arrival_max_rise]}]
   if {$lead > $::env(SRAM_CLOCK_LEAD)} {
     lassign [[$inst findITerm A_CLK] getAvgXY] found x y
-    insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins [get_pins $pin] \
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_DELAY_CELL) -load_pins [get_pins [list $pin [$inst getName]/A_BIST_CLK]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns [expr {$y + ([$inst getOrient] eq "R0" ? -8000 : 8000)}]]] \
       -buffer_name sram_clock_delay -net_name sram_clock_delay_net
   }
@@ -124,7 +142,7 @@ set macro_inputs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "A_CLK"} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {A_CLK A_BIST_CLK}} {
         lappend macro_inputs [$iterm getName]
       }
     }

@@ -128,6 +128,42 @@ foreach net $tree_nets {
 }
 global_connect
 
+# SRAM OUTPUT REGISTERS
+# A register that takes a macro's output must stand on the macro's pin side. Global placement
+# left some of the coefficient registers in the band beyond a macro, and their input wires then
+# ran round the macro, over the output pins' capacitance limit. Such a register is moved just in
+# front of its pin.
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set pins_up [expr {[$inst getOrient] eq "MX"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [[$load getInst] getMaster] eq [$inst getMaster]} {
+        continue
+      }
+      set register [$load getInst]
+      lassign [$register getLocation] x y
+      set height [[$register getMaster] getHeight]
+      if {$pins_up && $y < $pin_y} {
+        $register setLocation $pin_x [expr {$pin_y + 4000}]
+        incr moved
+      } elseif {!$pins_up && $y + $height > $pin_y} {
+        $register setLocation $pin_x [expr {$pin_y - 4000 - $height}]
+        incr moved
+      }
+    }
+  }
+}
+puts "SRAM output registers moved to the pin side: $moved"
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)

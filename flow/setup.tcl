@@ -93,7 +93,7 @@ proc is_tree_net {net} {
   set loads 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      if {[[$iterm getMTerm] getName] in {CLK A_CLK GATE_N}} {
+      if {[[$iterm getMTerm] getName] in {CLK A_CLK A_BIST_CLK GATE_N}} {
         return 0
       }
       incr loads
