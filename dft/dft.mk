@@ -88,3 +88,28 @@ capture-timing: $(CAPTURE_TIMING)
 .PHONY: check-atpg
 check-atpg:
 	$(PYTHON) dft/tests/run.py
+
+# MEMORY TEST PATTERNS
+# The memory test's tester patterns are functional vectors at the core clock, made from the
+# interface specification alone, so no netlist is a prerequisite. The generator writes both pattern
+# files, and each gets its STIL view.
+BIST_PATTERN_DIR ?= $(ATPG_DIR)/mbist
+BIST_PATTERNS    := mbist_full mbist_inject
+BIST_PLAY        ?= $(foreach name,$(BIST_PATTERNS),$(BIST_PATTERN_DIR)/$(name).txt)
+
+$(BIST_PATTERN_DIR)/patterns.done: dft/bist_patterns.py
+	$(PYTHON) dft/bist_patterns.py --out $(BIST_PATTERN_DIR)
+	touch $@
+
+$(BIST_PATTERN_DIR)/%.stil: $(BIST_PATTERN_DIR)/patterns.done dft/stil.py
+	$(PYTHON) dft/stil.py write --patterns $(BIST_PATTERN_DIR)/$*.txt --out $@.new && mv $@.new $@
+
+.PHONY: bist-patterns check-bist-stil
+bist-patterns: $(foreach name,$(BIST_PATTERNS),$(BIST_PATTERN_DIR)/$(name).stil)
+
+check-bist-stil: bist-patterns
+	@status=0; \
+	for name in $(BIST_PATTERNS); do \
+	  $(PYTHON) dft/stil.py check --patterns $(BIST_PATTERN_DIR)/$$name.txt --stil $(BIST_PATTERN_DIR)/$$name.stil || status=1; \
+	done; \
+	exit $$status

@@ -72,6 +72,8 @@ class PatternFile:
     chaintest_si: list = field(default_factory=list)
     chaintest_so: list = field(default_factory=list)
     patterns: list = field(default_factory=list)
+    timing: tuple = None
+    vectors: list = field(default_factory=list)
 
 
 class Records:
@@ -150,6 +152,8 @@ def read_patterns(path):
     if records.take("STANWOOD-PATTERNS", 1) != ["1"]:
         records.fail("only version 1 of the pattern format is known")
     result.design = records.take("design", 1)[0]
+    if records.peek() == "timing":
+        return read_vector_section(records, result)
     result.netlist = records.take("netlist", 1)[0]
     result.shift = records.number(records.take("shift", 1)[0], "shift")
     result.clock = records.take("clock", 1)[0]
@@ -235,6 +239,59 @@ def read_patterns(path):
     return result
 
 
+# A vector file holds functional vectors at its own timing: period, clock rise and fall, input
+# change and strobe, in ns. Each v line gives a repeat count, the inputs (P on the clock for a
+# pulse) and the expected outputs.
+def read_vector_section(records, result):
+    fields = records.take("timing", 5)
+    for text in fields:
+        if not re.fullmatch(r"\d+(\.\d+)?", text):
+            records.fail(f"timing value '{text}' is not a time in ns")
+    period, rise, fall, change, strobe = (float(text) for text in fields)
+    if not (rise < fall < period and change < period and strobe < period) or change in (rise, fall) \
+            or strobe == change:
+        records.fail("timing: edges out of order, outside the period or coinciding")
+    result.timing = (period, rise, fall, change, strobe)
+    result.clock = records.take("clock", 1)[0]
+    result.inputs = records.ports("inputs")
+    result.outputs = records.ports("outputs")
+    if set(result.inputs) & set(result.outputs):
+        records.fail("a port is both input and output")
+    if result.clock not in result.inputs:
+        records.fail(f"{result.clock} is not among the inputs")
+    clock = result.inputs.index(result.clock)
+    total = records.number(records.take("vectors", 1)[0], "vectors")
+
+    label = None
+    while records.peek() in ("label", "v"):
+        if records.peek() == "label":
+            if label is not None:
+                records.fail("two labels without a vector between them")
+            label = records.take("label", 1)[0]
+            continue
+        count, driven, expected = records.take("v", 3)
+        count = records.number(count, "repeat count")
+        if count == 0:
+            records.fail("a repeat count of 0")
+        records.string(driven, len(result.inputs), "01P", "v inputs")
+        if driven[clock] not in "0P" or "P" in driven[:clock] + driven[clock + 1:]:
+            records.fail(f"only the clock {result.clock} takes 0 or P")
+        records.string(expected, len(result.outputs), "01X", "v outputs")
+        result.vectors.append((label, count, driven, expected))
+        label = None
+    if not result.vectors:
+        records.fail("no vectors")
+    if label is not None:
+        records.fail("a label without vectors")
+    if sum(count for _, count, _, _ in result.vectors) != total:
+        records.fail(f"vectors {total} differs from the {sum(v[1] for v in result.vectors)} vectors listed")
+    records.take("end", 0)
+    if records.peek() is not None:
+        records.line = records.records[records.index][0]
+        records.fail("records after 'end'")
+    return result
+
+
 def load_section_vectors(patterns, si, so):
     inputs = {name: index for index, name in enumerate(patterns.inputs)}
     outputs = {name: index for index, name in enumerate(patterns.outputs)}
@@ -254,6 +311,16 @@ def load_section_vectors(patterns, si, so):
 
 
 def pattern_vectors(patterns):
+    if patterns.timing:
+        section, step = "start", 0
+        for label, count, driven, expected in patterns.vectors:
+            if label:
+                section, step = label, 0
+            for _ in range(count):
+                yield (section, step), driven + "|" + expected
+                step += 1
+        return
+
     inputs = {name: index for index, name in enumerate(patterns.inputs)}
     clock = inputs[patterns.clock]
     reset = inputs[patterns.reset]
@@ -334,6 +401,9 @@ def values_of(patterns, members, values):
 
 
 def write_stil(patterns, grade, out_path):
+    if patterns.timing:
+        write_vector_stil(patterns, grade, out_path)
+        return
     groups = signal_groups(patterns)
     scan_in = {chain.scan_in for chain in patterns.chains}
     scan_out = {chain.scan_out for chain in patterns.chains}
@@ -462,6 +532,48 @@ def write_stil(patterns, grade, out_path):
         out.write("\n".join(lines))
 
 
+# A run of equal vectors becomes one V in a Loop. Every V sets all signals.
+def write_vector_stil(patterns, grade, out_path):
+    period, rise, fall, change, strobe = patterns.timing
+    name = os.path.splitext(os.path.basename(patterns.path))[0]
+    table = f"func_{period:g}ns"
+    groups = signal_groups(patterns)
+    total = sum(count for _, count, _, _ in patterns.vectors)
+    lines = ["STIL 1.0;", "",
+             "Header {",
+             f'  Title "{patterns.design} {grade} grade, {name}";',
+             f"  Source {quote(patterns.path)};",
+             f"  Ann {{* {total} vectors of {period:g} ns *}}",
+             "}", "", "Signals {"]
+    lines += [f"  {quote(signal)} In;" for signal in patterns.inputs]
+    lines += [f"  {quote(signal)} Out;" for signal in patterns.outputs]
+    lines += ["}", "", "SignalGroups {"]
+    for group in ("_pi", "_po", "_pi_data"):
+        lines.append(f"  {quote(group)} = {group_expression(groups[group], '    ')};")
+    lines += ["}", "",
+              "Timing {",
+              f"  WaveformTable {quote(table)} {{",
+              f"    Period '{period:g}ns';",
+              "    Waveforms {",
+              f"      {quote(patterns.clock)} {{ 0 {{ '{rise:g}ns' D; }} }}",
+              f"      {quote(patterns.clock)} {{ P {{ '{rise:g}ns' U; '{fall:g}ns' D; }} }}",
+              f"      {quote('_pi_data')} {{ 01 {{ '{change:g}ns' D/U; }} }}",
+              f"      {quote('_po')} {{ LHX {{ '0ns' X; '{strobe:g}ns' L/H/X; }} }}",
+              "    }", "  }", "}", "",
+              f"PatternBurst {quote(name + '_burst')} {{", f"  PatList {{ {quote(name)}; }}", "}", "",
+              "PatternExec {", f"  PatternBurst {quote(name + '_burst')};", "}", "",
+              f"Pattern {quote(name)} {{",
+              f"  W {quote(table)};"]
+    for label, count, driven, expected in patterns.vectors:
+        if label:
+            lines.append(f"  Ann {{* {label} *}}")
+        vector = f'V {{ "_pi"={vector_data(driven, "")}; "_po"={vector_data(expected.translate(EXPECT_WFC), "")}; }}'
+        lines.append(f"  Loop {count} {{ {vector} }}" if count > 1 else f"  {vector}")
+    lines += ["}", ""]
+    with open(out_path, "w") as out:
+        out.write("\n".join(lines))
+
+
 # STIL READER
 @dataclass
 class Statement:
@@ -473,6 +585,7 @@ class Statement:
     body: list = None
     text: str = None
     compiled: list = None
+    count: int = None
 
 
 @dataclass
@@ -819,6 +932,9 @@ def parse_body(scanner, stil, vectors_only=False):
             scanner.expect(";")
         elif token == "Shift":
             statement.body = parse_body(scanner, stil, vectors_only=True)
+        elif token == "Loop":
+            statement.count = scanner.integer()
+            statement.body = parse_body(scanner, stil)
         elif token in ("Call", "Macro"):
             statement.name = scanner.name()
             if scanner.peek() == "{":
@@ -867,7 +983,10 @@ BLOCKS = {
 }
 
 
-def parse_stil(path):
+VECTOR_BLOCKS = ("Header", "Signals", "SignalGroups", "Timing", "PatternBurst", "PatternExec", "Pattern")
+
+
+def parse_stil(path, required=tuple(BLOCKS)):
     try:
         with open(path) as source:
             text = source.read()
@@ -887,7 +1006,7 @@ def parse_stil(path):
             scanner.fail(f"second {block} block")
         stil.blocks.append(block)
         BLOCKS[block](scanner, stil)
-    missing = [block for block in BLOCKS if block not in stil.blocks]
+    missing = [block for block in required if block not in stil.blocks]
     if missing:
         raise StilError(f"{path}: missing block(s): {', '.join(missing)}")
     return stil
@@ -929,11 +1048,14 @@ class Expander:
                 parameters[self.index[signal]] = [data[offset::len(signals)], 0, signal]
         return parameters
 
-    def vectors(self, pattern_name):
+    def vectors(self, pattern_name, plain=False):
         state = [None] * len(self.names)
         context = {"table": None, "state": state, "parameters": None}
         for statement in self.stil.patterns[pattern_name]:
-            if statement.kind in ("V", "Shift"):
+            if plain:
+                if statement.kind not in ("W", "V", "Loop", "Ann"):
+                    self.fail(statement.line, f"{statement.kind} in a vector pattern is outside the supported subset")
+            elif statement.kind in ("V", "Shift", "Loop"):
                 self.fail(statement.line, "vectors in the Pattern block itself are outside the supported subset")
             if statement.kind == "Macro" and statement.name != TEST_SETUP:
                 self.fail(statement.line, f"Macro {statement.name}: only {TEST_SETUP} is supported")
@@ -951,6 +1073,9 @@ class Expander:
                 yield tag, self.vector(statement, context)
             elif kind == "Shift":
                 yield from self.shift(statement, context, tag)
+            elif kind == "Loop":
+                for _ in range(statement.count):
+                    yield from self.run(statement.body, context, tag)
             elif kind in ("Call", "Macro"):
                 definitions = self.stil.procedures if kind == "Call" else self.stil.macros
                 if statement.name not in definitions:
@@ -1051,6 +1176,8 @@ class Timing:
         self.order = [position[name] for name in patterns.inputs + patterns.outputs]
         self.inputs = len(patterns.inputs)
         self.clock = patterns.inputs.index(patterns.clock)
+        self.period, self.rise, self.fall, self.change, self.strobe = \
+            patterns.timing or (PERIOD_NS, CLOCK_RISE_NS, CLOCK_FALL_NS, INPUT_NS, STROBE_NS)
         self.cache = {}
 
     def canonical(self, table_name, state):
@@ -1062,8 +1189,8 @@ class Timing:
     def evaluate(self, table_name, state):
         table = self.stil.tables[table_name]
         problems = []
-        if table["period"] != PERIOD_NS:
-            problems.append(f"period of {table_name} is {table['period']:g} ns, expected {PERIOD_NS:g} ns")
+        if table["period"] != self.period:
+            problems.append(f"period of {table_name} is {table['period']:g} ns, expected {self.period:g} ns")
         symbols = []
         for slot, position in enumerate(self.order):
             name = self.names[position]
@@ -1075,18 +1202,18 @@ class Timing:
                 continue
             shown = ", ".join(f"{event} at {at:g} ns" for at, event in wave) or "no events"
             if slot == self.clock:
-                pulse = ((CLOCK_RISE_NS, "U"), (CLOCK_FALL_NS, "D"))
-                quiet = ((CLOCK_RISE_NS, "D"),)
+                pulse = ((self.rise, "U"), (self.fall, "D"))
+                quiet = ((self.rise, "D"),)
                 symbol = "P" if any(event == "U" for _, event in wave) else "0"
                 if wave not in (pulse, quiet) or any(event in "LHX" for _, event in wave):
                     problems.append(f"{name}: waveform '{character}' of {table_name} is {shown}, expected "
-                                    f"U at {CLOCK_RISE_NS:g} ns, D at {CLOCK_FALL_NS:g} ns or D at {CLOCK_RISE_NS:g} ns")
+                                    f"U at {self.rise:g} ns, D at {self.fall:g} ns or D at {self.rise:g} ns")
             elif slot < self.inputs:
                 drives = [event for _, event in wave if event in "DU"]
                 symbol = {"D": "0", "U": "1"}.get(drives[-1] if drives else None, "?")
-                if wave not in (((INPUT_NS, "D"),), ((INPUT_NS, "U"),)):
+                if wave not in (((self.change, "D"),), ((self.change, "U"),)):
                     problems.append(f"{name}: waveform '{character}' of {table_name} is {shown}, "
-                                    f"expected D or U at {INPUT_NS:g} ns")
+                                    f"expected D or U at {self.change:g} ns")
             else:
                 strobes = [(at, event) for at, event in wave if event in "LH"]
                 if any(event in "DU" for _, event in wave):
@@ -1095,9 +1222,9 @@ class Timing:
                     symbol = "X"
                 else:
                     symbol = {"L": "0", "H": "1"}[strobes[-1][1]]
-                    if len(strobes) != 1 or strobes[0][0] != STROBE_NS:
+                    if len(strobes) != 1 or strobes[0][0] != self.strobe:
                         problems.append(f"{name}: waveform '{character}' of {table_name} is {shown}, "
-                                        f"expected a strobe at {STROBE_NS:g} ns")
+                                        f"expected a strobe at {self.strobe:g} ns")
             symbols.append(symbol)
         flat = "".join(symbols[:self.inputs]) + "|" + "".join(symbols[self.inputs:])
         return flat, tuple(problems)
@@ -1106,7 +1233,7 @@ class Timing:
 def stil_place(tag, step):
     kind, label, name, line = tag
     where = f'"{label}": ' if label else ""
-    return f"STIL {where}{kind} {name} at line {line}, vector {step}"
+    return f"STIL {where}{kind}{f' {name}' if name else ''} at line {line}, vector {step}"
 
 
 def differences(patterns, got, wanted):
@@ -1145,9 +1272,10 @@ def check_structure(stil, patterns, errors):
                           f"expected {sorted(marks) or 'none'}")
 
     # groups
-    wanted_groups = {"_pi": patterns.inputs, "_po": patterns.outputs,
-                     "_si": [chain.scan_in for chain in patterns.chains],
-                     "_so": [chain.scan_out for chain in patterns.chains]}
+    wanted_groups = {"_pi": patterns.inputs, "_po": patterns.outputs}
+    if patterns.chains:
+        wanted_groups.update({"_si": [chain.scan_in for chain in patterns.chains],
+                              "_so": [chain.scan_out for chain in patterns.chains]})
     for name, members in wanted_groups.items():
         if stil.groups.get(name) != members:
             errors.append(f"SignalGroups: {name} is not {' + '.join(members[:4])}"
@@ -1229,9 +1357,18 @@ def check_setup(vectors, patterns, errors):
         errors.append(f"{TEST_SETUP}: {patterns.reset} runs {levels or 'nothing'}, expected low then high")
 
 
+def check_labels(stil, pattern_name, patterns, errors):
+    notes = [statement.text for statement in stil.patterns[pattern_name] if statement.kind == "Ann"]
+    labels = [label for label, _, _, _ in patterns.vectors if label]
+    if notes != labels:
+        first = next((f"'{have}' for '{want}'" for have, want in zip_longest(notes, labels) if have != want), "")
+        errors.append(f"Pattern block: annotations differ from the pattern file's labels ({first})")
+
+
 def check(patterns_path, stil_path):
     patterns = read_patterns(patterns_path)
-    stil = parse_stil(stil_path)
+    plain = patterns.timing is not None
+    stil = parse_stil(stil_path, VECTOR_BLOCKS if plain else tuple(BLOCKS))
     errors = []
     pattern_name = check_structure(stil, patterns, errors)
     if pattern_name is None:
@@ -1239,18 +1376,21 @@ def check(patterns_path, stil_path):
 
     expander = Expander(stil)
     timing = Timing(stil, patterns)
-    produced = expander.vectors(pattern_name)
+    produced = expander.vectors(pattern_name, plain)
 
     # test setup
     setup = []
     first = next(produced, None)
-    while first is not None and first[0][0] == "Macro":
+    if plain:
+        check_labels(stil, pattern_name, patterns, errors)
+    while not plain and first is not None and first[0][0] == "Macro":
         tag, (table, state) = first
         setup.append(timing.canonical(table, state))
         first = next(produced, None)
-    if not setup:
+    if not setup and not plain:
         errors.append(f"Pattern block does not begin with Macro {TEST_SETUP}")
-    check_setup(setup, patterns, errors)
+    if not plain:
+        check_setup(setup, patterns, errors)
     for _, problems in setup:
         for problem in problems:
             errors.append(f"{TEST_SETUP}: {problem}")
@@ -1268,15 +1408,16 @@ def check(patterns_path, stil_path):
     timing_faults = 0
     seen_problems = set()
     steps = {}
+    after = "" if plain else f" after {TEST_SETUP}"
     for got, wanted in zip_longest(stil_stream, file_stream):
         if got is None or wanted is None:
             if got is None:
                 extra = 1 + sum(1 for _ in file_stream)
-                errors.append(f"vector counts differ: STIL {count} after {TEST_SETUP}, pattern file {count + extra}; "
+                errors.append(f"vector counts differ: STIL {count}{after}, pattern file {count + extra}; "
                               f"the STIL ends before {wanted[0][0]} vector {wanted[0][1]}")
             else:
                 extra = 1 + sum(1 for _ in stil_stream)
-                errors.append(f"vector counts differ: STIL {count + extra} after {TEST_SETUP}, pattern file {count}; "
+                errors.append(f"vector counts differ: STIL {count + extra}{after}, pattern file {count}; "
                               f"the STIL goes on at {stil_place(got[0], steps.get(got[0], 0))}")
             break
         tag, (table, state) = got
@@ -1300,9 +1441,10 @@ def check(patterns_path, stil_path):
     if mismatches > MAX_REPORTED:
         errors.append(f"{mismatches - MAX_REPORTED} more vectors differ")
     if timing_faults:
-        errors.append(f"{timing_faults} vectors off the scan timing")
+        errors.append(f"{timing_faults} vectors off the {'vector' if plain else 'scan'} timing")
     summary = {"setup": len(setup), "vectors": count, "mismatches": mismatches,
-               "tables": len(stil.tables), "chains": len(stil.chains)}
+               "tables": len(stil.tables), "chains": len(stil.chains),
+               "timing": (timing.period, timing.rise, timing.fall, timing.change, timing.strobe)}
     return errors, summary
 
 
@@ -1343,8 +1485,12 @@ def main():
             print(f"ERROR {error}")
             print("stil: no STIL written")
             return 1
-        print(f"stil: wrote {arguments.out}: {len(patterns.chains)} chains, shift {patterns.shift}, "
-              f"{len(patterns.patterns)} patterns")
+        if patterns.timing:
+            print(f"stil: wrote {arguments.out}: {sum(v[1] for v in patterns.vectors)} vectors of "
+                  f"{patterns.timing[0]:g} ns")
+        else:
+            print(f"stil: wrote {arguments.out}: {len(patterns.chains)} chains, shift {patterns.shift}, "
+                  f"{len(patterns.patterns)} patterns")
         return 0
 
     try:
@@ -1360,9 +1506,13 @@ def main():
         print(f"STIL CHECK FAIL ({len(errors)} error{'s' if len(errors) > 1 else ''})")
         return 1
     print(f"stil check: {arguments.stil} against {arguments.patterns}")
-    print(f"  {summary['chains']} chains, {summary['tables']} waveform table(s), {TEST_SETUP} {summary['setup']} vectors")
-    print(f"  {summary['vectors']} vectors equal, each with period {PERIOD_NS:g} ns, clock {CLOCK_RISE_NS:g}/"
-          f"{CLOCK_FALL_NS:g} ns, inputs at {INPUT_NS:g} ns, strobe at {STROBE_NS:g} ns")
+    period, rise, fall, change, strobe = summary["timing"]
+    if summary["chains"]:
+        print(f"  {summary['chains']} chains, {summary['tables']} waveform table(s), {TEST_SETUP} {summary['setup']} vectors")
+    else:
+        print(f"  functional vectors, {summary['tables']} waveform table(s)")
+    print(f"  {summary['vectors']} vectors equal, each with period {period:g} ns, clock {rise:g}/"
+          f"{fall:g} ns, inputs at {change:g} ns, strobe at {strobe:g} ns")
     print("STIL CHECK PASS")
     return 0
 

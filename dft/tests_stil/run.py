@@ -9,6 +9,7 @@ ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)),
 STIL = os.path.join(ROOT, "dft", "stil.py")
 OUT = os.path.join("build", "stil-test")
 SMALL = os.path.join("dft", "tests_stil", "small_patterns.txt")
+VECTORS = os.path.join("dft", "tests_stil", "small_vectors.txt")
 
 
 def run(*arguments):
@@ -96,6 +97,41 @@ STIL_CASES = [
 ]
 
 
+# BROKEN VECTOR STIL FILES
+def flip_vector_expected(text):
+    return replace_once(text, '"_po"=XLHLLLLLLLLLL;', '"_po"=XLLLLLLLLLLLL;')
+
+
+def flip_vector_input(text):
+    return replace_once(text, "P0010011000000000000000000000000000000000", "P0010001000000000000000000000000000000000")
+
+
+def longer_loop(text):
+    return replace_once(text, "Loop 6 {", "Loop 7 {")
+
+
+def vector_strobe_moved(text):
+    return replace_once(text, "'7ns' L/H/X;", "'6ns' L/H/X;")
+
+
+def vector_clock_late(text):
+    return replace_once(text, "P { '0ns' U; '4ns' D; }", "P { '0ns' U; '5ns' D; }")
+
+
+def label_changed(text):
+    return replace_once(text, "Ann {* frame *}", "Ann {* frames *}")
+
+
+VECTOR_CASES = [
+    ("vector: expected output flipped", flip_vector_expected, "spi_miso STIL 0 patterns 1"),
+    ("vector: spi_mosi input flipped", flip_vector_input, "spi_mosi STIL 0 patterns 1"),
+    ("vector: Loop 6 to 7", longer_loop, "vector counts differ"),
+    ("vector: strobe moved to 6 ns", vector_strobe_moved, "expected a strobe at 7 ns"),
+    ("vector: clock falls at 5 ns", vector_clock_late, "D at 4 ns"),
+    ("vector: annotation changed", label_changed, "annotations differ"),
+]
+
+
 # LARGE FILE
 def write_large(path, patterns, seed=1):
     generator = random.Random(seed)
@@ -177,6 +213,21 @@ def main():
     report("pattern file po bit flipped", "fail", status, output, "host_clk STIL 1 patterns 0")
     status, output = run("check", "--patterns", SMALL, "--stil", os.path.join(OUT, "absent.stil"))
     report("STIL file missing", "fail", status, output, "No such file")
+
+    # vector file
+    good_vectors = os.path.join(OUT, "small_vectors.stil")
+    status, output = run("write", "--patterns", VECTORS, "--out", good_vectors)
+    report("write small vectors", "pass", status, output)
+    status, output = run("check", "--patterns", VECTORS, "--stil", good_vectors)
+    report("check small vectors", "pass", status, output, "STIL CHECK PASS")
+    with open(good_vectors) as source:
+        text = source.read()
+    for number, (name, edit, fragment) in enumerate(VECTOR_CASES, 1):
+        broken = os.path.join(OUT, f"broken_vectors_{number}.stil")
+        with open(broken, "w") as out:
+            out.write(edit(text))
+        status, output = run("check", "--patterns", VECTORS, "--stil", broken)
+        report(name, "fail", status, output, fragment)
 
     # size
     large = os.path.join(OUT, "large_patterns.txt")
