@@ -65,3 +65,38 @@ check-inject: dft/inject_faults.py dft/tests_sim/branch_test.py dft/tests_sim/br
 	@rm -rf $(DFT_TEST_DIR)/branch && mkdir -p $(DFT_TEST_DIR)/branch
 	$(PYTHON) dft/tests_sim/branch_test.py --out $(DFT_TEST_DIR)/branch \
 	  --simulate '$(SIM) sim -nospecify +define+FUNCTIONAL --top branch_tb $(filter %sg13g2_udp.v %sg13g2_stdcell.v,$(SCAN_MODELS)) {netlist} $(abspath dft/tests_sim/branch_tb.sv)'
+
+# MEMORY TEST PATTERNS
+# The memory test's functional vectors are played through the pins, one simulation a pattern file,
+# on the RTL with the kit's memory and pad models and on the routed netlist. The pattern files are
+# listed in BIST_PLAY, which dft/dft.mk sets.
+BIST_SIM_DIR ?= $(BUILD)/dft-sim/mbist
+VECTOR_TB    := $(abspath dft/vector_tb.sv)
+VECTOR_SIM    = $(SIM) sim -nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --top vector_tb
+
+# $(1) folder, $(2) design and models
+define play_vectors
+status=0; \
+for file in $(abspath $(BIST_PLAY)); do \
+  name=$$(basename $$file .txt); dir=$(1)/$$name; \
+  rm -rf $$dir && mkdir -p $$dir; \
+  test -s $$file || { echo "no pattern file $$file"; status=1; continue; }; \
+  ( cd $$dir && $(VECTOR_SIM) $(2) $(VECTOR_TB) +patterns=$$file > sim.log 2>&1 ); \
+  run=$$?; \
+  if grep -q '^VECTORS ' $$dir/sim.log; then grep -E '^(MISMATCH|ERROR|VECTORS )' $$dir/sim.log | head -n 40; \
+  else tail -20 $$dir/sim.log; fi; \
+  grep -q '^VECTORS PASS' $$dir/sim.log || run=1; \
+  echo "$$name: $$([ $$run -eq 0 ] && echo pass || echo FAIL), log in $$dir/sim.log"; \
+  [ $$run -eq 0 ] || status=1; \
+done; \
+exit $$status
+endef
+
+.PHONY: check-bist-patterns check-bist-patterns-rtl
+check-bist-patterns-rtl: bist-patterns $(DESIGN_FILES)
+	@$(call play_vectors,$(abspath $(BIST_SIM_DIR))/rtl,$(abspath $(DESIGN_FILES)) $(KIT_MODELS))
+
+# The netlist is not a prerequisite, as for the scan patterns.
+check-bist-patterns: bist-patterns
+	@test -s $(PATTERN_NETLIST) || { echo "no netlist $(PATTERN_NETLIST)"; exit 1; }
+	@$(call play_vectors,$(abspath $(BIST_SIM_DIR))/final,$(SCAN_MODELS) $(abspath $(PATTERN_NETLIST)))

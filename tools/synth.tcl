@@ -50,7 +50,7 @@ set_keep_registers
 if {$build eq "units"} {
   set_keep_hierarchy {
     spi_slave regfile adc_capture crossing_detector dpll pulse_timer line_timer
-    matched_filter classifier pixel_accumulator readout
+    matched_filter classifier pixel_accumulator readout mbist
   }
 }
 read_rtl -top stanwood {*}$sources
