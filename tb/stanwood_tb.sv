@@ -1633,6 +1633,496 @@ module stanwood_tb;
     finish_case();
   endtask
 
+  // MEMORY TEST
+  localparam logic [6:0] PERIOD_INIT_LO  = 7'h10;
+  localparam logic [6:0] MBIST_CONTROL   = 7'h50;
+  localparam logic [6:0] MBIST_INJECT    = 7'h51;
+  localparam logic [6:0] MBIST_STATUS    = 7'h52;
+  localparam logic [6:0] MBIST_FAIL_ADDR = 7'h53;
+  localparam logic [6:0] MBIST_FAIL_INFO = 7'h54;
+  localparam logic [6:0] MBIST_REASON    = 7'h55;
+
+  localparam logic [7:0]  MBIST_KEY    = 8'h4D;
+  localparam logic [15:0] BIST_START   = 16'h4D01;
+  localparam logic [15:0] BIST_ABORT   = 16'h4D04;
+  localparam logic [15:0] BIST_BUSY    = 16'h0200;
+  localparam logic [15:0] BIST_DONE    = 16'h0400;
+  localparam logic [15:0] BIST_ABORTED = 16'h0800;
+  localparam logic [15:0] BIST_REFUSED = 16'h1000;
+  localparam logic [15:0] BIST_IGNORED = 16'h2000;
+  localparam logic [15:0] BIST_INJECT  = 16'h4000;
+  localparam logic [15:0] BIST_FLAGS   = 16'h7E00;    // MBIST_STATUS without FAIL, which is read once BUSY is 0
+
+  localparam int  LINE_WORDS  = 1024;
+  localparam int  COEF_PHASES = 64;
+  localparam int  TEST_CYCLES = 22533;
+  localparam int  STOP_CYCLES = 6;       // failing compare to BUSY low
+  localparam int  SYNC_MARGIN = 3;
+  localparam real SCK_PHASE_NS = 3.0;    // timed SCK edges after an adc_clk edge
+
+  localparam logic [63:0] CHECKER_EVEN = 64'hAAAA_AAAA_AAAA_AAAA;
+  localparam logic [63:0] CHECKER_ODD  = 64'h5555_5555_5555_5555;
+
+  realtime     start_time = 0.0;    // 24th rising SCK edge of the last timed start
+  logic [15:0] kept_status;         // results of the last finished test
+  logic [15:0] kept_address;
+  logic [15:0] kept_info;
+
+  // FRAME SERVER
+  // Every frame of this run is made by this one process, so that the simulator builds the frame
+  // logic once and not at each call.
+  bit          frame_request = 1'b0;
+  bit          frame_read = 1'b0;
+  logic [6:0]  frame_address;
+  logic [15:0] frame_data;
+
+  initial forever begin
+    wait (frame_request);
+    if (frame_read) spi_read(frame_address, frame_data);
+    else spi_write(frame_address, frame_data);
+    frame_request = 1'b0;
+  end
+
+  task automatic bist_write(input logic [6:0] address, input logic [15:0] data);
+    frame_address = address;
+    frame_data = data;
+    frame_read = 1'b0;
+    frame_request = 1'b1;
+    wait (!frame_request);
+  endtask
+
+  task automatic bist_read(input logic [6:0] address, output logic [15:0] data);
+    frame_address = address;
+    frame_read = 1'b1;
+    frame_request = 1'b1;
+    wait (!frame_request);
+    data = frame_data;
+  endtask
+
+  task automatic coef_idle();
+    logic [15:0] value;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      bist_read(COEF_CMD, value);
+      if (value[14:0] != 0) fail($sformatf("COEF_CMD reads 0x%04h, only bit 15 may be set", value));
+      if (!value[15]) return;
+    end
+    fail("COEF_CMD.BUSY still set after 50 polls");
+  endtask
+
+  task automatic coef_write(input int detector, input int phase, input logic [63:0] word);
+    bist_write(COEF_ADDR, {6'b0, 2'(detector - 1), 2'b0, 6'(phase)});
+    for (int part = 0; part < 4; part++) bist_write(COEF_DATA0 + 7'(part), word[16*part +: 16]);
+    bist_write(COEF_CMD, 16'h0001);
+  endtask
+
+  task automatic synthetic_setup(input int pixels, input int dwell, input int turnaround, input int repeats);
+    for (int index = 0; index < 9; index++) bist_write(THRESHOLD1_1 + 7'(index), 16'h8000);
+    line_geometry(16'(pixels), 16'(dwell), 16'(turnaround), 16'(repeats));
+    bist_write(CONTROL, RUN);
+  endtask
+
+  task automatic line_geometry(input logic [15:0] pixels, input logic [15:0] dwell, input logic [15:0] turnaround,
+                               input logic [15:0] repeats);
+    bist_write(PIXELS, pixels);
+    bist_write(DWELL, dwell);
+    bist_write(TURNAROUND, turnaround);
+    bist_write(REPEATS, repeats);
+  endtask
+
+  // TIMED FRAMES
+  // The start is taken at an edge a fixed number of adc_clk edges after the 24th rising SCK edge
+  // of its write, and a register is read the same number of edges after the 8th edge of its read,
+  // since both pass the same synchroniser. The bench puts these SCK edges at the same phase of
+  // adc_clk, so a read "at edge k" sees the state of about edge k of the test. A read may still
+  // be taken an edge or two earlier or later than the write's effect, which SYNC_MARGIN covers.
+  function automatic real sck_rise_ns(input int number);
+    return SPI_HALF_NS * real'(2 * number - 1);
+  endfunction
+
+  task automatic frame_at(input realtime rise_time, input int number, input string what);
+    realtime delay;
+    delay = rise_time - sck_rise_ns(number) - $realtime;
+    if (delay < 0.0) fail($sformatf("bench: %s is %0.1f ns late", what, -delay));
+    else #(delay);
+  endtask
+
+  task automatic timed_start(input logic [15:0] command);
+    @(posedge adc_clk);
+    start_time = $realtime + SCK_PHASE_NS + period_ns * real'(int'(sck_rise_ns(24) / period_ns) + 1);
+    frame_at(start_time, 24, "start");
+    bist_write(MBIST_CONTROL, command);
+  endtask
+
+  task automatic write_at_edge(input logic [6:0] address, input logic [15:0] data, input int edge_number);
+    frame_at(start_time + edge_number * period_ns, 24, $sformatf("write at edge %0d", edge_number));
+    bist_write(address, data);
+  endtask
+
+  task automatic check_at_edge(input logic [6:0] address, input int edge_number, input logic [15:0] expected,
+                               input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    frame_at(start_time + edge_number * period_ns, 8, $sformatf("read at edge %0d", edge_number));
+    bist_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads 0x%04h at edge %0d of the test, expected 0x%04h (mask 0x%04h)",
+                     what, address, value & mask, edge_number, expected & mask, mask));
+  endtask
+
+  // RESULTS
+  task automatic check_bist(input logic [6:0] address, input logic [15:0] expected, input string what,
+                            input logic [15:0] mask = 16'hFFFF);
+    logic [15:0] value;
+    bist_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h (mask 0x%04h)",
+                     what, address, value & mask, expected & mask, mask));
+  endtask
+
+  task automatic wait_bist_idle(input int cycles, input string what);
+    logic [15:0] value;
+    int          limit;
+    limit = int'(cycle) + cycles;
+    do bist_read(MBIST_STATUS, value);
+    while (value[9] !== 1'b0 && int'(cycle) < limit);
+    if (value[9] !== 1'b0) fail($sformatf("%s: MBIST_STATUS.BUSY still %b after %0d cycles", what, value[9], cycles));
+  endtask
+
+  task automatic check_results(input logic [15:0] status, input logic [15:0] address, input logic [15:0] info,
+                               input logic [15:0] reason, input string what);
+    check_bist(MBIST_STATUS, status, what);
+    check_bist(MBIST_FAIL_ADDR, address, what);
+    check_bist(MBIST_FAIL_INFO, info, what);
+    check_bist(MBIST_REASON, reason, what);
+  endtask
+
+  // A refused start leaves the last results and sets REFUSED.
+  task automatic check_refused(input logic [15:0] reason, input string what);
+    check_results(kept_status | BIST_REFUSED, kept_address, kept_info, reason, what);
+  endtask
+
+  // SCHEDULE
+  // Edge at which the read of a word is compared.
+  function automatic int compare_edge(input int macro, input int address, input int element, input int background);
+    int words;
+    int position;
+    int read_edge;
+    words = (macro < 6) ? LINE_WORDS : COEF_PHASES;
+    position = (element == 3 || element == 4) ? words - 1 - address : address;
+    read_edge = 3 + 11 * words * background + (2 * element - 1) * words + 2 * position;
+    return read_edge + ((macro < 6) ? 3 : 2);
+  endfunction
+
+  function automatic logic [15:0] bist_command(input int element, input int background, input bit inject);
+    return {MBIST_KEY, 1'(background), 3'(element), 2'b00, inject, 1'b1};
+  endfunction
+
+  // The status is read once before the failing compare, to show the test still running, or once
+  // after the stop, to show it ended within STOP_CYCLES.
+  task automatic injected_test(input int macro, input int address, input int element, input int background,
+                               input bit before_compare);
+    int    compare;
+    string what;
+    what = $sformatf("fail injected in macro %0d at address %0d, element %0d, background %0d",
+                     macro, address, element, background);
+    compare = compare_edge(macro, address, element, background);
+    bist_write(MBIST_INJECT, {2'b01, 4'(macro), 10'(address)});
+    timed_start(bist_command(element, background, 1'b1));
+    if (before_compare)
+      check_at_edge(MBIST_STATUS, compare - SYNC_MARGIN, BIST_BUSY | BIST_INJECT, BIST_FLAGS, what);
+    else
+      check_at_edge(MBIST_STATUS, compare + STOP_CYCLES + SYNC_MARGIN, BIST_DONE | BIST_INJECT, BIST_FLAGS, what);
+    wait_bist_idle(compare + 1000, what);
+    kept_status = BIST_DONE | BIST_INJECT | 16'(1 << macro);
+    kept_address = 16'(address);
+    kept_info = {8'h00, 1'(background), 3'(element), 4'(macro)};
+    check_results(kept_status, kept_address, kept_info, 16'h0000, what);
+    check_bist(MBIST_INJECT, {2'b00, 4'(macro), 10'(address)}, what);
+  endtask
+
+  // An injection that names no read must not stop the test, which is aborted after watch_edge.
+  task automatic unread_injection(input int macro, input int address, input int element, input int background,
+                                  input int watch_edge);
+    string what;
+    what = $sformatf("injection that names no read (macro %0d, address %0d, element %0d, background %0d)",
+                     macro, address, element, background);
+    bist_write(MBIST_INJECT, {2'b01, 4'(macro), 10'(address)});
+    timed_start(bist_command(element, background, 1'b1));
+    check_at_edge(MBIST_STATUS, watch_edge, BIST_BUSY | BIST_INJECT, BIST_FLAGS, what);
+    bist_write(MBIST_CONTROL, BIST_ABORT);
+    wait_bist_idle(100, what);
+    check_results(BIST_ABORTED | BIST_INJECT, 16'h0000, 16'h0000, 16'h0000, what);
+  endtask
+
+  // COEFFICIENT WORDS
+  task automatic check_coef_word(input int detector, input int phase, input logic [63:0] expected, input string what);
+    logic [15:0] value;
+    logic [63:0] word;
+    bist_write(COEF_ADDR, {6'b0, 2'(detector - 1), 2'b0, 6'(phase)});
+    bist_write(COEF_CMD, 16'h0002);
+    coef_idle();
+    for (int part = 0; part < 4; part++) begin
+      bist_read(COEF_DATA0 + 7'(part), value);
+      word[16*part +: 16] = value;
+    end
+    if (word !== expected)
+      fail($sformatf("%s: coefficient word %0d of detector %0d is 0x%016h, expected 0x%016h",
+                     what, phase, detector, word, expected));
+  endtask
+
+  // RUN
+  task automatic test_mbist();
+    logic [15:0] value;
+    logic [15:0] coef_data_before [0:3];
+    bit          pending;
+    int          abort_edge;
+    case_name = "mbist";
+    power_on_reset();
+    quiet_word = {4{8'd10}};
+    drive_quiet();
+    monitor_restart(1'b0, 0);
+
+    // reset values
+    for (int address = MBIST_CONTROL; address <= MBIST_REASON; address++)
+      check_bist(7'(address), 16'h0000, "after reset");
+
+    // commands without the key
+    bist_write(MBIST_CONTROL, 16'h0001);
+    bist_write(MBIST_CONTROL, 16'hFFFF);
+    for (int index = 8; index < 16; index++) bist_write(MBIST_CONTROL, BIST_START ^ (16'h0001 << index));
+    check_results(16'h0000, 16'h0000, 16'h0000, 16'h0000, "start without the key");
+
+    // abort while idle, and a start with abort
+    bist_write(MBIST_CONTROL, BIST_ABORT);
+    bist_write(MBIST_CONTROL, BIST_START | BIST_ABORT);
+    check_results(16'h0000, 16'h0000, 16'h0000, 16'h0000, "abort while idle");
+    check_bist(MBIST_CONTROL, 16'h0000, "MBIST_CONTROL read back");
+
+    // injection register key
+    bist_write(MBIST_INJECT, 16'h7FFF);
+    check_bist(MBIST_INJECT, 16'h3FFF, "MBIST_INJECT written with 01");
+    bist_write(MBIST_INJECT, 16'h0000);
+    bist_write(MBIST_INJECT, 16'hBC00);
+    bist_write(MBIST_INJECT, 16'hC000);
+    bist_write(MBIST_INJECT, 16'hFFFF);
+    check_bist(MBIST_INJECT, 16'h3FFF, "MBIST_INJECT written without 01");
+    bist_write(MBIST_INJECT, 16'h4000);
+    check_bist(MBIST_INJECT, 16'h0000, "MBIST_INJECT written with 01");
+    bist_write(MBIST_INJECT, 16'h6AAA);
+    check_bist(MBIST_INJECT, 16'h2AAA, "MBIST_INJECT written with 01");
+
+    // FULL TEST
+    // An element in the command without INJECT, and MBIST_INJECT naming a read, inject nothing.
+    for (int part = 0; part < 4; part++) begin
+      coef_data_before[part] = 16'h1234 + 16'(part) * 16'h1111;
+      bist_write(COEF_DATA0 + 7'(part), coef_data_before[part]);
+    end
+    bist_write(MBIST_INJECT, {2'b01, 4'd3, 10'h3A5});
+    timed_start(bist_command(3, 1, 1'b0));
+    // The power of a test is read over this window of the full test.
+    $display("FIGURE mbist_full_start_ns %0d", int'(start_time + 10.0 * period_ns));
+    $display("FIGURE mbist_full_end_ns %0d", int'(start_time + real'(TEST_CYCLES - 10) * period_ns));
+    check_bist(MBIST_STATUS, BIST_BUSY, "full test, running", BIST_FLAGS);
+
+    // writes ignored during the test
+    bist_write(CONTROL, RUN);
+    check_bist(CONTROL, 16'h0000, "CONTROL written during the test");
+    check_bist(MBIST_REASON, 16'h0100, "CONTROL written during the test");
+    check_bist(MBIST_STATUS, BIST_BUSY | BIST_IGNORED, "CONTROL written during the test", BIST_FLAGS);
+    bist_write(CONTROL, ACQ_RESET);
+    check_bist(CONTROL, 16'h0000, "CONTROL written during the test");
+    bist_write(COEF_CMD, 16'h0002);
+    check_bist(COEF_CMD, 16'h0000, "COEF_CMD written during the test");
+    check_bist(MBIST_REASON, 16'h0300, "COEF_CMD written during the test");
+
+    // start during the test
+    bist_write(MBIST_CONTROL, bist_command(0, 0, 1'b1));
+    check_bist(MBIST_REASON, 16'h0310, "start during the test");
+    check_bist(MBIST_STATUS, BIST_BUSY | BIST_REFUSED | BIST_IGNORED, "start during the test", BIST_FLAGS);
+
+    // aborts without the key
+    bist_write(MBIST_CONTROL, 16'hFFFF);
+    for (int index = 8; index < 16; index++) bist_write(MBIST_CONTROL, BIST_ABORT ^ (16'h0001 << index));
+
+    // other registers as usual
+    bist_write(KP, 16'h0055);
+    check_bist(KP, 16'h0055, "KP written during the test");
+    bist_write(KP, 16'h0040);
+    bist_write(MBIST_INJECT, {2'b01, 4'd5, 10'h0AA});
+    check_bist(MBIST_INJECT, 16'h14AA, "MBIST_INJECT written during the test");
+
+    // end of the test
+    check_at_edge(MBIST_STATUS, TEST_CYCLES - SYNC_MARGIN, BIST_BUSY | BIST_REFUSED | BIST_IGNORED, BIST_FLAGS,
+                  "full test");
+    kept_status = BIST_DONE | BIST_REFUSED | BIST_IGNORED;
+    kept_address = 16'h0000;
+    kept_info = 16'h0000;
+    check_results(kept_status, kept_address, kept_info, 16'h0310, "full test");
+    check_bist(CONTROL, 16'h0000, "after the full test");
+    check_bist(COEF_CMD, 16'h0000, "after the full test");
+    for (int part = 0; part < 4; part++)
+      check_bist(COEF_DATA0 + 7'(part), coef_data_before[part], "COEF_DATA across the test");
+    check_bist(MBIST_INJECT, 16'h14AA, "MBIST_INJECT across the test");
+    check_bist(MBIST_CONTROL, 16'h0000, "MBIST_CONTROL read back");
+    bist_write(MBIST_CONTROL, BIST_ABORT);
+    check_results(kept_status, kept_address, kept_info, 16'h0310, "abort after the end");
+
+    // COEFFICIENT MEMORIES
+    // A full test leaves the checkerboard in every word.
+    check_coef_word(1, 0, CHECKER_EVEN, "after the full test");
+    check_coef_word(1, 63, CHECKER_ODD, "after the full test");
+    check_coef_word(2, 22, CHECKER_EVEN, "after the full test");
+    check_coef_word(2, 41, CHECKER_ODD, "after the full test");
+    check_coef_word(3, 62, CHECKER_EVEN, "after the full test");
+    check_coef_word(3, 1, CHECKER_ODD, "after the full test");
+    coef_write(1, 5, 64'h0123_4567_89AB_CDEF);
+    coef_write(2, 33, 64'hFEDC_BA98_7654_3210);
+    coef_write(3, 63, 64'h8001_7FFE_00FF_FF00);
+    coef_idle();
+    check_coef_word(1, 5, 64'h0123_4567_89AB_CDEF, "written after the full test");
+    check_coef_word(2, 33, 64'hFEDC_BA98_7654_3210, "written after the full test");
+    check_coef_word(3, 63, 64'h8001_7FFE_00FF_FF00, "written after the full test");
+
+    // INJECTED FAILS
+    // Between them the macros, addresses, elements and backgrounds take every field bit both ways.
+    injected_test(3, 'h3A5, 3, 0, 1'b0);
+    injected_test(8, 63, 4, 1, 1'b0);
+    injected_test(8, 63, 4, 1, 1'b1);
+    injected_test(6, 42, 1, 0, 1'b1);
+    injected_test(6, 42, 1, 0, 1'b0);
+    injected_test(0, 'h05A, 2, 0, 1'b1);
+    injected_test(7, 21, 5, 1, 1'b0);
+    injected_test(7, 21, 5, 1, 1'b1);
+    injected_test(1, 'h001, 1, 0, 1'b0);
+    injected_test(2, 'h002, 1, 0, 1'b1);
+    injected_test(4, 'h004, 1, 0, 1'b0);
+    injected_test(5, 'h010, 1, 0, 1'b1);
+
+    // ACQUISITION
+    // Every pulse is class 3 whatever the coefficients, and the second repeat adds to the word
+    // that the first wrote in the line memory.
+    synthetic_on = 1'b1;
+    fork
+      synthetic_adc();
+    join_none
+    synthetic_setup(8, 16, 4, 2);
+    expect_synthetic(4, 8, 4, 2, 0);
+    monitor_restart(1'b1, expected_count);
+    frame_edge = int'(cycle) + 20;
+    line_spacing = 160;
+    line_total = 8;
+    line_edge = next_line_edge(int'(cycle) + 100);
+    wait (int'(cycle) > line_edge + line_total * line_spacing);
+    repeat (400) @(posedge adc_clk);
+    if (received_count != expected_count || first_mismatch >= 0)
+      fail($sformatf("acquisition after the memory tests: %0d of %0d host bytes, first mismatch at %0d",
+                     received_count, expected_count, first_mismatch));
+
+    // REFUSED STARTS
+    // readout busy after RUN fell
+    line_geometry(16'd128, 16'd16, 16'd0, 16'd1);
+    expect_synthetic(1, 128, 4, 1, 0);
+    monitor_restart(1'b1, expected_count);
+    frame_edge = int'(cycle) + 20;
+    line_total = 1;
+    line_edge = next_line_edge(int'(cycle) + 100);
+    wait (host_valid === 1'b1);
+    bist_write(CONTROL, 16'h0000);
+    check_bist(STATUS, 16'h0010, "readout before the start", 16'h0010);
+    bist_write(MBIST_CONTROL, BIST_START);
+    check_bist(STATUS, 16'h0010, "readout after the start", 16'h0010);
+    check_refused(16'h0002, "start while the readout is busy");
+    wait (records_seen == 1);
+    repeat (20) @(posedge adc_clk);
+    if (received_count != expected_count || first_mismatch >= 0)
+      fail($sformatf("record read out across a refused start: %0d of %0d host bytes, first mismatch at %0d",
+                     received_count, expected_count, first_mismatch));
+    check_bist(STATUS, 16'h0000, "readout", 16'h0010);
+
+    // RUN, ACQ_RESET and both
+    bist_write(CONTROL, RUN);
+    bist_write(MBIST_CONTROL, bist_command(2, 1, 1'b1));
+    check_refused(16'h0001, "start with RUN set");
+    bist_write(CONTROL, ACQ_RESET);
+    bist_write(MBIST_CONTROL, BIST_START);
+    check_refused(16'h0008, "start with ACQ_RESET set");
+    bist_write(CONTROL, RUN | ACQ_RESET);
+    bist_write(MBIST_CONTROL, BIST_START);
+    check_refused(16'h0009, "start with RUN and ACQ_RESET set");
+    bist_write(CONTROL, 16'h0000);
+
+    // pending coefficient access
+    // A strobe in every cycle holds a coefficient access back, and the loop issues at most one
+    // event a cycle. So PERIOD_INIT is set to 1 + 2^-10 samples, below the 2.0 that the register
+    // table allows: once the prediction has caught up with the time base, events come in all but
+    // one of 1,025 cycles. A start counts only if COEF_CMD.BUSY reads 1 before and after it.
+    bist_write(PERIOD_INIT_LO, 16'h4000);
+    bist_write(PERIOD_INIT_HI, 16'h0100);
+    bist_write(KP, 16'h0000);
+    bist_write(KI, 16'h0000);
+    bist_write(COEF_ADDR, 16'h0009);
+    bist_write(CONTROL, RUN);
+    pending = 1'b0;
+    for (int attempt = 0; attempt < 80 && !pending; attempt++) begin
+      coef_idle();
+      bist_write(COEF_CMD, 16'h0002);
+      bist_read(COEF_CMD, value);
+      if (value[15] === 1'b1) begin
+        bist_write(MBIST_CONTROL, BIST_START);
+        bist_read(COEF_CMD, value);
+        pending = value[15] === 1'b1;
+      end
+    end
+    if (!pending) fail("bench: no coefficient access was held pending across a start");
+    check_refused(16'h0005, "start with a coefficient access pending");
+    bist_write(CONTROL, 16'h0000);
+    coef_idle();
+    synthetic_on = 1'b0;
+    bist_write(PERIOD_INIT_LO, 16'h0000);
+    bist_write(PERIOD_INIT_HI, 16'h0400);
+    bist_write(KP, 16'h0040);
+    bist_write(KI, 16'h0010);
+
+    // INJECTIONS THAT NAME NO READ
+    // A coefficient address above 63 runs to the end, and the last check is timed.
+    bist_write(MBIST_INJECT, {2'b01, 4'd7, 10'd85});
+    timed_start(bist_command(5, 1, 1'b1));
+    check_at_edge(MBIST_STATUS, TEST_CYCLES + SYNC_MARGIN, BIST_DONE | BIST_INJECT, 16'hFFFF,
+                  "injection at coefficient address 85");
+    check_results(BIST_DONE | BIST_INJECT, 16'h0000, 16'h0000, 16'h0000, "injection at coefficient address 85");
+    unread_injection(0, 5, 0, 0, compare_edge(0, 5, 1, 0) + STOP_CYCLES + SYNC_MARGIN);
+    unread_injection(9, 3, 1, 0, compare_edge(1, 3, 1, 0) + STOP_CYCLES + SYNC_MARGIN);
+    unread_injection(6, 4, 6, 0, compare_edge(6, 4, 2, 0) + STOP_CYCLES + SYNC_MARGIN);
+    unread_injection(6, 4, 7, 1, compare_edge(6, 4, 3, 1) + STOP_CYCLES + SYNC_MARGIN);
+    unread_injection(8, 74, 1, 0, compare_edge(8, 10, 1, 0) + STOP_CYCLES + SYNC_MARGIN);
+
+    // ABORT
+    // Element 2 of the coefficient memories rewrites word i at edge 3 + 3 * 64 + 2i + 1 with the
+    // solid background, over the ones of element 1. An abort at edge 230 must leave word 14
+    // (edge 224) at 0 and word 21 (edge 238) at all ones. The first read after the abort's frame
+    // comes about 60 cycles later, so the words bound the stop more closely than the status.
+    abort_edge = 230;
+    timed_start(BIST_START);
+    write_at_edge(MBIST_CONTROL, BIST_ABORT, abort_edge);
+    check_at_edge(MBIST_STATUS, abort_edge + 80, BIST_ABORTED, 16'hFFFF, "abort");
+    check_results(BIST_ABORTED, 16'h0000, 16'h0000, 16'h0000, "abort");
+    check_coef_word(2, 14, 64'h0, "after the abort");
+    check_coef_word(2, 21, {64{1'b1}}, "after the abort");
+
+    // CHIP RESET DURING A TEST
+    timed_start(BIST_START);
+    repeat (200) @(posedge adc_clk);
+    assert_chip_reset();
+    #(200.0);
+    rst_n = 1'b1;
+    #(100.0);
+    for (int address = MBIST_CONTROL; address <= MBIST_REASON; address++)
+      check_bist(7'(address), 16'h0000, "after a chip reset during a test");
+    coef_write(1, 17, 64'hC3C3_3C3C_A5A5_5A5A);
+    coef_idle();
+    check_coef_word(1, 17, 64'hC3C3_3C3C_A5A5_5A5A, "written after a chip reset during a test");
+    injected_test(6, 17, 2, 0, 1'b0);
+  endtask
+
   // WATCHDOG
   // Limits are for a 10 ns adc_clk and scale with its period.
   initial begin
@@ -1645,6 +2135,7 @@ module stanwood_tb;
       "spi", "reset_chip": limit_us = 4000.0;
       "reset_datapath": limit_us = 12000.0;
       "saturation": limit_us = 14000.0;
+      "mbist": limit_us = 3000.0;
       default: limit_us = 7000.0;
     endcase
     limit_us = limit_us * period / 10.0;
@@ -1670,6 +2161,7 @@ module stanwood_tb;
       "reset_chip": test_reset_chip();
       "reset_datapath": test_reset_datapath();
       "saturation": test_saturation();
+      "mbist": test_mbist();
       default: abort_run($sformatf("unknown run %s", test));
     endcase
     finish_run();
