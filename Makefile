@@ -55,6 +55,31 @@ $(RELEASE_1_3_DIR)/release.done:
 .PHONY: release-1.3
 release-1.3: $(RELEASE_1_3_DIR)/release.done
 
+# RELEASE 2.1, THE 125 MHZ GRADE BEFORE THE MEMORY TEST
+# Release 2.1 is release 2.0's routed chip with its stuck-at patterns. It is rebuilt from its own
+# commit like release 1.3, at the thread count it was released at, and its routed DEF must be the
+# released one byte for byte.
+RELEASE_2_1_COMMIT  := ac8bbbca374811cd4882c5170a2835ff4b399333
+RELEASE_2_1_DEF_MD5 := 3dbeef3a159053edf2a1f30b77ea09d3
+RELEASE_2_1_DIR     ?= $(BUILD)/release-2.1
+RELEASE_2_1_DEF      = $(RELEASE_2_1_DIR)/build/layout/5_final.def
+
+$(RELEASE_2_1_DIR)/release.done:
+	@git cat-file -e $(RELEASE_2_1_COMMIT)^{commit} 2>/dev/null || { echo "release 2.1 ($(RELEASE_2_1_COMMIT)) is not in this checkout's history; clone the repository in full"; exit 1; }
+	rm -rf $(RELEASE_2_1_DIR) && mkdir -p $(RELEASE_2_1_DIR)
+	git clone --quiet --shared --no-checkout . $(RELEASE_2_1_DIR)/src
+	git -C $(RELEASE_2_1_DIR)/src checkout --quiet --detach $(RELEASE_2_1_COMMIT)
+	env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 PYTHON_EXE="$(PYTHON_EXE)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  $(MAKE) --no-print-directory -C $(RELEASE_2_1_DIR)/src BUILD=$(abspath $(RELEASE_2_1_DIR))/build THREADS=8 synth layout \
+	  > $(RELEASE_2_1_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_2_1_DIR)/build.log; exit 1; }
+	@echo "$(RELEASE_2_1_DEF_MD5)  $(RELEASE_2_1_DEF)" | md5sum --check --quiet \
+	  || { echo "the rebuilt release 2.1 DEF differs from the released one"; exit 1; }
+	@echo "release 2.1 rebuilt from $(RELEASE_2_1_COMMIT), DEF as released"
+	touch $@
+
+.PHONY: release-2.1
+release-2.1: $(RELEASE_2_1_DIR)/release.done
+
 include flow/layout.mk
 include flow/readback.mk
 include tools/tools.mk
@@ -86,7 +111,8 @@ early: $(LAYOUT_DIR)/2_place.odb
 # SIGN-OFF
 # The project's own checks run after the command, each to its end, so one miss hides no other.
 OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-pad-order check-margins check-scan-final \
-              check-xprop check-pad-drivers check-power-up check-cases check-loop check-coverage check-patterns check-stil
+              check-xprop check-pad-drivers check-power-up check-cases check-loop check-coverage check-patterns check-stil \
+              check-memory-faults-final check-bist-patterns check-bist-stil check-bench-2-1
 
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -170,12 +196,19 @@ check-pad-order: $(FINAL_DIR)/$(FINAL_STAGE).odb checks/pad_list.py $(PAD_LIST_R
 check-cases:
 	$(PYTHON) model/generate_cases.py --check
 
+# MODEL TESTS
+# The reference model's own tests, among them broken copies of the memory test's model that must fail.
+.PHONY: check-model
+check-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/test_mbist_model.py
+
 # CI
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --only $(CI_GROUPS)
 
 CI_STEPS := check-tools ci-signoff check-cases check-loop check-xprop check-power-up ci-flow equiv early check-floorplan check-scan \
-            check-atpg
+            check-atpg check-model check-memory-faults check-bist-patterns-rtl check-bist-stil
 
 ci:
 	@passed=0; failed=0; \
