@@ -66,3 +66,22 @@ Changes after the freeze
        the frozen RTL (run record SPI fix: a read frame that also wrote)
 
 The outline is unchanged by it: the core is sized from the frozen cell area, not from the netlist.
+
+Release 2.2, the memory test
+----------------------------
+
+The 125 MHz grade's RTL with the memory test is frozen at commit ``81ddff7``, where ``mbist`` and
+its connections went in. From here a change needs a reason from a report, a review or a failing
+test. Before the freeze it passed:
+
+- the twelve-run testbench in the sign-off's bench, coverage and mutant groups (lines 100%,
+  branches 403 of 404, mutants 26 of 30 and 15 of 20 in control logic);
+- release 2.1's testbench, taken from its commit, all eleven runs (``make check-bench-2-1``);
+- the memory fault bench, 34 of 34 cases as the reference model predicts (``make
+  check-memory-faults``);
+- the memory test's two tester patterns through the pins of the RTL (``make
+  check-bist-patterns-rtl``).
+
+One design assertion was corrected before the commit: ``word_two_cycles_after_read`` in the
+accumulator did not count the memory test's reads and failed at each of them in the fault bench's
+first runs.
