@@ -244,7 +244,7 @@ puts $report [format "hold buffers ahead of logic or ports, in no group: %.0f um
 set pin_difference_limit 0.020
 set pin_differences {}
 puts $report ""
-puts $report [format "%-58s %10s %13s %14s" macro "A_CLK ns" "A_BIST_CLK ns" "difference ps"]
+puts $report [format "%-66s %10s %13s %14s" macro "A_CLK ns" "A_BIST_CLK ns" "difference ps"]
 foreach sink $sinks {
   lassign $sink group pin_name inst_name
   if {![string match */A_CLK $pin_name]} {
@@ -255,8 +255,10 @@ foreach sink $sinks {
     error "no arrival at both clock pins of $inst_name"
   }
   set difference [expr {abs([dict get $pin_arrival $bist_pin] - [dict get $pin_arrival $pin_name])}]
-  lappend pin_differences $inst_name $difference
-  puts $report [format "%-58s %10.3f %13.3f %14.1f" $inst_name [dict get $pin_arrival $pin_name] \
+  # The database escapes the brackets of generate names; the tables and the JSON copy do not.
+  set macro_name [string map {\\ {}} $inst_name]
+  lappend pin_differences $macro_name $difference
+  puts $report [format "%-66s %10.3f %13.3f %14.1f" $macro_name [dict get $pin_arrival $pin_name] \
     [dict get $pin_arrival $bist_pin] [expr {1000.0 * $difference}]]
 }
 set pin_difference_max [tcl::mathfunc::max {*}[dict values $pin_differences]]
