@@ -112,7 +112,7 @@ early: $(LAYOUT_DIR)/2_place.odb
 # The project's own checks run after the command, each to its end, so one miss hides no other.
 OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-pad-order check-margins check-scan-final \
               check-xprop check-pad-drivers check-power-up check-cases check-loop check-coverage check-patterns check-stil \
-              check-memory-faults-final check-bist-patterns check-bist-stil check-bench-2-1
+              check-memory-faults-final check-bist-patterns check-bist-stil check-bench-2-1 check-mbist-power
 
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -148,6 +148,19 @@ check-targets:
 	$(PYTHON) checks/targets.py --floorplan $(TARGETS_DIR)/floorplan_routed.txt \
 	  --clock '$(FINAL_DIR)/reports/clock_groups_{corner}.json' --signoff $(SIGNOFF_DIR)/report.json \
 	  --current $(TARGETS_DIR)/current_density.txt --layout $(FINAL_DIR)/$(FINAL_STAGE).def --out $(TARGETS_DIR)/targets.rst
+
+# MEMORY TEST POWER
+# In a memory test all nine macros are accessed in every cycle. The sign-off's power and drop checks
+# run again with the testbench's mbist run as the workload, over its full test, in a configuration
+# of their own, and the current density is read from that run's drop analysis.
+MBIST_POWER_DIR ?= $(BUILD)/signoff/stanwood125-mbist
+
+.PHONY: check-mbist-power
+check-mbist-power:
+	$(SIGNOFF) run signoff/stanwood125_mbist.toml -j $(THREADS) --only power,ir --out $(MBIST_POWER_DIR)
+	@$(PYTHON) -c "import json; r = json.load(open('$(MBIST_POWER_DIR)/report.json')); \
+	  print('memory test: power %.2f mW, drop %.3f %%' % (r['figures']['power_mw'], r['figures']['ir_drop_pct']))"
+	$(MAKE) --no-print-directory check-current SIGNOFF_DIR=$(MBIST_POWER_DIR) TARGETS_DIR=$(BUILD)/targets-mbist
 
 # CLOCK TABLES
 # The committed per-group tables must be those of the routed database, to rounding.
