@@ -200,3 +200,16 @@ largest spread comes from scan mode at the slow corner, where the scan clock rea
 through its clock mux, and it pairs the falling-edge lockup latch with an SPI shift flop. That
 spread is the pad's rise and fall asymmetry above, not skew within the core domain. The run record
 Clock figures traced gives the pins and the figures of the released chip.
+
+Both clock pins of a macro (release 2.2)
+----------------------------------------
+
+In release 2.2 each macro's ``A_BIST_CLK`` shares ``A_CLK``'s net, because the macro selects
+between the two pins internally and an arrival difference at the switch would give an extra edge.
+The tree builder treats the two pins as separate sinks and, on the first routed trial, clustered
+them onto different leaves for some macros, 29.5 ps apart at the slow corner. ``flow/cts.tcl`` now
+disconnects every ``A_BIST_CLK`` before the tree is built and joins it to its ``A_CLK``'s leaf net
+afterwards, and the SRAM clock delay buffer, where one is inserted, drives both pins. The pins lie
+1.5 um apart on each macro's edge, and the clock tables give each macro's two arrivals and their
+difference: 0.2 ps at most at both corners, against 20 ps. The macro groups of the tables count
+both pins, so each macro is two sinks (run record Release 2.2).

@@ -305,3 +305,75 @@ covers it. Figures are from the run record Release 2.1.
      - none needed: the scan mode times every path at 40 ns with ``scan_en`` free and has no
        exception; no endpoint is unconstrained
      - ``make capture-timing`` at both corners (run record Release 2.1)
+
+Memory BIST
+-----------
+
+The plan for the memory test of release 2.2 (the 125 MHz grade's nine macros tested through their
+BIST ports at the core clock, started and read over SPI) was reviewed across ordinary operation,
+limits and mode changes, and the budgets, with the grade's limits, its shipped RTL and documents,
+the kit's SRAM model and Liberty and the sign-off command's notes on benches. Findings DR-20 to
+DR-24 are that review's. Figures are from the run record Release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - ``RUN`` low does not leave the macros idle. The readout reads a bank for up to 12,300 cycles
+       after ``RUN`` falls, and the coefficient port works at any time. A start 1.3 us after
+       clearing ``RUN`` would send test data to the host with ``host_valid`` high, and a
+       ``COEF_CMD`` write during a test would be lost on the functional port but reported done
+     - high
+     - a start is taken only with ``RUN`` low, the readout idle, no coefficient access pending and
+       ``ACQ_RESET`` low, and is refused otherwise with a reason bit. ``CONTROL`` and ``COEF_CMD``
+       writes are ignored and flagged during a test, and the functional ports are held idle from
+       the start to the end
+     - ``mbist`` run: a start refused during ``RUN``, a readout, a coefficient access and
+       ``ACQ_RESET``; ``RUN``, ``ACQ_RESET`` and ``COEF_CMD`` writes during a test
+   * - DR-21
+     - Release 2.1's ``spi`` run writes 0xFFFF to every unlisted address, 0x50 to 0x55 among them,
+       and then reads reset values. Command bits that act on any write would start a test there
+     - high
+     - ``MBIST_CONTROL`` acts only with the key 0x4D in its upper byte and its bits read back 0, an
+       abort while idle does nothing, and ``MBIST_INJECT`` takes a write only with bits 15:14 at
+       01
+     - ``make check-bench-2-1``: release 2.1's testbench, taken from its commit, passes all eleven
+       runs on the new RTL
+   * - DR-22
+     - The line comparators read the accumulators' word registers, which sit on the datapath reset
+       and its enables. With ``ACQ_RESET`` set the words read 0, and element 2 would fail at
+       address 0 on all six line memories of a good chip
+     - medium
+     - a start is refused while ``ACQ_RESET`` is 1 and ``ACQ_RESET`` writes are ignored during a
+       test. During a test the word registers take every test read, whatever the datapath's
+       enables say
+     - ``mbist`` run: a start refused under ``ACQ_RESET``, and a ``CONTROL`` write during a test
+   * - DR-23
+     - ``A_BIST_EN`` has no timing group in either Liberty, and ``A_DOUT``'s only arc is from
+       ``A_CLK``. With the two clock pins on different leaves 0.2 ns apart, the macro's internal
+       select would make two edges in one cycle at the switch, and test reads would be timed off
+       by the pins' difference
+     - medium
+     - ``A_BIST_CLK`` shares ``A_CLK``'s leaf net at each macro: the tree is built without it and
+       it joins afterwards. ``A_BIST_EN`` changes only with both ports idle at the edges on each
+       side (two assertions in ``mbist``)
+     - clock tables of the routed chip at both corners, with both pins of each macro and their
+       difference (0.2 ps at most, against 20 ps)
+   * - DR-24
+     - Fault finding is proved only where a release does not count it: an extra bench is not
+       counted, and the kit's model has no faults. A self-check that fails every macro at address
+       0 leaves mutants in the address capture, macro encoder, descending counter and element
+       sequencing alive, and the bench's eleven runs already took 32 to 41 s against 40 s
+     - medium
+     - a targeted injection (macro, address, element and background) with a stop at the first
+       fail. The ``mbist`` run reads back the macro, address, element and background for a line
+       macro in a descending element and a coefficient macro at its last address
+     - the mutant and coverage bars of the release run on this bench; the twelve runs' time; the
+       memory fault bench (``make check-memory-faults``, on the routed netlist in ``make
+       signoff``)

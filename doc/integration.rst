@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Stanwood-PCD is one flat IHP SG13G2 die in a QFN-72. It samples a quad 8-bit ADC on ``adc_clk``
-(100 MHz in the 100 MHz grade, release 1.3; 125 MHz in the 125 MHz grade, release 2.0), sends finished lines to the acquisition FPGA on an 8-bit source-synchronous host port
+(100 MHz in the 100 MHz grade, release 1.3; 125 MHz in the 125 MHz grade, release 2.2), sends finished lines to the acquisition FPGA on an 8-bit source-synchronous host port
 with a forwarded clock, and is configured over SPI. Pins, registers and their behaviour are defined
 in the specification (Stanwood-PCD interface). These notes give what the board and the FPGA must
 provide, and what the routed chip measures at its pins. Both grades share the die, the pad ring, the
@@ -150,8 +150,8 @@ The board must keep the MISO line's load, with every other device on it, at 9.5 
        the rising edge of ``spi_sck``
    * - ``spi_miso``
      - launched on the falling edge of ``spi_sck`` and valid 15 ns later, which leaves the master
-       10 ns before the next rising edge at 20 MHz. Driven at most 6.12 ns after ``spi_cs_n`` falls
-       and released at most 3.63 ns after it rises in the 125 MHz grade (6.10 and 3.62 ns in
+       10 ns before the next rising edge at 20 MHz. Driven at most 6.22 ns after ``spi_cs_n`` falls
+       and released at most 3.75 ns after it rises in the 125 MHz grade (6.10 and 3.62 ns in
        release 1.3; slow corner, 9.5 pF), so the line is driven from
        the second rising edge of a frame on
    * - ``line_sync``, ``frame_sync``
@@ -187,18 +187,18 @@ in ``build/handoff``.
 ============================================= =========== =========== =========== ===========
 interface                                     setup, slow hold, slow  setup, fast hold, fast
 ============================================= =========== =========== =========== ===========
-ADC inputs at ``adc_clk``                     +1.71       +0.69       +2.58       +0.85
-host port outputs at ``host_clk``             +0.42       +0.90       +0.36       +1.82
-``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +2.87       +3.55       +3.95       +4.37
-``spi_miso`` at ``spi_sck``                   +6.27       +7.61       +11.23      +6.00
-``line_sync``, ``frame_sync``, ``rst_n``      +4.73       not checked +6.65       not checked
-``status_lock``, ``status_irq``               +2.44       not checked +5.69       not checked
-every path, functional mode                   +0.42       +0.29       +0.36       +0.06
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.50      +4.75       +10.07      +4.86
-test mode: ``scan_en``                        +6.83       +5.14       +8.75       +4.93
-test mode: ``rst_n``                          +9.06       +3.81       +9.46       +4.48
-test mode: ``scan_out`` on ``host_data[3:0]`` +20.43      +6.55       +25.95      +2.50
-every path, test mode                         +0.65       +0.29       +5.97       +0.06
+ADC inputs at ``adc_clk``                     +1.90       +0.67       +2.66       +0.84
+host port outputs at ``host_clk``             +0.46       +1.00       +0.38       +1.83
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.24       +3.52       +4.12       +4.35
+``spi_miso`` at ``spi_sck``                   +5.88       +7.73       +11.10      +6.04
+``line_sync``, ``frame_sync``, ``rst_n``      +5.44       not checked +6.95       not checked
+``status_lock``, ``status_irq``               +2.42       not checked +5.67       not checked
+every path, functional mode                   +0.46       +0.28       +0.38       +0.08
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.39      +4.68       +10.02      +4.86
+test mode: ``scan_en``                        +7.46       +5.01       +9.02       +4.86
+test mode: ``rst_n``                          +9.84       +3.88       +9.77       +4.49
+test mode: ``scan_out`` on ``host_data[3:0]`` +20.15      +6.60       +25.85      +2.53
+every path, test mode                         +0.30       +0.28       +5.87       +0.08
 ============================================= =========== =========== =========== ===========
 
 Edges at the pins, ns, early to late:
@@ -206,8 +206,8 @@ Edges at the pins, ns, early to late:
 =================================================== ============ ============
 edge                                                slow         fast
 =================================================== ============ ============
-``adc_clk`` falling to ``host_clk`` rising          7.27 to 8.12 3.12 to 3.48
-``adc_clk`` rising to ``host_data``, ``host_valid`` 5.94 to 7.13 2.29 to 3.00
+``adc_clk`` falling to ``host_clk`` rising          7.24 to 8.08 3.13 to 3.50
+``adc_clk`` rising to ``host_data``, ``host_valid`` 5.99 to 6.99 2.32 to 2.97
 =================================================== ============ ============
 
 Transitions at the bond pins into 10 pF, 10% to 90%, rise / fall, ns:
@@ -249,10 +249,10 @@ edge, 100 MHz grade (release 1.3)                   slow         fast
 =================================================== ============ ============
 
 In the 125 MHz grade the half period is 1.0 ns shorter. The chain of delay cells ahead of the
-``host_clk`` pad and the 30 mA pad together move the forwarded clock's edge at the pin 0.62 to
-0.69 ns later at the slow corner and 0.28 to 0.31 ns later at the fast one (edge tables), so the
-host port keeps +0.42 ns of setup at slow and +0.36 ns at fast, where the 100 MHz grade had
-+0.81 and +1.05 ns. Its hold falls from +2.65 to +0.90 ns at slow.
+``host_clk`` pad and the 30 mA pad together move the forwarded clock's edge at the pin 0.59 to
+0.65 ns later at the slow corner and 0.29 to 0.33 ns later at the fast one (edge tables), so the
+host port keeps +0.46 ns of setup at slow and +0.38 ns at fast, where the 100 MHz grade had
++0.81 and +1.05 ns. Its hold falls from +2.65 to +1.00 ns at slow.
 
 The hold figure of ``spi_miso`` is that of the pad's enable, which follows ``spi_cs_n``. The data
 itself changes on the falling edge of ``spi_sck``, half a period after the master has sampled.
@@ -276,9 +276,9 @@ table above), while the delay of the port from ``adc_clk`` changes by several na
 - ``host_clk`` rises on the falling edge of ``adc_clk``. The margins assume a 50% duty cycle of
   ``adc_clk`` at its pad. A high time shorter than half the period by *d* moves ``host_clk`` *d*
   earlier against the data: the FPGA's setup margin loses *d* and its hold gains *d*; a longer high
-  time does the reverse. In the 125 MHz grade the port's setup margin (+0.36 ns at fast) allows a
-  high time down to 3.64 ns of 8.0 ns (45.5%), and its hold margin (+0.90 ns at slow) one up to
-  4.90 ns (61%). In the 100 MHz grade the same bounds are 41.9% and 76.5% of 10 ns. The ADC's clock
+  time does the reverse. In the 125 MHz grade the port's setup margin (+0.38 ns at fast) allows a
+  high time down to 3.62 ns of 8.0 ns (45.3%), and its hold margin (+1.00 ns at slow) one up to
+  5.00 ns (62.5%). In the 100 MHz grade the same bounds are 41.9% and 76.5% of 10 ns. The ADC's clock
   must stay inside them, its jitter included.
 - At 125 MHz the 16 mA pads' edges into 10 pF (3.75 ns rising at slow) are close to the 4.0 ns half
   period, so ``host_clk`` uses the 30 mA pad (2.44 ns rising, 2.54 ns falling), which reaches full
@@ -343,29 +343,29 @@ With ``test_mode`` high, ``adc_clk`` is the scan clock of every flop, the SPI do
    * - 0
      - ``adc_d3[0]``
      - ``host_data[0]``
-     - 1,028 (1,014)
+     - 1,072 (1,014)
      - the falling-edge ``spi_miso`` flop first, then the SPI domain, one lockup latch and core flops
    * - 1
      - ``adc_d3[1]``
      - ``host_data[1]``
-     - 1,028 (1,014)
+     - 1,072 (1,014)
      - core flops
    * - 2
      - ``adc_d3[2]``
      - ``host_data[2]``
-     - 1,027 (1,014)
+     - 1,072 (1,014)
      - core flops, the ``status_lock`` register among them in the 125 MHz grade
    * - 3
      - ``adc_d3[3]``
      - ``host_data[3]``
-     - 1,027 (1,015)
+     - 1,071 (1,015)
      - core flops, the ``status_lock`` register among them in release 1.3
 
 The flop counts are the 125 MHz grade's, with release 1.3's in parentheses. Every functional flop
 is on a chain. In release 1.3 that includes the ``status_lock`` register that release 1.1 added,
 which release 1.3 put on chain 3 through a spare multiplexer. The spare registers (27 in the grade,
 29 in release 1.3), whose clocks are tied low, are not. A load takes one cycle without a clock and
-then as many scan clocks as the longest chain has flops (1,028 in the grade, 1,015 in release 1.3).
+then as many scan clocks as the longest chain has flops (1,072 in the grade, 1,015 in release 1.3).
 The scan clock is 25 MHz (40 ns). The tester drives inputs 5 ns to 10 ns after the rising edge of
 ``adc_clk`` and needs outputs valid 10 ns before the next rising edge. The test-mode rows of the
 margin table are measured against these figures.
@@ -389,28 +389,91 @@ cells, the set-up, load-unload and capture procedures, and the patterns.
      - 125 MHz grade
      - release 1.3
    * - test coverage (fault coverage)
-     - 96.32 % (93.91 %)
+     - 96.28 % (93.71 %)
      - 96.51 % (93.97 %)
    * - patterns, of which reset patterns
-     - 1,292, 13
+     - 1,768, 13
      - 1,241, 13
    * - vectors, chain test included
-     - 1,335,397
+     - 1,904,077
      - 1,266,644
    * - test time at 25 MHz
-     - 53.4 ms
+     - 76.2 ms
      - 50.7 ms
 
 Capture runs at the 25 MHz scan clock only. No transition (at-speed) patterns are made, and there
-is no scan compression. The memories' test ports are tied off, so the memories themselves are not
-tested, and the logic that only a memory can show stays untested (the run record Release 2.1 gives
-the share).
+is no scan compression. The memories are black boxes to the patterns, so the logic that only a
+memory can show stays untested by them (the run records Release 2.1 and Release 2.2 give the
+share). In the 125 MHz grade the memories themselves are tested by the memory test below; release
+1.3 has none.
+
+Memory test
+~~~~~~~~~~~
+
+The 125 MHz grade's memory test (Stanwood-PCD interface, section Memory test) runs in functional
+mode, with ``test_mode`` and ``scan_en`` low and ``adc_clk`` at 125 MHz, through the SPI pins
+alone. Each pattern resets the chip and reads ``ID`` (0x5350). It then writes ``MBIST_CONTROL``
+with the key 0x4D and ``START``, waits, and reads the results with every data bit compared on
+``spi_miso``. The injection pattern first writes ``MBIST_INJECT`` and reads it back, and its start
+also carries ``INJECT``, the element and the background.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - value
+   * - tester cycle
+     - 8.0 ns, one ``adc_clk`` period, clock high from 0 to 4 ns
+   * - input change, output strobe
+     - 2 ns and 7 ns after the rising edge of ``adc_clk``
+   * - ``spi_sck``
+     - 64 ns (15.625 MHz), 32 ns low and 32 ns high
+   * - ``spi_mosi``
+     - changes with the falling edge of ``spi_sck``
+   * - ``spi_cs_n``
+     - falls 32 ns before the first rising edge, rises 64 ns after the last, and stays high for
+       64 ns between frames
+   * - ``spi_miso``
+     - strobed 21 ns after each falling edge of ``spi_sck``, 11 ns before the next rising edge
+
+The SPI runs at 64 ns because 50 ns is off the 8 ns grid and 56 ns would leave a high time under
+25 ns. The wait after the start puts the read of ``MBIST_STATUS`` 22,605 cycles after the 24th
+rising edge of the write: the test's 22,533 cycles (180.3 us), 8 cycles for the write to reach the
+core and 64 cycles of margin. The injected fail (macro 3, address 0x15A, element 4, background 1)
+stops the test by cycle 19,798, so that pattern waits 19,870 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - pattern
+     - vectors
+     - test time
+     - expected reads
+   * - full test
+     - 24,115
+     - 192.9 us
+     - ``MBIST_STATUS`` 0x0400; ``MBIST_FAIL_ADDR``, ``MBIST_FAIL_INFO`` and ``MBIST_REASON`` 0
+   * - injected fail
+     - 21,852
+     - 174.8 us
+     - ``MBIST_STATUS`` 0x4408, ``MBIST_FAIL_ADDR`` 0x015A, ``MBIST_FAIL_INFO`` 0x00C3,
+       ``MBIST_REASON`` 0
+
+Each pattern resets the chip twice, the second time with an empty frame open, so that the SPI logic
+starts from a known state in a simulation from unknown values as it does on the tester. ``make
+bist-patterns`` writes both patterns in the project's pattern file and as STIL
+(``build/atpg/stanwood125/mbist/``), ``make check-bist-patterns`` plays them through the routed
+netlist and ``make check-bist-stil`` reads the STIL back. A tester compares no high impedance on
+``spi_miso`` in these patterns. A test destroys the memories' contents, so the coefficients are
+loaded again afterwards.
 
 Known limits
 ------------
 
 - The host port's setup margin is the smallest at any pin: at the slow corner in the 100 MHz grade
-  (+0.81 ns), at the fast corner in the 125 MHz grade (+0.36 ns). Board skew between ``host_clk``
+  (+0.81 ns), at the fast corner in the 125 MHz grade (+0.38 ns). Board skew between ``host_clk``
   and the data, the ADC clock's duty-cycle error and any load above 10 pF come off it directly.
 - The 10 pF load lies above the output pad's capacitance limit in the kit's Liberty, though inside
   its delay tables. Heavier loads are not characterized.
@@ -423,6 +486,8 @@ Known limits
   characterized.
 - The stuck-at patterns reach the test coverage given in section Stuck-at patterns. Capture runs at
   the 25 MHz scan clock only, no transition patterns are made, and there is no scan compression.
-- The memories' test ports are tied off. The coefficient memories can be written and read back over
-  SPI, and the line memories are seen only through the host records.
+- The memories are tested by the memory test in the 125 MHz grade only. Release 1.3 ties their
+  test ports off: there the coefficient memories can be written and read back over SPI, and the
+  line memories are seen only through the host records. In both grades the memories' functional
+  input pins are seen by neither the stuck-at patterns nor the memory test.
 - The west and south sides have no pad supply pads of their own.

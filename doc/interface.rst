@@ -10,7 +10,7 @@ This note gives what is seen at the pins and in the registers, exactly enough to
 it. The reference model in ``model/`` follows it.
 
 The chip comes in two speed grades with the same pins, registers and behaviour in core cycles: the
-100 MHz grade (release 1.3) and the 125 MHz grade (release 2.0), whose ``adc_clk`` and ``host_clk``
+100 MHz grade (release 1.3) and the 125 MHz grade (release 2.2), whose ``adc_clk`` and ``host_clk``
 run at up to 125 MHz. Every time below that is given in cycles holds for both. At 125 MS/s a 40 MHz
 laser gives 3.125 samples a pulse, as a 32 MHz laser does at 100 MS/s. Where a figure in
 nanoseconds differs between the grades, both are given.
@@ -340,11 +340,11 @@ is driven.
      - 2.66 to 3.62 ns
      - 1.05 to 1.26 ns
    * - ``spi_cs_n`` falling to ``spi_miso`` driven, 125 MHz grade
-     - 5.17 to 6.12 ns
-     - 1.98 to 2.61 ns
+     - 5.26 to 6.22 ns
+     - 2.02 to 2.65 ns
    * - ``spi_cs_n`` rising to ``spi_miso`` released, 125 MHz grade
-     - 2.66 to 3.63 ns
-     - 1.05 to 1.26 ns
+     - 2.78 to 3.75 ns
+     - 1.09 to 1.30 ns
 
 A frame that ends early has no effect beyond a read already made. ``spi_cs_n`` falls while
 ``spi_sck`` is low, every change of ``spi_cs_n`` keeps 5 ns clear of the rising edges of ``spi_sck``,
@@ -780,7 +780,7 @@ the next. ``test_mode`` stays high through the whole test.
        compared once its contents are known
    * - load and unload
      - ``scan_en`` high. One cycle without a clock, then as many clocks as the longest chain has
-       flops (1,028 in the 125 MHz grade, 1,015 in release 1.3). The scan inputs take a new bit and
+       flops (1,072 in the 125 MHz grade, 1,015 in release 1.3). The scan inputs take a new bit and
        the scan outputs are compared in every cycle, the one without a clock included
    * - capture set-up
      - one cycle without a clock, ``scan_en`` low, the free inputs at the pattern's values, every

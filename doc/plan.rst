@@ -449,3 +449,38 @@ are, and so do the testbench and its cases. Release 1.3 stays the 100 MHz grade.
   hold buffers under 8%, IR drop 3% per rail, current density within the technology LEF, setup at
   slow with 5% OCV and 0.3 ns uncertainty, hold at both corners with 50 ps. Placed timing within
   5% of the period (-0.40 ns) before the RTL freeze.
+
+Memory BIST
+-----------
+
+Release 2.2 of the 125 MHz grade tests the nine macros through their own BIST ports at the core
+clock, started and read over SPI (Stanwood-PCD interface, section Memory test). Nothing else in the
+function changes, and the die, pad ring, package and limits are release 2.0's. The 100 MHz grade
+stays at release 1.3, without it.
+
+- **Unit.** ``mbist`` (``u_mbist`` in ``stanwood_core``) on the core clock and the core reset: a
+  controller with the SPI registers at 0x50 to 0x55, one March C- sequencer for each macro shape,
+  a compare pipeline for each shape, nine comparators and the first-fail record. Its sequencers,
+  pipelines and results run on a clock gate that is open only during a test. About 1,350 cells
+  and 177 flops at synthesis.
+- **Ports.** ``A_BIST_CLK`` shares ``A_CLK``'s net, so both clock pins take one leaf of the tree.
+  ``A_BIST_EN``, ``MEN``, ``WEN``, ``REN``, ``ADDR`` and the two background nets of each shape come
+  straight from flops. ``A_BIST_EN`` is low in test mode. A test write drives ``A_BIST_REN`` low,
+  so ``A_DOUT`` holds the last read. ``A_BIST_BM`` is tied high, as ``A_BM`` is.
+- **Compare.** Read data is compared one register after the word registers that already take
+  ``A_DOUT``: two cycles after the read for the line memories, one for the coefficient memories. No
+  new path leaves ``A_DOUT``, and the functional two-cycle constraint holds because a line memory is
+  never read at two edges in a row (an assertion). During a test the word registers take every
+  test read.
+- **Select.** The functional ports are held idle from the start to the end of a test. The select
+  rises one edge after the start and falls two edges after the last access, so both ports are idle
+  at the edges on each side of a change.
+- **Time.** 22 x 1,024 + 5 = 22,533 cycles, 180.3 us at 125 MHz.
+- **Layout.** The tree is built without the ``A_BIST_CLK`` pins, which join their ``A_CLK`` nets
+  afterwards. Registers that take a macro's output are kept on the macro's pin side. Hold repair
+  of the test inputs goes on the few shared nets, and is reported per group in the clock tables.
+- **Power.** All nine macros are accessed in every cycle of a test, about 53 mW typical from the
+  Liberty's access energies against the workload's 33.7 mW. Power, drop and current density are
+  shown at the test's own activity.
+- **Stuck-at patterns.** Made again on the new chip at a bar of 95% test coverage. The test's
+  flops are on the four chains, which the stitch balances.

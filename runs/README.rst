@@ -247,6 +247,45 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 548,968, 56.55%
      - Release 2.1
+   * - ``81ddff7``
+     - release 2.2's RTL with the memory test, release 2.0's flow: routed, the two clock pins of
+       some macros on different leaves, 29.5 ps apart
+     - 
+     - 
+     - 
+     - 
+     - 0 router
+     - 
+     - Release 2.2
+   * - before ``7ced6f1``
+     - macro clock pins joined after the tree (0.2 ps); sign-off logic, layout and timing groups:
+       ``electrical`` fails on a coefficient macro's ``A_DOUT`` at 68.9 fF
+     - +0.340
+     - 0
+     - +0.076
+     - 0
+     - 0 router
+     - 573,396, 57.45%
+     - Release 2.2
+   * - before ``7ced6f1``
+     - output registers moved to the pin side, orientation misread: 214 moved, ``A_DOUT`` at
+       66.6 fF
+     - +0.343
+     - 0
+     - +0.086
+     - 0
+     - 0 router
+     - 578,247, 57.62%
+     - Release 2.2
+   * - ``7ced6f1``
+     - output registers moved to the pin side (10); sign-off logic, layout, timing and decks pass
+     - +0.303
+     - 0
+     - +0.083
+     - 0
+     - 0 router, 0 deck
+     - 572,287, 57.41%
+     - Release 2.2
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off
