@@ -552,6 +552,8 @@ Where requests meet
      - frame first, then the line
    * - write and read of a sticky status bit together
      - the read returns the old value; a set and a clear in one cycle leave the bit set
+   * - ``CONTROL`` or ``COEF_CMD`` written during a memory test
+     - the write is ignored and flagged in ``MBIST_REASON`` (section Memory test)
 
 Memory test
 -----------

@@ -19,19 +19,21 @@ stanwood,timed_endpoints,29396
 stanwood,wire_length_um,1.82935e+06
 stanwood125,bench_dwell_cycles,16
 stanwood125,bench_laser_period_ps,31250
+stanwood125,bench_mbist_full_end_ns,244055
+stanwood125,bench_mbist_full_start_ns,63951
 stanwood125,bench_missed_pulses,0
 stanwood125,bench_pulses,2622
-stanwood125,cell_area_um2,548968
+stanwood125,cell_area_um2,572287
 stanwood125,core_area_um2,2.72597e+06
 stanwood125,die_area_um2,5.47476e+06
-stanwood125,excepted_endpoints,1908
+stanwood125,excepted_endpoints,2050
 stanwood125,exceptions,20
-stanwood125,hold_slack_ns,0.060444
+stanwood125,hold_slack_ns,0.08278
 stanwood125,max_delays_ns,8
 stanwood125,multicycles,16
 stanwood125,period_ns,8
-stanwood125,power_mw,33.6662
-stanwood125,setup_slack_ns,0.374544
-stanwood125,synth_cells,26667
-stanwood125,timed_endpoints,29770
-stanwood125,wire_length_um,1.91543e+06
+stanwood125,power_mw,33.8683
+stanwood125,setup_slack_ns,0.303146
+stanwood125,synth_cells,27975
+stanwood125,timed_endpoints,31985
+stanwood125,wire_length_um,2.02644e+06
