@@ -286,6 +286,16 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 572,287, 57.41%
      - Release 2.2
+   * - ``c8a12a0``
+     - release 2.2, the 125 MHz grade with the memory test, whole sign-off with ``--release`` on a
+       clean clone, PASS, own checks 20 of 20
+     - +0.303
+     - 0
+     - +0.083
+     - 0
+     - 0 router, 0 deck
+     - 572,287, 57.41%
+     - Release 2.2
 
 Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
 placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off

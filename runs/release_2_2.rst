@@ -340,6 +340,26 @@ logic drives, and the stuck-at patterns still treat the macros as black boxes. E
 1,768 patterns passed in the gate-level simulation of the routed netlist (``make check-patterns``,
 7,075,468 compares, 0 mismatches, 562 s).
 
+``make inject-faults`` drew 100 detected and 20 redundant or blocked faults from the new fault list
+(seed 1) and simulated the patterns on copies of the routed netlist, each with one pin tied to its
+stuck value, after a reference run without a fault (552 s). It passed, 120 of 120, in about 90
+minutes at 3 jobs beside other runs:
+
+::
+
+    DS/DI: 100 drawn, 55 cell types, 22 units
+    RE/BL: 20 drawn, 20 cell types, 15 units
+    class  drawn  ok  missed/wrong  not run
+    DS        76  76             0        0
+    DI        24  24             0        0
+    RE        15  15             0        0
+    BL         5   5             0        0
+    FAULT INJECTION PASS: 120 faults, 0 wrong or not run
+
+74 of the 76 DS faults first fail at exactly the ATPG's first detecting pattern; the other two, on
+buffers of the scan path, fail already in the chain test. Five of the drawn DS faults and one RE
+fault lie in ``u_mbist``.
+
 Tester patterns of the test
 ---------------------------
 
@@ -348,6 +368,41 @@ grade's 8.0 ns (SPI at 64 ns), in the project's pattern file and as STIL; the In
 section Memory test, give the sequence and times. Both pass through the pins of the RTL and of the
 routed netlist of run 4 with every ``spi_miso`` data bit compared (265,119 and 240,282 compares),
 and their STIL reads back equal to the pattern files.
+
+Sign-off runs
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the working tree at commit ``263f5ba``, on run 4's chip,
+gave SIGNOFF PASS with 30 checks passed (``frozen``, ``levels``, ``faults`` and ``record`` had
+nothing to judge; the record took the new figures) and 20 of 20 own checks, in 62 minutes at 8
+threads:
+
+::
+
+    SIGNOFF PASS stanwood125: 30 passed; not applicable: frozen, levels, faults, record
+    own checks: 20 run, failed: none
+
+CI (``.ci/run`` with an empty ``HOME`` at 4 threads) passed 16 of 16 steps on a clean clone of
+``263f5ba`` in 28 minutes, the memory fault bench, the model's tests and the tester patterns on the
+RTL among them.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a clean clone of ``c8a12a0`` with an empty
+``build/`` rebuilt the chip from synthesis and gave SIGNOFF PASS with the release bars, 31 checks
+passed, the lock and the record among them, and 20 of 20 own checks, in 74 minutes
+(``release_2_2_signoff.txt`` has an excerpt). Its routed DEF has MD5
+``7763432681aa5f55afd102204c93f599``, the same as run 4's, and its stuck-at pattern file equals
+run 4's byte for byte (MD5 ``6d180117cd53dfa178ce984ad65790d3``). On the same clone, ``make
+release-1.3`` rebuilt release 1.3's DEF with MD5 ``cfaaef40a7c8f1a8188e2ef7ee6c00d6`` in 2 minutes,
+and ``make release-2.1`` rebuilt release 2.0's and 2.1's DEF with MD5
+``3dbeef3a159053edf2a1f30b77ea09d3`` in 6 minutes.
+
+::
+
+    SIGNOFF PASS stanwood125: 31 passed; not applicable: frozen, levels, faults
+    own checks: 20 run, failed: none
 
 Not checked
 -----------
