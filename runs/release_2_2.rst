@@ -75,7 +75,8 @@ on its routed reports and the sign-off's logic, layout and timing groups.
      - 10 registers moved. Every logic, layout and timing check of the sign-off passed, and so did
        the decks (DRC, LVS)
 
-Run 4's routed chip is the release candidate.
+Run 4's routed chip is the release candidate (``release_2_2_layout.png``, written by ``make
+picture``). Its floorplan is release 2.0's; the picture shows no placement of single units.
 
 .. list-table:: Routed chip, run 4
    :header-rows: 1
