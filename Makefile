@@ -80,11 +80,37 @@ $(RELEASE_2_1_DIR)/release.done:
 .PHONY: release-2.1
 release-2.1: $(RELEASE_2_1_DIR)/release.done
 
+# RELEASE 2.2, THE 125 MHZ GRADE WITH THE MEMORY TEST
+# Release 2.2 is the 125 MHz grade's chip with the memory test, implemented anew in release 2.0's
+# die. It is rebuilt from its own commit like release 2.1, at the thread count it was released at,
+# and its routed DEF must be the released one byte for byte.
+RELEASE_2_2_COMMIT  := c8a12a0b36363b1691a752e4022a2f981af5bf3b
+RELEASE_2_2_DEF_MD5 := 7763432681aa5f55afd102204c93f599
+RELEASE_2_2_DIR     ?= $(BUILD)/release-2.2
+RELEASE_2_2_DEF      = $(RELEASE_2_2_DIR)/build/layout/5_final.def
+
+$(RELEASE_2_2_DIR)/release.done:
+	@git cat-file -e $(RELEASE_2_2_COMMIT)^{commit} 2>/dev/null || { echo "release 2.2 ($(RELEASE_2_2_COMMIT)) is not in this checkout's history; clone the repository in full"; exit 1; }
+	rm -rf $(RELEASE_2_2_DIR) && mkdir -p $(RELEASE_2_2_DIR)
+	git clone --quiet --shared --no-checkout . $(RELEASE_2_2_DIR)/src
+	git -C $(RELEASE_2_2_DIR)/src checkout --quiet --detach $(RELEASE_2_2_COMMIT)
+	env -i PATH="$$PATH" HOME="$$HOME" LANG=C.UTF-8 PYTHON_EXE="$(PYTHON_EXE)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  $(MAKE) --no-print-directory -C $(RELEASE_2_2_DIR)/src BUILD=$(abspath $(RELEASE_2_2_DIR))/build THREADS=8 synth layout \
+	  > $(RELEASE_2_2_DIR)/build.log 2>&1 || { tail -n 30 $(RELEASE_2_2_DIR)/build.log; exit 1; }
+	@echo "$(RELEASE_2_2_DEF_MD5)  $(RELEASE_2_2_DEF)" | md5sum --check --quiet \
+	  || { echo "the rebuilt release 2.2 DEF differs from the released one"; exit 1; }
+	@echo "release 2.2 rebuilt from $(RELEASE_2_2_COMMIT), DEF as released"
+	touch $@
+
+.PHONY: release-2.2
+release-2.2: $(RELEASE_2_2_DIR)/release.done
+
 include flow/layout.mk
 include flow/readback.mk
 include tools/tools.mk
 include tools/scan.mk
 include tools/patterns.mk
+include tools/memfault.mk
 
 .PHONY: synth lint equiv equiv-synth equiv-final early ci-flow ci ci-signoff signoff clean
 
