@@ -15,6 +15,13 @@ run at up to 125 MHz. Every time below that is given in cycles holds for both. A
 laser gives 3.125 samples a pulse, as a 32 MHz laser does at 100 MS/s. Where a figure in
 nanoseconds differs between the grades, both are given.
 
+Stanwood-PCD 2K (release 3.0) is a derivative of the 125 MHz grade for lines of up to 2,048 pixels.
+It has that grade's pins, clock rates, registers, memory test and behaviour in core cycles, so what
+this note says of the 125 MHz grade holds for it too. Where it differs, a paragraph that begins "In
+Stanwood-PCD 2K" or an entry that names it says so: the range of ``PIXELS``, the ``ID`` value, the
+record length, the line memories' word of two pixels, and the memory test's masked-write check, time
+and fail record. The standard chip is the 125 MHz grade without these differences.
+
 Pins
 ----
 
@@ -206,6 +213,11 @@ Geometry
 The shadows read back at 0x3C to 0x3F. They are loaded with the limited register values when the
 datapath leaves reset.
 
+In Stanwood-PCD 2K, ``PIXELS`` holds bits 11:0 and its reset value is 2048 (0x0800). A value of 0 or
+over 2048 becomes 2048, so the shadow at 0x3C reads 1 to 2048 and reads 2048 after the datapath
+leaves reset. The register itself reads back the 12 bits as written (a write of 0x0FFF reads
+0x0FFF, and its shadow 0x0800 after the next ``frame_sync``). Bits 15:12 ignore writes and read 0.
+
 Synchronization
 ~~~~~~~~~~~~~~~
 
@@ -277,11 +289,17 @@ Each pixel's word is ``{multi[11:0], photons[19:0]}``. Repeat 0 writes ``photons
 ``multi = min(m, 4095)``. Each later repeat adds ``f`` and ``m``, with the photon field saturating at
 ``2^20 - 1`` and the multi-photon field at 4095.
 
+In Stanwood-PCD 2K a line memory word of 64 bits holds two pixels: word *k* holds pixel 2k in bits
+31:0 and pixel 2k + 1 in bits 63:32. Every write of a pixel's word writes its own half alone through
+the macro's bit mask, so a pixel's update never changes its neighbour's half. The pixel words, their
+arithmetic and the record are as above.
+
 Host port
 ---------
 
 Each finished line group is sent as one record of ``12 + 12 * PIXELS`` bytes in consecutive cycles,
 with ``host_valid`` high for each byte, and ``host_data`` 0 and ``host_valid`` low between records.
+A record is at most 12,300 bytes long, and in Stanwood-PCD 2K at most 24,588 (2,048 pixels).
 Bytes change at the rising edge of ``adc_clk`` and are sampled by the host at the rising edge of
 ``host_clk``. Multi-byte fields are sent most significant byte first.
 
@@ -346,6 +364,9 @@ is driven.
      - 2.78 to 3.75 ns
      - 1.09 to 1.30 ns
 
+The figures of the 125 MHz grade were measured on release 2.2's routed chip. Stanwood-PCD 2K has a
+layout of its own, and its delays are not yet given here.
+
 A frame that ends early has no effect beyond a read already made. ``spi_cs_n`` falls while
 ``spi_sck`` is low, every change of ``spi_cs_n`` keeps 5 ns clear of the rising edges of ``spi_sck``,
 and ``spi_cs_n`` stays high for at least 50 ns between frames. The first frame may start 100 ns after
@@ -363,7 +384,7 @@ effect in the core within 60 ns of the 24th rising edge.
    * - 0x00
      - ``ID``
      - 0x5350
-     - read only
+     - read only. Stanwood-PCD 2K reads 0x534B
    * - 0x01
      - ``CONTROL``
      - 0x0000
@@ -441,7 +462,7 @@ effect in the core within 60 ns of the 24th rising edge.
    * - 0x38
      - ``PIXELS``
      - 0x0400
-     - 10:0
+     - 10:0. In Stanwood-PCD 2K 11:0, reset 0x0800
    * - 0x39
      - ``DWELL``
      - 0x0010
@@ -494,7 +515,8 @@ effect in the core within 60 ns of the 24th rising edge.
    * - 0x54
      - ``MBIST_FAIL_INFO``
      - 0x0000
-     - read only: 3:0 macro, 6:4 element, 7 background of the first fail
+     - read only: 3:0 macro, 6:4 element, 7 background of the first fail. In Stanwood-PCD 2K also
+       9:8 step of element 6, 10 lower half and 11 upper half failed
    * - 0x55
      - ``MBIST_REASON``
      - 0x0000
@@ -574,7 +596,7 @@ Macros
      - words and bits
    * - 0 to 5
      - line memory of detector *d*, bank *b*, as macro ``2 * (d - 1) + b``
-     - 1,024 words of 32 bits
+     - 1,024 words of 32 bits. In Stanwood-PCD 2K 1,024 words of 64 bits, each holding two pixels
    * - 6 to 8
      - coefficient memory of detector *d*, as macro ``5 + d``
      - 64 words of 64 bits
@@ -620,9 +642,9 @@ The six elements are numbered 0 to 5:
 
 Data 0 is the background word and data 1 its complement. The solid background is all zeros. The
 checkerboard has bit *i* of the word at address *a* equal to ``(i + a) mod 2``: 0xAAAA... at even
-addresses and 0x5555... at odd ones. Every write is a whole word. A read expects the data that the
-element names, and a word that differs from it in any bit is a fail of that macro at that address,
-element and background.
+addresses and 0x5555... at odd ones. Every write of elements 0 to 5 is a whole word. A read expects
+the data that the element names, and a word that differs from it in any bit is a fail of that macro
+at that address, element and background.
 
 All nine macros run side by side, the line memories over 1,024 addresses and the coefficient
 memories over 64, each shape with its own sequence. Background 0 takes ``11 * N`` cycles for *N*
@@ -642,6 +664,59 @@ Timing, in core cycles counted from edge 0, the rising edge at which the start i
 - The last read of the line memories is made at edge 22,529 and compared at edge 22,532. The BIST
   select falls at edge 22,532; at edge 22,533 ``BUSY`` falls, ``DONE`` rises and the functional
   ports are free again. A whole test so takes 22,533 cycles, 180.3 us at 125 MHz.
+
+Masked-write check
+~~~~~~~~~~~~~~~~~~
+
+In Stanwood-PCD 2K every functional write of a line memory writes one half of a word through the
+macro's bit mask, so the test checks the mask too. Element 6 runs on the six line memories between
+the two backgrounds, starting from the all-zero array that background 0 leaves. It goes through the
+addresses in ascending order and takes four steps on each word. Each step writes one half, with the
+bit mask (``A_BIST_BM``) set on that half alone and the data bus all ones or all zeros on all 64
+bits, and then reads the whole word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 18 50
+
+   * - step
+     - half written
+     - data
+     - word expected by the read
+   * - 0
+     - lower, bits 31:0
+     - all ones
+     - 0x0000_0000_FFFF_FFFF
+   * - 1
+     - upper, bits 63:32
+     - all ones
+     - 0xFFFF_FFFF_FFFF_FFFF
+   * - 2
+     - upper, bits 63:32
+     - all zeros
+     - 0x0000_0000_FFFF_FFFF
+   * - 3
+     - lower, bits 31:0
+     - all zeros
+     - 0x0000_0000_0000_0000
+
+Each half is written once while the other holds the opposite value. A mask bit that writes when it
+should not fails step 0 if it is in the upper half and step 2 if it is in the lower half, and a mask
+bit that never writes fails March C-. Element 6 belongs to background 0 in the fail record, and a
+read that differs from its expected word in any bit is a fail as above. The coefficient memories
+have no element 6, and their sequence and its timing are as above.
+
+In Stanwood-PCD 2K the line memories' sequence takes ``30 * N`` = 30,720 cycles, with N = 1,024.
+Timing, counted as above:
+
+- Background 0 of the line memories begins at edge 3, element 6 at edge ``3 + 11 * N`` = 11,267,
+  and background 1 at edge ``3 + 19 * N`` = 19,459. Within each background the offsets are as above.
+- In element 6 the *i*-th word is written at offsets ``+8i``, ``+8i + 2``, ``+8i + 4`` and
+  ``+8i + 6`` (steps 0 to 3), and read at ``+8i + 1``, ``+8i + 3``, ``+8i + 5`` and ``+8i + 7``, so
+  step *s* of word *i* is read at edge ``11,268 + 8i + 2s`` and compared at ``11,271 + 8i + 2s``.
+- The last read of the line memories is made at edge 30,721 and compared at edge 30,724. The BIST
+  select falls at edge 30,724, and at edge 30,725 ``BUSY`` falls, ``DONE`` rises and the functional
+  ports are free again. A whole test so takes 30,725 cycles, 245.8 us at 125 MHz.
 
 Registers
 ~~~~~~~~~
@@ -701,6 +776,23 @@ compared at the earliest edge; where several macros fail at that edge, the lowes
 recorded. Both read 0 until a fail is recorded. ``FAIL`` and the first fail are read once ``BUSY``
 is 0.
 
+In Stanwood-PCD 2K ``MBIST_FAIL_INFO`` gives more of the first fail in bits 11:8, for every macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bit
+     - meaning
+   * - 9:8
+     - step of element 6 (0 to 3), 0 in elements 1 to 5
+   * - 10
+     - the read differs from its expected word in bits 31:0 (lower half)
+   * - 11
+     - the read differs from its expected word in bits 63:32 (upper half)
+
+Bits 15:12 read 0. In the standard chip bits 15:8 read 0.
+
 ``MBIST_REASON`` (0x55) is read only. Bits 4:0 give the conditions that refused the last refused
 start: 0 ``RUN`` was 1, 1 the readout was busy (``STATUS.READOUT_BUSY``), 2 a coefficient access was
 pending (``COEF_CMD.BUSY``), 3 ``ACQ_RESET`` was 1, 4 a test was in progress. Bit 8 is set by a write
@@ -714,10 +806,10 @@ Start, refusal and abort
 A start command is taken only when ``CONTROL.RUN`` is 0, the readout is idle, no coefficient access
 is pending, ``CONTROL.ACQ_RESET`` is 0 and no test is in progress, each as it stands in the cycle in
 which the command takes effect. The readout goes on reading a bank for up to 12,300 cycles after
-``RUN`` falls, so a host polls ``STATUS.READOUT_BUSY`` first. A taken start clears ``FAIL``,
-``DONE``, ``ABORTED``, the first fail and ``MBIST_REASON``, sets ``BUSY`` and sets ``INJECT`` as the
-command gives it. A refused start changes nothing but ``MBIST_REASON`` bits 4:0, which take the
-refusing conditions; the results of the last test stay readable.
+``RUN`` falls (24,588 in Stanwood-PCD 2K), so a host polls ``STATUS.READOUT_BUSY`` first. A taken
+start clears ``FAIL``, ``DONE``, ``ABORTED``, the first fail and ``MBIST_REASON``, sets ``BUSY`` and
+sets ``INJECT`` as the command gives it. A refused start changes nothing but ``MBIST_REASON`` bits
+4:0, which take the refusing conditions; the results of the last test stay readable.
 
 While ``BUSY`` is 1, a write of ``CONTROL`` is ignored (``RUN`` and ``ACQ_RESET`` keep their values)
 and sets ``MBIST_REASON`` bit 8, and a write of ``COEF_CMD`` is ignored, starts no coefficient
@@ -740,14 +832,21 @@ nothing, and the test runs to its end. Injection proves on the tester and in the
 compare, the fail bits and the first-fail record work for any macro and address, in an ascending
 or a descending element.
 
+In Stanwood-PCD 2K, element 6 with background 0 names the read of step 0 at that address of a line
+memory. Element 6 with background 1, element 6 in a coefficient memory and element 7 name no read.
+An injected read differs from its expected word in both halves, so its record has bits 11:10 set and,
+in element 6, step 0.
+
 Memory contents
 ~~~~~~~~~~~~~~~
 
 A test overwrites every word of every macro: after a full test each holds its checkerboard
 background word (0xAAAA... at even addresses, 0x5555... at odd ones), and after an abort or a stop
-whatever the test last wrote. The coefficients must be loaded again before an acquisition, and the
-line memories are overwritten by the first repeat of the next line as usual. The coefficient words
-that ``COEF_DATA`` holds are not changed by a test.
+whatever the test last wrote. In Stanwood-PCD 2K the line memories' words are 64 bits, so after a
+full test both pixels of an even word hold 0xAAAAAAAA and both of an odd word 0x55555555. The
+coefficients must be loaded again before an acquisition, and the line memories are overwritten by
+the first repeat of the next line as usual. The coefficient words that ``COEF_DATA`` holds are not
+changed by a test.
 
 In test mode the BIST select is held low, so scan test reaches the memories through their
 functional ports only.
@@ -782,8 +881,9 @@ the next. ``test_mode`` stays high through the whole test.
        compared once its contents are known
    * - load and unload
      - ``scan_en`` high. One cycle without a clock, then as many clocks as the longest chain has
-       flops (1,072 in the 125 MHz grade, 1,015 in release 1.3). The scan inputs take a new bit and
-       the scan outputs are compared in every cycle, the one without a clock included
+       flops (1,072 in the 125 MHz grade, 1,015 in release 1.3, in Stanwood-PCD 2K the length that
+       its patterns give). The scan inputs take a new bit and the scan outputs are compared in every
+       cycle, the one without a clock included
    * - capture set-up
      - one cycle without a clock, ``scan_en`` low, the free inputs at the pattern's values, every
        output compared
