@@ -297,9 +297,10 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 572,287, 57.41%
      - Release 2.2
 
-Other records: Scan check: a chain losing bits through the datapath reset; Placed timing (worst
-placed paths and the placed picture); RTL freeze; SPI fix: a read frame that also wrote; Hand-off
-views and their read-back; Clock figures traced.
+Other records: Release history (every release newest first, with both grades' targets, views,
+checks and open items at release 2.2); Scan check: a chain losing bits through the datapath reset;
+Placed timing (worst placed paths and the placed picture); RTL freeze; SPI fix: a read frame that
+also wrote; Hand-off views and their read-back; Clock figures traced.
 
 The per-group clock tables of the routed chip, ``clock_groups_slow.txt`` and
 ``clock_groups_fast.txt``, are written by ``make clock-report`` on the hand-off SPEF, and ``make
