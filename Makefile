@@ -1,11 +1,12 @@
 THREADS ?= 8
-DESIGN_JSON ?= design125.json
+DESIGN_JSON ?= design2k.json
 BUILD   ?= build
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
-# The 125 MHz grade, built by the full flow. The 100 MHz grade is signed off at its own release.
-SIGNOFF_CONFIG ?= signoff/stanwood125.toml
+# Stanwood-PCD 2K, built by the full flow. The two grades of the standard chip are signed off at
+# their own release commits.
+SIGNOFF_CONFIG ?= signoff/stanwood2k.toml
 
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -157,7 +158,7 @@ signoff:
 # layout's reports. Nothing is rebuilt here, so the figures stay those of the chip that was signed
 # off. The floorplan check runs again on the routed chip for its utilization alone, and its other
 # findings are left to check-floorplan, so its status is not kept here.
-SIGNOFF_DIR ?= $(BUILD)/signoff/stanwood125
+SIGNOFF_DIR ?= $(BUILD)/signoff/stanwood2k
 TARGETS_DIR ?= $(BUILD)/targets
 
 .PHONY: check-current check-targets
@@ -179,11 +180,11 @@ check-targets:
 # In a memory test all nine macros are accessed in every cycle. The sign-off's power and drop checks
 # run again with the testbench's mbist run as the workload, over its full test, in a configuration
 # of their own, and the current density is read from that run's drop analysis.
-MBIST_POWER_DIR ?= $(BUILD)/signoff/stanwood125-mbist
+MBIST_POWER_DIR ?= $(BUILD)/signoff/stanwood2k-mbist
 
 .PHONY: check-mbist-power
 check-mbist-power:
-	$(SIGNOFF) run signoff/stanwood125_mbist.toml -j $(THREADS) --only power,ir --out $(MBIST_POWER_DIR)
+	$(SIGNOFF) run signoff/stanwood2k_mbist.toml -j $(THREADS) --only power,ir --out $(MBIST_POWER_DIR)
 	@$(PYTHON) -c "import json; r = json.load(open('$(MBIST_POWER_DIR)/report.json')); \
 	  print('memory test: power %.2f mW, drop %.3f %%' % (r['figures']['power_mw'], r['figures']['ir_drop_pct']))"
 	$(MAKE) --no-print-directory check-current SIGNOFF_DIR=$(MBIST_POWER_DIR) TARGETS_DIR=$(BUILD)/targets-mbist
@@ -315,5 +316,5 @@ check-margins: port-margins
 	$(MARGIN_TABLE) --output $(HANDOFF_DIR)/port_margins.rst --check $(HANDOFF_NOTES)
 
 # SCAN PATTERNS
-# The ATPG, its STIL view and the coverage bar, for the 125 MHz grade and for release 1.3.
+# The ATPG, its STIL view and the coverage bar, for Stanwood-PCD 2K and for release 1.3.
 include dft/dft.mk

@@ -9,7 +9,7 @@ import re
 import sys
 from collections import defaultdict
 
-LINE_MACRO = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+LINE_MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 COEF_MACRO = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 PLANNED_LAYERS = ("Metal1", "TopMetal1")  # TopMetal2 carries the power grid alone
 BUFFER_PREFIXES = ("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")
@@ -78,6 +78,7 @@ class Layout:
                     self.pins[inst][pin] = net
                 if keyword == "NETS":
                     self.wired_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
+        self.routed = bool(self.wired_layers)
 
 
 class Check:
@@ -110,30 +111,35 @@ def main():
     cx1, cy1, cx2, cy2 = layout.core
 
     # CORE SIZE
-    # The core and die are the 100 MHz grade's, and the west column is the core width less the
-    # line-memory rows.
+    # The die is square and the core is the planned side, sized for 56% utilization.
     macro_area = 6 * sizes[LINE_MACRO][0] * sizes[LINE_MACRO][1] + 3 * sizes[COEF_MACRO][0] * sizes[COEF_MACRO][1]
     side = number("CORE_SIZE")
     for extent, name in ((cx2 - cx1, "width"), (cy2 - cy1, "height")):
         check.require(abs(extent - side) <= 3.78, f"core {name} {extent:.1f} um, set {side:.1f} um")
     check.require(abs(layout.die[2] - number("DIE_SIZE")) < 0.005 and abs(layout.die[3] - number("DIE_SIZE")) < 0.005,
                   f"die {layout.die[2]:.2f} x {layout.die[3]:.2f} um, set {number('DIE_SIZE'):.2f} um")
-    line_width = sizes[LINE_MACRO][0]
-    west_column = (cx2 - cx1) - 3 * line_width - 2 * number("LINE_CHANNEL") - number("LINE_EAST_OFFSET")
 
     # UTILIZATION
-    # Utilization is what the netlist gives in the fixed core, held below the routable ceiling at
-    # placement and after routing alike.
+    # Standard cells and macros over the core, fill and pads left out. At placement the tree and
+    # the repairs are still to come, so the placed figure may lie below the target by the margin.
     cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values()
                     if master.startswith("sg13g2_") and not master.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "sg13g2_fill", "sg13g2_decap")))
     macros = {name: entry for name, entry in layout.components.items() if entry[0] in (LINE_MACRO, COEF_MACRO)}
     utilization = 100 * (cell_area + macro_area) / ((cx2 - cx1) * (cy2 - cy1))
-    ceiling = number("UTILIZATION_CEILING")
-    check.require(utilization <= ceiling, f"utilization {utilization:.1f}% lies above the ceiling of {ceiling:.1f}%")
+    target, tolerance = number("UTILIZATION_TARGET"), number("UTILIZATION_TOLERANCE")
+    routed = layout.routed
+    low = target - tolerance - (0 if routed else number("PLACED_UTILIZATION_MARGIN"))
+    check.require(low <= utilization <= target + tolerance,
+                  f"utilization {utilization:.2f}% lies outside {low:.1f}% to {target + tolerance:.1f}%")
     print(f"core {cx2 - cx1:.1f} x {cy2 - cy1:.1f} um (set {side:.1f}), die {layout.die[2]:.2f} um, "
-          f"cells {cell_area:.0f} um2, utilization {utilization:.2f}% (ceiling {ceiling:.1f}%)")
+          f"cells {cell_area:.0f} um2, utilization {utilization:.2f}% (target {target:.1f} +- {tolerance:.1f}%"
+          f"{'' if routed else ', placed'}), core for 56%: {math.sqrt((cell_area + macro_area) / 0.56):.1f} um")
 
     # MACROS
+    # Line memories in three rows of two, one detector a row and bank 0 in the west column. The
+    # upper two rows face each other across the accumulator channel, the third faces south. The
+    # coefficient macros of detectors 2 and 3 lie on the south band, pins up, and detector 1's above
+    # detector 2's, pins down.
     boxes = {}
     for name, (master, x, y, orient) in macros.items():
         width, height = sizes[master]
@@ -143,33 +149,43 @@ def main():
     check.require(sum(1 for entry in macros.values() if entry[0] == LINE_MACRO) == 6, "expected 6 line memories")
     check.require(sum(1 for entry in macros.values() if entry[0] == COEF_MACRO) == 3, "expected 3 coefficient memories")
 
+    line_rows = defaultdict(list)
+    coef = {}
     for name, (master, x, y, orient) in macros.items():
         detector = int(re.search(r"gen_detector\[(\d+)\]", name).group(1))
         x1, y1, x2, y2 = boxes[name]
         check.require(x1 >= cx1 and y1 >= cy1 and x2 <= cx2 + 0.01 and y2 <= cy2 + 0.01, f"{name} leaves the core")
         check.require(y2 <= cy2 - number("NORTH_BAND") + 0.01, f"{name} enters the north band")
+        check.require(y1 >= cy1 + number("SOUTH_BAND") - 0.01, f"{name} enters the south band")
         if master == LINE_MACRO:
             bank = int(re.search(r"gen_bank\[(\d+)\]", name).group(1))
-            check.require(orient == ("N" if bank == 0 else "FS"), f"{name} is {orient}, planned {'R0' if bank == 0 else 'MX'}")
-            check.require(x1 - cx1 >= west_column - 1.5, f"{name} lies {x1 - cx1:.1f} um from the west edge, planned {west_column:.1f}")
-            check.require(cx2 - x2 >= number("LINE_EAST_OFFSET") - 0.01, f"{name} lies {cx2 - x2:.1f} um from the east edge")
+            planned = "FS" if detector == 1 else "N"
+            check.require(orient == planned, f"{name} is {orient}, planned {planned}")
+            line_rows[detector].append((bank, boxes[name]))
+            if bank == 1:
+                check.require(cx2 - x2 >= number("LINE_EAST_OFFSET") - 0.01 and cx2 - x2 <= number("LINE_EAST_OFFSET") + 0.5,
+                              f"{name} lies {cx2 - x2:.1f} um from the east edge, planned {number('LINE_EAST_OFFSET'):.0f}")
         else:
-            check.require(orient == ("N" if detector == 0 else "FS"), f"{name} is {orient}, planned {'R0' if detector == 0 else 'MX'}")
+            planned = "N" if detector == 0 else "FS"
+            check.require(orient == planned, f"{name} is {orient}, planned {planned}")
             check.require(x1 - cx1 >= number("COEF_WEST_OFFSET") - 0.01, f"{name} lies {x1 - cx1:.1f} um from the west edge")
-            if detector != 0:
-                check.require(y1 - cy1 >= number("SOUTH_BAND") - 0.01, f"{name} enters the south band")
-            if detector != 2:
-                check.require(cx2 - x2 <= number("COEF_EAST_OFFSET") + 0.5, f"{name} lies {cx2 - x2:.1f} um from the east edge")
-
-    # The first coefficient macro lies just below the middle row, and the third one channel above
-    # the second, so that the two never share a row.
-    coef = {int(re.search(r"gen_detector\[(\d+)\]", name).group(1)): boxes[name] for name, entry in macros.items() if entry[0] == COEF_MACRO}
-    middle = [boxes[name] for name, entry in macros.items() if entry[0] == LINE_MACRO and entry[3] == "FS"]
-    if len(coef) == 3 and middle:
-        gap = min(box[1] for box in middle) - coef[0][3]
-        check.require(gap <= number("COEF_CHANNEL") + 3.8, f"coefficient macro 1 lies {gap:.1f} um below the middle row")
-        check.require(coef[2][1] - coef[1][3] >= number("COEF_CHANNEL") - 0.01,
-                      f"coefficient macro 3 lies {coef[2][1] - coef[1][3]:.1f} um above macro 2, planned {number('COEF_CHANNEL'):.0f}")
+            coef[detector] = boxes[name]
+    if len(line_rows) == 3 and all(len(row) == 2 for row in line_rows.values()):
+        for detector, row in line_rows.items():
+            (_, west), (_, east) = sorted(row)
+            check.require(abs(west[1] - east[1]) < 0.01 and west[2] < east[0],
+                          f"detector {detector + 1}'s banks do not share a row, bank 0 to the west")
+        tops = [max(box[3] for _, box in line_rows[detector]) for detector in range(3)]
+        bottoms = [min(box[1] for _, box in line_rows[detector]) for detector in range(3)]
+        check.require(bottoms[0] > tops[1] and bottoms[1] > tops[2], "the line-memory rows are not stacked north to south by detector")
+        if len(coef) == 3:
+            check.require(abs(coef[1][1] - coef[2][1]) < 0.01 and coef[1][2] < coef[2][0],
+                          "coefficient macros 2 and 3 do not share the south row, 2 to the west")
+            check.require(coef[0][1] > coef[1][3] and abs(coef[0][0] - coef[1][0]) < 0.01,
+                          "coefficient macro 1 does not lie above macro 2")
+            band = bottoms[2] - coef[0][3]
+            check.require(band >= number("ACCUMULATOR_BAND") - 3.8,
+                          f"the third accumulator's band is {band:.1f} um, planned {number('ACCUMULATOR_BAND'):.0f}")
 
     # Two macros that face each other across a gap leave a channel of the planned width, and the
     # line memories' pin sides face each other across the accumulator channel.
@@ -183,12 +199,51 @@ def main():
             check.require(overlap_x <= 0 or overlap_y <= 0, f"{first} overlaps {second}")
             if overlap_x > 0:
                 gap = max(by1 - ay2, ay1 - by2)
-                facing = {macros[first][3], macros[second][3]} == {"N", "FS"} and macros[first][0] == macros[second][0] == LINE_MACRO
+                lower, upper = (first, second) if ay1 < by1 else (second, first)
+                facing = (macros[lower][3], macros[upper][3]) == ("FS", "N") and macros[first][0] == macros[second][0] == LINE_MACRO
                 least = number("ACCUMULATOR_CHANNEL") if facing else number("MACRO_CHANNEL")
                 check.require(gap >= least - 0.01, f"{first} and {second} leave {gap:.1f} um, planned {least:.0f}")
             elif overlap_y > 0:
                 gap = max(bx1 - ax2, ax1 - bx2)
                 check.require(gap >= number("MACRO_CHANNEL") - 0.01, f"{first} and {second} leave {gap:.1f} um, planned {number('MACRO_CHANNEL'):.0f}")
+
+    # PIN SIDES
+    # Every register that takes a line memory's read data, and every cell that drives its write
+    # data or mask, lies on the macro's own pin side, with no macro row between the two.
+    pin_side_cells = defaultdict(set)
+    for name, (master, *_ ) in macros.items():
+        if master != LINE_MACRO:
+            continue
+        for pin, net in layout.pins[name].items():
+            if not re.match(r"A_(DOUT|DIN|BM|BIST_BM)\[", pin):
+                continue
+            for inst, inst_pin in layout.nets.get(net, []):
+                if inst != name and layout.components.get(inst, ("",))[0].startswith("sg13g2_"):
+                    pin_side_cells[name].add(inst)
+                    # Behind hold and repair buffers lies the logic that merges the word.
+                    depth = 0
+                    while layout.components[inst][0].startswith(BUFFER_PREFIXES) and depth < 12 and pin.startswith(("A_DIN", "A_BM", "A_BIST_BM")):
+                        source = next((driver for driver, driver_pin in layout.nets.get(layout.pins[inst].get("A"), [])
+                                       if driver_pin in ("X", "Y", "Q") and driver in layout.components), None)
+                        if source is None:
+                            break
+                        pin_side_cells[name].add(source)
+                        inst, depth = source, depth + 1
+    for name, cells in pin_side_cells.items():
+        x1, y1, x2, y2 = boxes[name]
+        facing_down = macros[name][3] == "N"
+        behind = []
+        for inst in cells:
+            _, ix, iy, _ = layout.components[inst]
+            if (facing_down and iy > y1 + 10) or (not facing_down and iy < y2 - 10):
+                behind.append(inst)
+                continue
+            between = [other for other, box in boxes.items() if other != name and box[0] < ix < box[2]
+                       and ((facing_down and iy < box[1] and box[3] <= y1) or (not facing_down and iy > box[3] and box[1] >= y2))]
+            if between:
+                behind.append(inst)
+        check.require(not behind, f"{len(behind)} cells on the data and mask pins of {name} lie off its pin side, such as {sorted(behind)[:1]}")
+    check.require(len(pin_side_cells) == 6, f"pin-side cells found at {len(pin_side_cells)} line memories, expected 6")
 
     # PADS
     # Every pad lies on its side, in the table's order from the side's low end.

@@ -80,8 +80,8 @@ foreach inst [$block getInsts] {
     lappend sinks [list macro_64x64 [$inst getName]/A_CLK [$inst getName]]
     lappend sinks [list macro_64x64 [$inst getName]/A_BIST_CLK [$inst getName]]
   } elseif {$master eq $line_macro} {
-    lappend sinks [list macro_1024x32 [$inst getName]/A_CLK [$inst getName]]
-    lappend sinks [list macro_1024x32 [$inst getName]/A_BIST_CLK [$inst getName]]
+    lappend sinks [list macro_1024x64 [$inst getName]/A_CLK [$inst getName]]
+    lappend sinks [list macro_1024x64 [$inst getName]/A_BIST_CLK [$inst getName]]
   } elseif {[string match sg13g2_*dfr* $master] && ![is_tied [$inst findITerm CLK]]} {
     set group [expr {[dict exists $group_of [$inst getName]] ? [dict get $group_of [$inst getName]] : "core_flops"}]
     lappend sinks [list $group [$inst getName]/CLK [$inst getName]]
@@ -115,7 +115,7 @@ proc endpoint_of {inst} {
 }
 
 set hold_area [dict create]
-set bist_hold_area [dict create macro_64x64 0 macro_1024x32 0]
+set bist_hold_area [dict create macro_64x64 0 macro_1024x64 0]
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {
     continue
@@ -128,7 +128,7 @@ foreach inst [$block getInsts] {
     set endpoint [$endpoint_pin getInst]
     set master_name [[$endpoint getMaster] getName]
     if {$master_name in [list $coef_macro $line_macro]} {
-      set group [expr {$master_name eq $coef_macro ? "macro_64x64" : "macro_1024x32"}]
+      set group [expr {$master_name eq $coef_macro ? "macro_64x64" : "macro_1024x64"}]
       if {[string match A_BIST_* [[$endpoint_pin getMTerm] getName]]} {
         dict set bist_hold_area $group [expr {[dict get $bist_hold_area $group] + $area}]
       }
@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
 }
 
 # ARRIVALS AND HOLD SLACK
-set groups {adc_port host_port macro_64x64 macro_1024x32 core_flops}
+set groups {adc_port host_port macro_64x64 macro_1024x64 core_flops}
 foreach group $groups {
   set arrivals($group) {}
   set hold($group) {}
@@ -226,15 +226,15 @@ set leads {}
 puts $report ""
 puts $report [format "insertion delay, pad to the latest sink: %.3f ns" $high]
 puts $report [format "skew over every core_clk sink: %.3f ns" [expr {$high - $low}]]
-foreach group {macro_64x64 macro_1024x32} {
+foreach group {macro_64x64 macro_1024x64} {
   if {[llength $arrivals($group)]} {
     dict set leads $group [expr {$flop_mean - [mean $arrivals($group)]}]
     puts $report [format "%s lead on the flop mean: %.3f ns" $group [dict get $leads $group]]
   }
 }
 puts $report [format "hold buffers: %.0f um2, %.2f%% of standard-cell area (%.0f um2)" $hold_total $hold_share $cell_area]
-puts $report [format "hold buffers on the macros' BIST inputs, within their groups: macro_64x64 %.0f um2, macro_1024x32 %.0f um2" \
-  [dict get $bist_hold_area macro_64x64] [dict get $bist_hold_area macro_1024x32]]
+puts $report [format "hold buffers on the macros' BIST inputs, within their groups: macro_64x64 %.0f um2, macro_1024x64 %.0f um2" \
+  [dict get $bist_hold_area macro_64x64] [dict get $bist_hold_area macro_1024x64]]
 puts $report [format "hold buffers ahead of logic or ports, in no group: %.0f um2" \
   [expr {[dict exists $hold_area other] ? [dict get $hold_area other] : 0}]]
 
@@ -292,8 +292,8 @@ puts $json "  \"clock\": \"core_clk\", \"corner\": \"$corner\", \"layout\": \"[f
 puts $json [format {  "insertion_ns": %.4f, "skew_ns": %.4f, "hold_buffer_um2": %.1f, "cell_um2": %.1f, "hold_buffer_percent": %.3f,} \
   $high [expr {$high - $low}] $hold_total $cell_area $hold_share]
 puts $json [format {  "sram_lead_ns": {%s},} [join [lmap {group lead} $leads {format {"%s": %.4f} $group $lead}] ", "]]
-puts $json [format {  "bist_hold_buffer_um2": {"macro_64x64": %.1f, "macro_1024x32": %.1f},} \
-  [dict get $bist_hold_area macro_64x64] [dict get $bist_hold_area macro_1024x32]]
+puts $json [format {  "bist_hold_buffer_um2": {"macro_64x64": %.1f, "macro_1024x64": %.1f},} \
+  [dict get $bist_hold_area macro_64x64] [dict get $bist_hold_area macro_1024x64]]
 puts $json [format {  "pin_difference_ns": {%s}, "pin_difference_max_ns": %.4f,} \
   [join [lmap {name value} $pin_differences {format {"%s": %.4f} $name $value}] ", "] $pin_difference_max]
 puts $json [format {  "limits": {"insertion_ns": %s, "skew_ns": %s, "hold_buffer_percent": %s, "pin_difference_ns": %s},} \

@@ -17,37 +17,33 @@ export SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export KLAYOUT_TECH_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 
 # FLOORPLAN
-# The die, the pad ring and the pad order are those of the 100 MHz grade, so that the package, the
-# bond plan and the board carry over. Its core was sized for 56% utilization, standard cells and
-# macros over the core with fill left out: sqrt((532,000 + 992,564) um2 / 0.56) = 1,650 um square.
-# This grade keeps that core, and its utilization is what its netlist gives there. The macros are
-# six line memories of 416.64 x 336.46 um and three coefficient memories of 784.48 x 64.36 um.
-export CORE_SIZE          ?= 1650.00
-export DIE_SIZE           ?= 2339.82
-# The first routed trial of the grade's netlist, at 55.97%, routed without a violation, but global
-# routing overflowed at the mouths of the line-memory channels. The ceiling leaves room for the
-# cell area to grow by about a fifth, the share that the tree and the repairs add, before those
-# channels fill.
-export UTILIZATION_CEILING ?= 60
-MACRO_AREA := $(shell awk 'BEGIN { print 6 * 416.64 * 336.46 + 3 * 784.48 * 64.36 }')
+# Stanwood-PCD 2K has a die of its own, in the pad order and package of the 125 MHz grade. The
+# core is sized for 56% utilization, standard cells and macros over the core with fill left out.
+# The macros are six line memories of 784.48 x 336.46 um and three coefficient memories of
+# 784.48 x 64.36 um, 1,735,144 um2 together. The core side comes from the standard-cell area of
+# the first routed trial (run record Release 3.0): sqrt((A + 1,735,144 um2) / 0.56).
+export CORE_SIZE          ?= 2050.00
+export DIE_SIZE           ?= 2736.72
+export UTILIZATION_TARGET ?= 56
+export UTILIZATION_TOLERANCE ?= 0.5
+MACRO_AREA := $(shell awk 'BEGIN { print 6 * 784.48 * 336.46 + 3 * 784.48 * 64.36 }')
 export MACRO_AREA
 export IO_OFFSET          ?= 132
 export RING_SPACE         ?= 30
 export PAD_ORDER          ?= flow/pad_order.tsv
 export NORTH_BAND         ?= 100
 export SOUTH_BAND         ?= 90
+# Line memories: three rows of two in the north-east, one detector a row. The upper two rows face
+# the accumulator channel, the third faces south onto the third accumulator's band.
 export LINE_EAST_OFFSET   ?= 40
 export LINE_CHANNEL       ?= 40
 export ACCUMULATOR_CHANNEL ?= 200
+export LINE_BACK_CHANNEL  ?= 40
+export ACCUMULATOR_BAND   ?= 200
 export COEF_CHANNEL       ?= 40
 export MACRO_CHANNEL      ?= 40
-# The west column is what the line-memory rows leave: 1,650 - (3 x 416.64 + 2 x 40 + 40) = 280 um.
-ifndef WEST_COLUMN
-WEST_COLUMN := $(shell awk 'BEGIN { printf "%.2f", $(CORE_SIZE) - 3 * 416.64 - 2 * $(LINE_CHANNEL) - $(LINE_EAST_OFFSET) }')
-endif
-export WEST_COLUMN
-export COEF_WEST_OFFSET   ?= 100
 export COEF_EAST_OFFSET   ?= 0
+export COEF_WEST_OFFSET   ?= 100
 export MACRO_HALO         ?= 5
 export PIN_KEEPOUT        ?= 15
 export PORT_BAND          ?= 100
@@ -156,9 +152,9 @@ $(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_route.odb $(LAYOUT_SETUP) $(SCAN_SDC)
 # platform's layout, whose origin is its lower-left corner as in its LEF.
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
   $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-  $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
-  $(SRAM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds
+  $(SRAM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds
 
 $(FINAL_DIR)/stanwood.gds: $(FINAL_DIR)/$(FINAL_STAGE).odb flow/gds_merge.py
 	KLAYOUT_TECH_DIR=$(KLAYOUT_TECH_DIR) KLAYOUT=$(KLAYOUT) $(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DIR)/$(FINAL_STAGE).def \

@@ -1,9 +1,10 @@
 # MACROS
-# Positions are taken from the core's corners. Line memories fill the north-east in two rows of
-# three: the north row faces its pins south and the middle row north, across the accumulator
-# channel, and each detector's two banks share a column. The coefficient macros are stacked on the
-# east side of the front end with the first two filters between them, and the third sits at the
-# west, one channel higher than the second, as the core is too narrow for the two side by side.
+# Positions are taken from the core's corners. The line memories fill the north-east in three rows
+# of two, one detector a row, so that each bank is a column of the readout. The upper two rows face
+# the accumulator channel, which holds the first two accumulators and the readout opposite the
+# host pads. The third row faces south onto the band of the third accumulator, above the front
+# end. There the second and third coefficient macros lie side by side on the south band, pins up,
+# and the first lies above the second, pins down, with filters 1 and 2 between the two.
 
 set site_width 0.48
 set row_height 3.78
@@ -53,36 +54,34 @@ set coef_width [ord::dbu_to_microns [$coef_master getWidth]]
 set coef_height [ord::dbu_to_microns [$coef_master getHeight]]
 
 # LINE MEMORIES
-# Detector 3 takes the west column, above its filter; detectors 1 and 2 the columns over theirs.
-set column_of_detector {2 1 0}
-set north_y [snap [expr {$core_height - $::env(NORTH_BAND) - $line_height}] $row_height down]
-set middle_y [snap [expr {$north_y - $::env(ACCUMULATOR_CHANNEL) - $line_height}] $row_height down]
-set column_x [list [snap [expr {$core_width - $::env(LINE_EAST_OFFSET) - $line_width}] $site_width down]]
-for {set column 1} {$column < 3} {incr column} {
-  set column_x [linsert $column_x 0 [snap [expr {[lindex $column_x 0] - $::env(LINE_CHANNEL) - $line_width}] $site_width down]]
-}
+set row_y(0) [snap [expr {$core_height - $::env(NORTH_BAND) - $line_height}] $row_height down]
+set row_y(1) [snap [expr {$row_y(0) - $::env(ACCUMULATOR_CHANNEL) - $line_height}] $row_height down]
+set row_y(2) [snap [expr {$row_y(1) - $::env(LINE_BACK_CHANNEL) - $line_height}] $row_height down]
+set row_orient {R0 MX R0}
+set east_x [snap [expr {$core_width - $::env(LINE_EAST_OFFSET) - $line_width}] $site_width down]
+set west_x [snap [expr {$east_x - $::env(LINE_CHANNEL) - $line_width}] $site_width down]
+set column_x [list $west_x $east_x]
 
 set line_macros [macros_of $block $line_macro]
 if {[llength $line_macros] != 6} {
   error "expected 6 line memories, found [llength $line_macros]"
 }
 foreach inst $line_macros {
-  set x [lindex $column_x [lindex $column_of_detector [detector_of $inst]]]
-  if {[bank_of $inst] == 0} {
-    place_at $inst [expr {$core_x + $x}] [expr {$core_y + $north_y}] R0
-  } else {
-    place_at $inst [expr {$core_x + $x}] [expr {$core_y + $middle_y}] MX
-  }
+  set detector [detector_of $inst]
+  place_at $inst [expr {$core_x + [lindex $column_x [bank_of $inst]]}] [expr {$core_y + $row_y($detector)}] \
+    [lindex $row_orient $detector]
 }
 
 # COEFFICIENT MEMORIES
 set coef_east_x [snap [expr {$core_width - $::env(COEF_EAST_OFFSET) - $coef_width}] $site_width down]
-set coef_west_x [snap $::env(COEF_WEST_OFFSET) $site_width up]
-set coef_upper_y [snap [expr {$middle_y - $::env(COEF_CHANNEL) - $coef_height}] $row_height down]
+set coef_west_x [snap [expr {$coef_east_x - $::env(MACRO_CHANNEL) - $coef_width}] $site_width down]
 set coef_lower_y [snap $::env(SOUTH_BAND) $row_height up]
-set coef_west_y [snap [expr {$coef_lower_y + $coef_height + $::env(COEF_CHANNEL)}] $row_height up]
-if {$coef_west_y + $coef_height + $::env(COEF_CHANNEL) > $middle_y} {
-  error "the west coefficient macro does not fit below the middle row"
+set coef_upper_y [snap [expr {$row_y(2) - $::env(ACCUMULATOR_BAND) - $coef_height}] $row_height down]
+if {$coef_west_x < $::env(COEF_WEST_OFFSET)} {
+  error "the coefficient macros leave [format %.0f $coef_west_x] um at the west edge"
+}
+if {$coef_upper_y - $coef_lower_y - $coef_height < 2 * $::env(COEF_CHANNEL)} {
+  error "no room for the filters between the coefficient macros"
 }
 
 set coef_macros [macros_of $block $coef_macro]
@@ -91,9 +90,9 @@ if {[llength $coef_macros] != 3} {
 }
 foreach inst $coef_macros {
   switch [detector_of $inst] {
-    0 { place_at $inst [expr {$core_x + $coef_east_x}] [expr {$core_y + $coef_upper_y}] R0 }
-    1 { place_at $inst [expr {$core_x + $coef_east_x}] [expr {$core_y + $coef_lower_y}] MX }
-    2 { place_at $inst [expr {$core_x + $coef_west_x}] [expr {$core_y + $coef_west_y}] MX }
+    0 { place_at $inst [expr {$core_x + $coef_west_x}] [expr {$core_y + $coef_upper_y}] R0 }
+    1 { place_at $inst [expr {$core_x + $coef_west_x}] [expr {$core_y + $coef_lower_y}] MX }
+    2 { place_at $inst [expr {$core_x + $coef_east_x}] [expr {$core_y + $coef_lower_y}] MX }
   }
 }
 
@@ -108,19 +107,13 @@ proc core_box {x1 y1 x2 y2} {
   return [list [expr {$core_x + $x1}] [expr {$core_y + $y1}] [expr {$core_x + $x2}] [expr {$core_y + $y2}]]
 }
 
-for {set column 0} {$column < 2} {incr column} {
-  set gap_left [expr {[lindex $column_x $column] + $line_width}]
-  set gap_right [lindex $column_x [expr {$column + 1}]]
-  foreach row_y [list $north_y $middle_y] {
-    create_blockage -soft -region [core_box $gap_left $row_y $gap_right [expr {$row_y + $line_height}]]
-  }
+foreach detector {0 1 2} {
+  create_blockage -soft -region [core_box [expr {$west_x + $line_width}] $row_y($detector) $east_x \
+    [expr {$row_y($detector) + $line_height}]]
 }
-create_blockage -soft -region [core_box $coef_east_x [expr {$coef_upper_y + $coef_height}] \
-  [expr {[lindex $column_x 2] + $line_width}] $middle_y]
-if {$coef_west_x + $coef_width > $coef_east_x} {
-  create_blockage -soft -region [core_box $coef_east_x [expr {$coef_lower_y + $coef_height}] \
-    [expr {$coef_west_x + $coef_width}] $coef_west_y]
-}
+create_blockage -soft -region [core_box $west_x [expr {$row_y(2) + $line_height}] [expr {$east_x + $line_width}] $row_y(1)]
+create_blockage -soft -region [core_box [expr {$coef_west_x + $coef_width}] $coef_lower_y $coef_east_x \
+  [expr {$coef_lower_y + $coef_height}]]
 
 set pin_keepout $::env(PIN_KEEPOUT)
 foreach inst [concat $line_macros $coef_macros] {

@@ -6,7 +6,7 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/sg13g2_io.lef
 read_lef $platform_dir/lef/bondpad_70x70.lef
 read_lef $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_lef $sram_dir/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
+read_lef $sram_dir/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 read_def $::env(LAYOUT_PICTURE_DEF)
 
 # VIEW

@@ -28,7 +28,7 @@ if {[info exists ::env(READBACK_BOARD)]} {
 foreach lef {sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef} {
   read_lef $platform_dir/lef/$lef
 }
-foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
   read_lef $sram_dir/lef/$macro.lef
 }
 read_verilog $views_dir/stanwood.v

@@ -9,12 +9,12 @@ set corner_libs(slow) [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_io/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $sram_dir/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
+  $sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib]
 set corner_libs(fast) [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_io/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
-  $sram_dir/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib]
+  $sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib]
 foreach lib $corner_libs($corner) {
   read_liberty $lib
 }
@@ -24,7 +24,7 @@ read_lef $platform_dir/lef/sg13g2_tech.lef
 foreach lef {sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef} {
   read_lef $platform_dir/lef/$lef
 }
-foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist} {
   read_lef $sram_dir/lef/$macro.lef
 }
 read_verilog $views_dir/stanwood.v

@@ -13,23 +13,23 @@ set lef_files [list \
   $platform_dir/lef/sg13g2_io.lef \
   $platform_dir/lef/bondpad_70x70.lef \
   $sram_dir/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
-  $sram_dir/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef]
+  $sram_dir/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef]
 
 set corner_libs(slow) [list \
   $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib \
-  $sram_dir/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib]
+  $sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib]
 set corner_libs(fast) [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib \
-  $sram_dir/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib]
+  $sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib]
 set corner_libs(typ) [list \
   $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $sram_dir/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib \
-  $sram_dir/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib]
+  $sram_dir/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib]
 
 # A report may load one corner alone, as sign-off times them.
 set corners [expr {[info exists ::env(LAYOUT_CORNERS)] ? $::env(LAYOUT_CORNERS) : {slow fast}}]
@@ -41,7 +41,7 @@ foreach corner $corners {
 }
 
 # CELL NAMES
-set line_macro RM_IHPSG13_1P_1024x32_c2_bm_bist
+set line_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
 set coef_macro RM_IHPSG13_1P_64x64_c2_bm_bist
 set scan_flop_of {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
