@@ -7,11 +7,11 @@ module line_timer
   input  logic                              run,
   input  logic                              line_sync,
   input  logic                              frame_sync,
-  input  logic [10:0]                       pixels_cfg,
+  input  logic [PIXELS_W-1:0]               pixels_cfg,
   input  logic [15:0]                       dwell_cfg,
   input  logic [15:0]                       turnaround_cfg,
   input  logic [4:0]                        repeats_cfg,
-  output logic [10:0]                       pixels_active,
+  output logic [PIXELS_W-1:0]               pixels_active,
   output logic [15:0]                       dwell_active,
   output logic [15:0]                       turnaround_active,
   output logic [4:0]                        repeats_active,
@@ -35,7 +35,7 @@ module line_timer
   output logic                              reserve_valid,
   output logic                              reserve_bank,
   output logic [15:0]                       header_line,
-  output logic [10:0]                       header_pixels,
+  output logic [PIXELS_W-1:0]               header_pixels,
   output logic [31:0]                       header_period,
   output logic [13:0]                       header_offset,
   output logic                              header_lock,
@@ -82,14 +82,14 @@ module line_timer
   end
 
   // GEOMETRY LIMITS
-  logic [10:0] pixels_limited;
-  logic [15:0] dwell_limited;
-  logic [4:0]  repeats_limited;
+  logic [PIXELS_W-1:0] pixels_limited;
+  logic [15:0]         dwell_limited;
+  logic [4:0]          repeats_limited;
 
   always_comb begin
     pixels_limited = pixels_cfg;
-    if (pixels_cfg == 11'd0 || (pixels_cfg[10] && pixels_cfg[9:0] != 10'd0)) begin
-      pixels_limited = 11'd1024;
+    if (pixels_cfg == '0 || (pixels_cfg[PIXEL_W] && pixels_cfg[PIXEL_W-1:0] != '0)) begin
+      pixels_limited = PIXELS_W'(MAX_PIXELS);
     end
     dwell_limited = dwell_cfg;
     if (dwell_cfg[15:4] == 12'd0) begin
@@ -142,7 +142,7 @@ module line_timer
   assign turnaround_start = frame_go ? turnaround_cfg : turnaround_active;
   assign repeat_start = (frame_go || running) ? 4'd0 : repeat_index;
 
-  assign pixel_last_index = PIXEL_W'(pixels_active - 11'd1);
+  assign pixel_last_index = PIXEL_W'(pixels_active - 1'b1);
   assign repeat_last_index = 4'(repeats_active - 5'd1);
 
   assign segment_end = (count == 16'd1);
@@ -218,7 +218,7 @@ module line_timer
   // SHADOW GEOMETRY
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixels_active <= 11'd1024;
+      pixels_active <= PIXELS_W'(MAX_PIXELS);
       dwell_active <= 16'd16;
       turnaround_active <= 16'd0;
       repeats_active <= 5'd1;

@@ -1,7 +1,4 @@
-// Memory BIST of the nine SRAM macros: March C- through the macros' BIST ports, with a solid and a
-// checkerboard background, started and read over SPI (interface specification, section Memory
-// test). Read data is compared one register after the word registers that already take A_DOUT,
-// so no new path leaves a macro's output.
+// Memory BIST of the nine SRAM macros through their BIST ports, started and read over SPI.
 module mbist
   import stanwood_pkg::*;
 (
@@ -26,9 +23,11 @@ module mbist
   output logic                         line_men,
   output logic                         line_wen,
   output logic                         line_ren,
-  output logic [PIXEL_W-1:0]           line_addr,
+  output logic [LINE_ADDR_W-1:0]       line_addr,
   output logic                         line_din_even,
   output logic                         line_din_odd,
+  output logic                         line_mask_lower,
+  output logic                         line_mask_upper,
   output logic                         line_load,
   output logic                         coef_men,
   output logic                         coef_wen,
@@ -37,7 +36,7 @@ module mbist
   output logic                         coef_din_even,
   output logic                         coef_din_odd,
   output logic                         coef_load,
-  input  logic [5:0][LINE_WORD_W-1:0]  line_word,
+  input  logic [5:0][LINE_MACRO_W-1:0] line_word,
   input  logic [2:0][COEF_WORD_W-1:0]  coef_word
 );
 
@@ -76,7 +75,7 @@ module mbist
   // INJECTION REGISTER
   logic                inject_clk;
   logic [3:0]          inject_macro;
-  logic [PIXEL_W-1:0]  inject_addr;
+  logic [LINE_ADDR_W-1:0] inject_addr;
 
   clock_gate u_gate_inject (
     .clk         (clk),
@@ -210,7 +209,7 @@ module mbist
   logic [2:0] coef_element;
   logic       coef_background;
 
-  mbist_sequencer #(.ADDR_W(PIXEL_W)) u_line_sequencer (
+  mbist_sequencer #(.ADDR_W(LINE_ADDR_W)) u_line_sequencer (
     .clk        (test_clk),
     .rst_n      (rst_n),
     .go         (go),
@@ -247,7 +246,7 @@ module mbist
   // k + 1 and k + 2.
   typedef struct packed {
     logic               valid;
-    logic [PIXEL_W-1:0] addr;
+    logic [LINE_ADDR_W-1:0] addr;
     logic [2:0]         element;
     logic               background;
   } access_t;
@@ -267,18 +266,21 @@ module mbist
                          background: line_background};
       line_pipe[1] <= line_pipe[0];
       line_pipe[2] <= line_pipe[1];
-      coef_pipe[0] <= '{valid: coef_men & coef_ren, addr: PIXEL_W'(coef_addr), element: coef_element,
+      coef_pipe[0] <= '{valid: coef_men & coef_ren, addr: LINE_ADDR_W'(coef_addr), element: coef_element,
                          background: coef_background};
       coef_pipe[1] <= coef_pipe[0];
     end
   end
 
   assign line_load = line_pipe[1].valid;
+  assign line_mask_lower = 1'b1;
+  assign line_mask_upper = 1'b1;
   assign coef_load = coef_pipe[0].valid;
 
   // COMPARE
-  // Elements 2 and 4 read data 1, the others data 0. The injected access is compared against the
-  // complement of the expected word.
+  // Read data is compared one register after the word registers that already take A_DOUT, so no
+  // new path leaves a macro's output. Elements 2 and 4 read data 1, the others data 0. The
+  // injected access is compared against the complement of the expected word.
   logic               line_value;
   logic               line_even;
   logic               line_odd;
@@ -303,9 +305,9 @@ module mbist
                      & (coef_pipe[1].background == inject_background);
 
   for (genvar macro = 0; macro < LINE_MACROS; macro++) begin : gen_line_compare
-    logic [LINE_WORD_W-1:0] expected;
-    assign expected = {(LINE_WORD_W / 2){line_odd, line_even}}
-                    ^ {LINE_WORD_W{line_inject & (inject_macro == 4'(macro))}};
+    logic [LINE_MACRO_W-1:0] expected;
+    assign expected = {(LINE_MACRO_W / 2){line_odd, line_even}}
+                    ^ {LINE_MACRO_W{line_inject & (inject_macro == 4'(macro))}};
     assign mismatch[macro] = line_pipe[2].valid & (line_word[macro] != expected);
   end
 
@@ -323,7 +325,7 @@ module mbist
   logic [MACROS-1:0]  fail;
   logic               recorded;
   logic [3:0]         first_macro;
-  logic [PIXEL_W-1:0] first_addr;
+  logic [LINE_ADDR_W-1:0] first_addr;
   logic [2:0]         first_element;
   logic               first_background;
   logic [3:0]         lowest;

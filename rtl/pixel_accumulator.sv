@@ -1,7 +1,9 @@
 // Pixel counters, dead-time correction and line-memory accumulation of one detector.
 module pixel_accumulator
   import stanwood_pkg::*;
-(
+#(
+  parameter bit READ_HOP = 1'b0  // read_word leaves through one more register
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
@@ -31,11 +33,15 @@ module pixel_accumulator
   input  logic                   bist_men,
   input  logic                   bist_wen,
   input  logic                   bist_ren,
-  input  logic [PIXEL_W-1:0]     bist_addr,
+  input  logic [LINE_ADDR_W-1:0] bist_addr,
   input  logic                   bist_din_even,
   input  logic                   bist_din_odd,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   bist_mask_lower, // half selects of a write, used in the 2K
+  input  logic                   bist_mask_upper,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   bist_load,       // the word registers take A_DOUT at the next edge
-  output logic [1:0][LINE_WORD_W-1:0] bist_word
+  output logic [1:0][LINE_MACRO_W-1:0] bist_word
 );
 
   localparam int PHOTON_W = 20;
@@ -203,7 +209,7 @@ module pixel_accumulator
   // second edge after the macro's read edge, and the bank stays idle in the cycle between to hold
   // A_DOUT. The accumulator wins a bank over the readout, also in the cycle after its own read.
   // The line timer keeps them on different banks.
-  logic [1:0][LINE_WORD_W-1:0] bank_word;
+  logic [1:0][LINE_MACRO_W-1:0] bank_word;
   logic [1:0]                  bank_enable;      // the bank is accessed in this cycle
   logic [1:0]                  bank_read;        // the bank is read in this cycle
   logic [1:0]                  bank_word_load;   // the bank's word register loads at the next edge
@@ -214,19 +220,21 @@ module pixel_accumulator
   assign bist_read = bist_en & bist_men & bist_ren;
 
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
-    logic                   own_read;
-    logic                   own_write;
-    logic                   own_access;
-    logic                   host_read;
-    logic                   memory_enable;
-    logic                   read_now;       // a read is presented in this cycle
-    logic                   read_sampled;   // the macro took a read at the last edge
-    logic                   read_settled;   // that read's output has had two cycles
-    logic                   word_load;      // the word register takes A_DOUT at the next edge
-    logic [PIXEL_W-1:0]     macro_addr;
-    logic [LINE_WORD_W-1:0] macro_rdata;
-    logic                   word_clk;
-    logic [LINE_WORD_W-1:0] word;
+    logic                    own_read;
+    logic                    own_write;
+    logic                    own_access;
+    logic                    host_read;
+    logic                    memory_enable;
+    logic                    read_now;       // a read is presented in this cycle
+    logic                    read_sampled;   // the macro took a read at the last edge
+    logic                    read_settled;   // that read's output has had two cycles
+    logic                    word_load;      // the word register takes A_DOUT at the next edge
+    logic [LINE_ADDR_W-1:0]  macro_addr;
+    logic [LINE_MACRO_W-1:0] macro_rdata;
+    logic                    mask_lower;
+    logic                    mask_upper;
+    logic                    word_clk;
+    logic [LINE_MACRO_W-1:0] word;
 
     assign own_read      = merge_read & (close_bank == 1'(bank));
     assign own_write     = write_valid & (word_bank == 1'(bank));
@@ -237,12 +245,23 @@ module pixel_accumulator
 
     always_comb begin
       if (own_write) begin
-        macro_addr = word_pixel;
+        macro_addr = word_pixel[PIXEL_W-1 -: LINE_ADDR_W];
       end else if (own_read) begin
-        macro_addr = close_pixel;
+        macro_addr = close_pixel[PIXEL_W-1 -: LINE_ADDR_W];
       end else begin
-        macro_addr = read_addr;
+        macro_addr = read_addr[PIXEL_W-1 -: LINE_ADDR_W];
       end
+    end
+
+    // HALF SELECTS
+    // The choice between function and memory test is made here, ahead of the macro, so that the
+    // macro's functional and test mask pins of a half share one net and its hold cells.
+    if (LINE_2K) begin : gen_mask
+      assign mask_lower = bist_en ? bist_mask_lower : ~word_pixel[0];
+      assign mask_upper = bist_en ? bist_mask_upper : word_pixel[0];
+    end else begin : gen_mask
+      assign mask_lower = 1'b1;
+      assign mask_upper = 1'b1;
     end
 
     sram_line u_memory (
@@ -252,6 +271,8 @@ module pixel_accumulator
       .addr          (macro_addr),
       .wdata         (write_word),
       .rdata         (macro_rdata),
+      .mask_lower    (mask_lower),
+      .mask_upper    (mask_upper),
       .hold          (bist_hold),
       .bist_en       (bist_en),
       .bist_men      (bist_men),
@@ -319,7 +340,64 @@ module pixel_accumulator
   end
 
   assign bist_word = bank_word;
-  assign old_word  = bank_word[word_bank];
-  assign read_word = bank_word[read_bank_delay[READ_LATENCY-1]];
+
+  // WORD HALVES
+  // In the 2K a word holds pixel 2k in its lower half and pixel 2k + 1 in its upper half. The
+  // readout reads one word a pixel and takes its pixel's half.
+  logic [LINE_WORD_W-1:0] host_word;
+
+  if (LINE_2K) begin : gen_half
+    logic read_half;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_half <= 1'b0;
+      end else if (read_valid) begin
+        read_half <= read_addr[0];
+      end
+    end
+
+    assign old_word  = bank_word[word_bank][LINE_WORD_W * word_pixel[0] +: LINE_WORD_W];
+    assign host_word = bank_word[read_bank_delay[READ_LATENCY-1]][LINE_WORD_W * read_half +: LINE_WORD_W];
+  end else begin : gen_half
+    assign old_word  = bank_word[word_bank];
+    assign host_word = bank_word[read_bank_delay[READ_LATENCY-1]];
+  end
+
+  // READ HOP
+  // An accumulator far from the readout sends its word through one more register, which takes
+  // it one edge after the word register. The readout captures every detector's word that late.
+  if (READ_HOP) begin : gen_read_hop
+    logic [READ_LATENCY-1:0] read_valid_delay;
+    logic                    hop_clk;
+    logic [LINE_WORD_W-1:0]  hop_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_valid_delay <= '0;
+      end else begin
+        read_valid_delay <= {read_valid_delay[READ_LATENCY-2:0], read_valid};
+      end
+    end
+
+    clock_gate u_gate_hop (
+      .clk         (clk),
+      .enable      (read_valid_delay[READ_LATENCY-1]),
+      .test_enable (scan_en),
+      .gated_clk   (hop_clk)
+    );
+
+    always_ff @(posedge hop_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hop_word <= '0;
+      end else begin
+        hop_word <= host_word;
+      end
+    end
+
+    assign read_word = hop_word;
+  end else begin : gen_read_hop
+    assign read_word = host_word;
+  end
 
 endmodule

@@ -8,7 +8,7 @@ module readout
   input  logic                                  reserve_valid,
   input  logic                                  reserve_bank,
   input  logic [15:0]                           header_line,
-  input  logic [10:0]                           header_pixels,
+  input  logic [PIXELS_W-1:0]                   header_pixels,
   input  logic [31:0]                           header_period,
   input  logic [13:0]                           header_offset,
   input  logic                                  header_lock,
@@ -25,22 +25,22 @@ module readout
   // The header and every pixel are twelve bytes, so one item register and one byte counter serve both.
   localparam int ITEM_BYTES = HEADER_BYTES;
   localparam int ITEM_W     = 8 * ITEM_BYTES;
-  localparam int READ_BYTE  = ITEM_BYTES - 1 - READ_LATENCY;  // byte index at which the next pixel is read
+  localparam int READ_BYTE  = ITEM_BYTES - 1 - READOUT_LATENCY;  // byte index at which the next pixel is read
 
-  logic [ITEM_W-1:0]      header;
-  logic [ITEM_W-1:0]      pixel;
-  logic [ITEM_W-1:0]      item;
-  logic                   item_clk;
-  logic                   waiting;
-  logic                   sending;
-  logic                   start;
-  logic                   item_end;
-  logic [DETECTORS-1:0]   done;
-  logic [DETECTORS-1:0]   done_seen;
-  logic [3:0]             byte_index;
-  logic [10:0]            reads_left;
-  logic [READ_LATENCY-1:0] read_delay;
-  logic                   capture;
+  logic [ITEM_W-1:0]          header;
+  logic [ITEM_W-1:0]          pixel;
+  logic [ITEM_W-1:0]          item;
+  logic                       item_clk;
+  logic                       waiting;
+  logic                       sending;
+  logic                       start;
+  logic                       item_end;
+  logic [DETECTORS-1:0]       done;
+  logic [DETECTORS-1:0]       done_seen;
+  logic [3:0]                 byte_index;
+  logic [PIXELS_W-1:0]        reads_left;
+  logic [READOUT_LATENCY-1:0] read_delay;
+  logic                       capture;
 
   // RECORD CONTROL
   // The record starts once every detector has written its last pixel after the reserve.
@@ -48,7 +48,7 @@ module readout
   assign done_seen = done | bank_done;
   assign start     = waiting & (&done_seen);
   assign item_end  = byte_index == 4'(ITEM_BYTES - 1);
-  assign capture   = read_delay[READ_LATENCY-1];
+  assign capture   = read_delay[READOUT_LATENCY-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,8 +95,8 @@ module readout
       reads_left <= '0;
       read_delay <= '0;
     end else begin
-      read_valid <= sending & (byte_index == 4'(READ_BYTE - 1)) & (reads_left != 11'd0);
-      read_delay <= {read_delay[READ_LATENCY-2:0], read_valid};
+      read_valid <= sending & (byte_index == 4'(READ_BYTE - 1)) & (reads_left != '0);
+      read_delay <= {read_delay[READOUT_LATENCY-2:0], read_valid};
 
       if (reserve_valid) begin
         read_bank <= reserve_bank;
@@ -104,13 +104,13 @@ module readout
         reads_left <= header_pixels;
       end else if (read_valid) begin
         read_addr <= read_addr + 1'b1;
-        reads_left <= reads_left - 11'd1;
+        reads_left <= reads_left - 1'b1;
       end
     end
   end
 
   // ITEM REGISTER
-  assign header = {HEADER_MARKER, 7'd0, header_lock, header_line, 5'd0, header_pixels, header_period,
+  assign header = {HEADER_MARKER, 7'd0, header_lock, header_line, 16'(header_pixels), header_period,
                    2'd0, header_offset};
 
   always_comb begin

@@ -25,11 +25,11 @@ module regfile
   output logic [7:0]                            lock_count,
   output logic [DETECTORS-1:0][9:0]             det_delay,
   output logic [DETECTORS-1:0][2:0][15:0]       threshold,
-  output logic [10:0]                           pixels_cfg,
+  output logic [PIXELS_W-1:0]                   pixels_cfg,
   output logic [15:0]                           dwell_cfg,
   output logic [15:0]                           turnaround_cfg,
   output logic [4:0]                            repeats_cfg,
-  input  logic [10:0]                           pixels_active,
+  input  logic [PIXELS_W-1:0]                   pixels_active,
   input  logic [15:0]                           dwell_active,
   input  logic [15:0]                           turnaround_active,
   input  logic [4:0]                            repeats_active,
@@ -101,7 +101,7 @@ module regfile
     16'h00FF, 16'h00FF, 16'h00FF, 16'h00FF,
     16'h03FF, 16'h03FF, 16'h03FF,
     16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF,
-    16'h07FF, 16'hFFFF, 16'hFFFF, 16'h001F,
+    16'((1 << PIXELS_W) - 1), 16'hFFFF, 16'hFFFF, 16'h001F,
     16'hFFFF, 16'hFFFF, 16'hFFFF,
     16'h00FF, 16'h00FF, 16'h00FF, 16'h00FF,
     16'hFFFF, 16'hFFFF, 16'hFFFF
@@ -115,7 +115,7 @@ module regfile
     16'h0040, 16'h0010, 16'h0010, 16'h0008,
     16'h0000, 16'h0000, 16'h0000,
     16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF, 16'h7FFF,
-    16'h0400, 16'h0010, 16'h0000, 16'h0001,
+    16'(MAX_PIXELS), 16'h0010, 16'h0000, 16'h0001,
     16'hFFFF, 16'hFFFF, 16'hFFFF,
     16'h0000, 16'h0000, 16'h0000, 16'h0000,
     16'h0000, 16'h0000, 16'h0000
@@ -210,7 +210,7 @@ module regfile
     end
   end
 
-  assign pixels_cfg = config_value[CFG_PIXELS][10:0];
+  assign pixels_cfg = config_value[CFG_PIXELS][PIXELS_W-1:0];
   assign dwell_cfg = config_value[CFG_DWELL];
   assign turnaround_cfg = config_value[CFG_TURNAROUND];
   assign repeats_cfg = config_value[CFG_REPEATS][4:0];
@@ -381,7 +381,7 @@ module regfile
       REG_COEF_DATA0 + 7'd2: fixed_read = coef_data[2];
       REG_COEF_DATA0 + 7'd3: fixed_read = coef_data[3];
       REG_COEF_CMD:          fixed_read = {coef_busy, 15'd0};
-      REG_PIXELS_ACTIVE:     fixed_read = {5'd0, pixels_active};
+      REG_PIXELS_ACTIVE:     fixed_read = 16'(pixels_active);
       REG_PIXELS_ACTIVE + 7'd1: fixed_read = dwell_active;
       REG_PIXELS_ACTIVE + 7'd2: fixed_read = turnaround_active;
       REG_PIXELS_ACTIVE + 7'd3: fixed_read = {11'd0, repeats_active};

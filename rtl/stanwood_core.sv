@@ -73,11 +73,11 @@ module stanwood_core
   logic [7:0]                    lock_count;
   logic [DETECTORS-1:0][9:0]     det_delay;
   logic [DETECTORS-1:0][2:0][15:0] threshold;
-  logic [10:0]                   pixels_cfg;
+  logic [PIXELS_W-1:0]           pixels_cfg;
   logic [15:0]                   dwell_cfg;
   logic [15:0]                   turnaround_cfg;
   logic [4:0]                    repeats_cfg;
-  logic [10:0]                   pixels_active;
+  logic [PIXELS_W-1:0]           pixels_active;
   logic [15:0]                   dwell_active;
   logic [15:0]                   turnaround_active;
   logic [4:0]                    repeats_active;
@@ -147,7 +147,7 @@ module stanwood_core
   logic        reserve_valid;
   logic        reserve_bank;
   logic [15:0] header_line;
-  logic [10:0] header_pixels;
+  logic [PIXELS_W-1:0] header_pixels;
   logic [31:0] header_period;
   logic [13:0] header_offset;
   logic        header_lock;
@@ -165,9 +165,11 @@ module stanwood_core
   logic                          line_bist_men;
   logic                          line_bist_wen;
   logic                          line_bist_ren;
-  logic [PIXEL_W-1:0]            line_bist_addr;
+  logic [LINE_ADDR_W-1:0]        line_bist_addr;
   logic                          line_bist_din_even;
   logic                          line_bist_din_odd;
+  logic                          line_bist_mask_lower;
+  logic                          line_bist_mask_upper;
   logic                          line_bist_load;
   logic                          coef_bist_men;
   logic                          coef_bist_wen;
@@ -176,7 +178,7 @@ module stanwood_core
   logic                          coef_bist_din_even;
   logic                          coef_bist_din_odd;
   logic                          coef_bist_load;
-  logic [DETECTORS-1:0][1:0][LINE_WORD_W-1:0] line_bist_word;
+  logic [DETECTORS-1:0][1:0][LINE_MACRO_W-1:0] line_bist_word;
 
   // SPI AND REGISTERS
   spi_slave u_spi_slave (
@@ -254,37 +256,39 @@ module stanwood_core
   // Macros 0 to 5 are the line memories (detector d, bank b as 2 * (d - 1) + b), 6 to 8 the
   // coefficient memories.
   mbist u_mbist (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .reg_write     (reg_write),
-    .reg_addr      (xfer_addr),
-    .reg_wdata     (xfer_wdata),
-    .reg_rdata     (mbist_read),
-    .run           (run),
-    .acq_reset     (acq_reset),
-    .readout_busy  (readout_busy),
-    .coef_busy     (|coef_req),
-    .busy          (mbist_busy),
-    .bist_en       (bist_en),
-    .func_hold     (bist_hold),
-    .line_men      (line_bist_men),
-    .line_wen      (line_bist_wen),
-    .line_ren      (line_bist_ren),
-    .line_addr     (line_bist_addr),
-    .line_din_even (line_bist_din_even),
-    .line_din_odd  (line_bist_din_odd),
-    .line_load     (line_bist_load),
-    .coef_men      (coef_bist_men),
-    .coef_wen      (coef_bist_wen),
-    .coef_ren      (coef_bist_ren),
-    .coef_addr     (coef_bist_addr),
-    .coef_din_even (coef_bist_din_even),
-    .coef_din_odd  (coef_bist_din_odd),
-    .coef_load     (coef_bist_load),
-    .line_word     (line_bist_word),
-    .coef_word     (coef_rdata)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .reg_write       (reg_write),
+    .reg_addr        (xfer_addr),
+    .reg_wdata       (xfer_wdata),
+    .reg_rdata       (mbist_read),
+    .run             (run),
+    .acq_reset       (acq_reset),
+    .readout_busy    (readout_busy),
+    .coef_busy       (|coef_req),
+    .busy            (mbist_busy),
+    .bist_en         (bist_en),
+    .func_hold       (bist_hold),
+    .line_men        (line_bist_men),
+    .line_wen        (line_bist_wen),
+    .line_ren        (line_bist_ren),
+    .line_addr       (line_bist_addr),
+    .line_din_even   (line_bist_din_even),
+    .line_din_odd    (line_bist_din_odd),
+    .line_mask_lower (line_bist_mask_lower),
+    .line_mask_upper (line_bist_mask_upper),
+    .line_load       (line_bist_load),
+    .coef_men        (coef_bist_men),
+    .coef_wen        (coef_bist_wen),
+    .coef_ren        (coef_bist_ren),
+    .coef_addr       (coef_bist_addr),
+    .coef_din_even   (coef_bist_din_even),
+    .coef_din_odd    (coef_bist_din_odd),
+    .coef_load       (coef_bist_load),
+    .line_word       (line_bist_word),
+    .coef_word       (coef_rdata)
   );
 
   // STATUS PIN
@@ -475,38 +479,44 @@ module stanwood_core
       .class_tag    (class_tag[detector])
     );
 
-    pixel_accumulator u_accumulator (
-      .clk           (clk),
-      .rst_n         (acq_rst_n),
-      .scan_en       (scan_en),
-      .class_valid   (class_valid[detector]),
-      .class_value   (class_value[detector]),
-      .class_tag     (class_tag[detector]),
-      .close_valid   (close_valid[detector]),
-      .close_pixel   (close_pixel[detector]),
-      .close_bank    (close_bank[detector]),
-      .close_first   (close_first[detector]),
-      .close_discard (close_discard[detector]),
-      .close_last    (close_last[detector]),
-      .close_set     (close_set[detector]),
-      .dt_knee       (dt_knee),
-      .dt_slope      (dt_slope),
-      .dt_offset     (dt_offset),
-      .bank_done     (bank_done[detector]),
-      .read_valid    (read_valid),
-      .read_bank     (read_bank),
-      .read_addr     (read_addr),
-      .read_word     (read_word[detector]),
-      .bist_hold     (bist_hold),
-      .bist_en       (bist_en),
-      .bist_men      (line_bist_men),
-      .bist_wen      (line_bist_wen),
-      .bist_ren      (line_bist_ren),
-      .bist_addr     (line_bist_addr),
-      .bist_din_even (line_bist_din_even),
-      .bist_din_odd  (line_bist_din_odd),
-      .bist_load     (line_bist_load),
-      .bist_word     (line_bist_word[detector])
+    // Detector 3's accumulator lies beyond the third row of line memories in the 2K, so its word
+    // takes one more register on the way to the readout.
+    pixel_accumulator #(
+      .READ_HOP (LINE_2K && detector == DETECTORS - 1)
+    ) u_accumulator (
+      .clk             (clk),
+      .rst_n           (acq_rst_n),
+      .scan_en         (scan_en),
+      .class_valid     (class_valid[detector]),
+      .class_value     (class_value[detector]),
+      .class_tag       (class_tag[detector]),
+      .close_valid     (close_valid[detector]),
+      .close_pixel     (close_pixel[detector]),
+      .close_bank      (close_bank[detector]),
+      .close_first     (close_first[detector]),
+      .close_discard   (close_discard[detector]),
+      .close_last      (close_last[detector]),
+      .close_set       (close_set[detector]),
+      .dt_knee         (dt_knee),
+      .dt_slope        (dt_slope),
+      .dt_offset       (dt_offset),
+      .bank_done       (bank_done[detector]),
+      .read_valid      (read_valid),
+      .read_bank       (read_bank),
+      .read_addr       (read_addr),
+      .read_word       (read_word[detector]),
+      .bist_hold       (bist_hold),
+      .bist_en         (bist_en),
+      .bist_men        (line_bist_men),
+      .bist_wen        (line_bist_wen),
+      .bist_ren        (line_bist_ren),
+      .bist_addr       (line_bist_addr),
+      .bist_din_even   (line_bist_din_even),
+      .bist_din_odd    (line_bist_din_odd),
+      .bist_mask_lower (line_bist_mask_lower),
+      .bist_mask_upper (line_bist_mask_upper),
+      .bist_load       (line_bist_load),
+      .bist_word       (line_bist_word[detector])
     );
   end
 

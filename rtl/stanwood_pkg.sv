@@ -1,6 +1,14 @@
 // Shared sizes, register addresses and reset values of the digitizer.
 package stanwood_pkg;
 
+  // CONFIGURATION
+  // Stanwood-PCD 2K takes lines of up to 2048 pixels, two pixels to a line-macro word.
+`ifdef STANWOOD_2K
+  localparam bit LINE_2K = 1'b1;
+`else
+  localparam bit LINE_2K = 1'b0;
+`endif
+
   // SIZES
   localparam int TAPS        = 8;   // matched-filter taps, 4 to 8
   localparam int DETECTORS   = 3;
@@ -8,16 +16,21 @@ package stanwood_pkg;
   localparam int COEF_W      = 8;   // one tap coefficient, signed
   localparam int COEF_WORD_W = 64;  // coefficient macro word
   localparam int PHASE_W     = 6;   // 1/64 sample
-  localparam int PIXEL_W     = 10;  // pixel index within a line
+  localparam int PIXEL_W     = LINE_2K ? 11 : 10;  // pixel index within a line
+  localparam int PIXELS_W    = PIXEL_W + 1;        // PIXELS register and its shadow
+  localparam int MAX_PIXELS  = 2 ** PIXEL_W;
   localparam int TAG_W       = 2;   // {active, counter set}
   localparam int TIME_W      = 14;  // Q8.6 time stamp, modulo 256 samples
   localparam int FILTER_W    = 20;  // matched-filter sum
   localparam int LINE_WORD_W = 32;  // {multi[11:0], photons[19:0]}
+  localparam int LINE_ADDR_W = 10;  // line macro word address
+  localparam int LINE_MACRO_W = LINE_2K ? 64 : 32;  // line macro word, pixel 2k in the lower half in the 2K
   localparam int QUEUE_DEPTH = 8;   // strobe queue per detector
 
   // LATENCIES
   localparam int CLASS_LATENCY_MAX = 10;  // strobe to classified result, cycles, upper bound
   localparam int READ_LATENCY      = 3;   // line-memory read request to read_word, two-cycle macro read
+  localparam int READOUT_LATENCY   = READ_LATENCY + (LINE_2K ? 1 : 0);  // to the readout's capture, a hop for detector 3 in the 2K
 
   // REGISTER ADDRESSES
   localparam logic [6:0] REG_ID             = 7'h00;
@@ -58,7 +71,7 @@ package stanwood_pkg;
   localparam logic [6:0] REG_MBIST_FAIL_INFO = 7'h54;
   localparam logic [6:0] REG_MBIST_REASON    = 7'h55;
 
-  localparam logic [15:0] CHIP_ID = 16'h5350;
+  localparam logic [15:0] CHIP_ID = LINE_2K ? 16'h534B : 16'h5350;
   localparam logic [7:0]  MBIST_KEY = 8'h4D;  // MBIST_CONTROL acts only with this upper byte
 
   // STATUS BITS
