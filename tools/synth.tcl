@@ -2,10 +2,11 @@ set out_dir [lindex $argv 0]
 set threads [lindex $argv 1]
 set sdc_file [lindex $argv 2]
 set build [lindex $argv 3]
-set sources [lrange $argv 4 end]
+set macros [lindex $argv 4]
+set defines [lindex $argv 5]
+set sources [lrange $argv 6 end]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
 
 set_thread_count $threads
 
@@ -52,6 +53,9 @@ if {$build eq "units"} {
     spi_slave regfile adc_capture crossing_detector dpll pulse_timer line_timer
     matched_filter classifier pixel_accumulator readout mbist
   }
+}
+foreach define $defines {
+  read_rtl -define $define
 }
 read_rtl -top stanwood {*}$sources
 read_sdc $sdc_file

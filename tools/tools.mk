@@ -4,11 +4,17 @@ PNR   ?= laypnr -no_init -no_splash
 SIM   ?= poppy
 EQUIV ?= eqcheck
 
+# The design JSON names the chip's macros, coefficient memory first, and the defines that choose
+# the chip.
+DESIGN_MACROS  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+DESIGN_DEFINES := $(shell $(PYTHON) -c 'import json; defines = json.load(open("$(DESIGN_JSON)")).get("defines", {}); \
+                    print(" ".join(f"{name}={value}" for name, value in defines.items()))')
+
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IO_LIB      := $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-MACRO_LIBS  := $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist,\
-                 $(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+MACRO_LIBS  := $(foreach macro,$(DESIGN_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SIM_DEFINES := $(addprefix +define+,$(DESIGN_DEFINES))
 
 .PHONY: check-tools
 check-tools:
@@ -27,7 +33,8 @@ SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(DESIGN_FIL
 # changes nothing leaves the layout alone.
 $(SYNTH_DIR)/synth.done: $(SYNTH_INPUTS)
 	@rm -rf $(SYNTH_DIR)/work && mkdir -p $(SYNTH_DIR)/work
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR)/work $(THREADS) constraints/func.sdc flat $(DESIGN_FILES) \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR)/work $(THREADS) constraints/func.sdc flat '$(DESIGN_MACROS)' '$(DESIGN_DEFINES)' \
+	  $(DESIGN_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	cmp -s $(SYNTH_DIR)/work/stanwood.v $(SYNTH_DIR)/stanwood.v || cp $(SYNTH_DIR)/work/stanwood.v $(SYNTH_DIR)/stanwood.v
 	rm -rf $(SYNTH_DIR)/stages && mv $(SYNTH_DIR)/work/stages $(SYNTH_DIR)/stages
@@ -40,7 +47,8 @@ $(SYNTH_DIR)/stanwood.v: $(SYNTH_DIR)/synth.done
 # The units keep their borders in a second build, which only counts their cells.
 $(SYNTH_DIR)/units/cells.rpt: $(SYNTH_INPUTS)
 	@mkdir -p $(SYNTH_DIR)/units
-	$(SYNTH) tools/synth.tcl $(SYNTH_DIR)/units $(THREADS) constraints/func.sdc units $(DESIGN_FILES) \
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR)/units $(THREADS) constraints/func.sdc units '$(DESIGN_MACROS)' '$(DESIGN_DEFINES)' \
+	  $(DESIGN_FILES) \
 	  > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/units/synth.log; exit 1; }
 
 $(SYNTH_DIR)/units.txt: $(SYNTH_DIR)/synth.done $(SYNTH_DIR)/units/cells.rpt tools/unit_report.py
@@ -52,7 +60,7 @@ $(SYNTH_DIR)/units.txt: $(SYNTH_DIR)/synth.done $(SYNTH_DIR)/units/cells.rpt too
 $(LINT_DIR)/lint.done: $(DESIGN_FILES) $(DESIGN_JSON) tools/lint_cells.sv
 	@mkdir -p $(LINT_DIR)
 	$(SYNTH) lint --rules chip --portable --top stanwood --empty-blackboxes --ours tools/lint_cells.sv \
-	  $(DESIGN_FILES) > $(LINT_DIR)/lint.log 2>&1 || { cat $(LINT_DIR)/lint.log; exit 1; }
+	  $(addprefix -D ,$(DESIGN_DEFINES)) $(DESIGN_FILES) > $(LINT_DIR)/lint.log 2>&1 || { cat $(LINT_DIR)/lint.log; exit 1; }
 	touch $@
 
 # PLACED NETLIST
@@ -66,7 +74,8 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.odb tools/write_netlist.tcl
 $(EQUIV_DIR)/stanwood_ref.v: $(DESIGN_FILES) $(DESIGN_JSON)
 	@mkdir -p $(EQUIV_DIR)
 	$(SYNTH) ref --top stanwood --lib $(STDCELL_LIB) --lib $(IO_LIB) $(addprefix --lib ,$(MACRO_LIBS)) \
-	  --findings $(EQUIV_DIR)/stanwood_ref.findings -o $@ $(DESIGN_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  $(addprefix -D ,$(DESIGN_DEFINES)) --findings $(EQUIV_DIR)/stanwood_ref.findings -o $@ $(DESIGN_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 
 # eqcheck refuses inputs in its working folder, so each job runs in its own folder with the
@@ -100,13 +109,12 @@ $(eval $(call equiv_job,final,$(FINAL_DIR)/$(FINAL_STAGE)_logic.v,scan_en: 0$(co
 KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
               $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v
+              $(foreach macro,$(DESIGN_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: check-xprop
 check-xprop: $(DESIGN_FILES) checks/xprop_tb.sv
 	@mkdir -p $(BUILD)/checks
-	$(SIM) sim +define+FUNCTIONAL -nospecify --top xprop_tb $(DESIGN_FILES) checks/xprop_tb.sv $(KIT_MODELS) \
+	$(SIM) sim +define+FUNCTIONAL $(SIM_DEFINES) -nospecify --top xprop_tb $(DESIGN_FILES) checks/xprop_tb.sv $(KIT_MODELS) \
 	  > $(BUILD)/checks/xprop.log 2>&1 || { tail -20 $(BUILD)/checks/xprop.log; exit 1; }
 	@grep -q "XPROP PASS" $(BUILD)/checks/xprop.log || { tail -20 $(BUILD)/checks/xprop.log; exit 1; }
 	@echo "four-state check passed"
@@ -133,7 +141,7 @@ check-power-up: $(DESIGN_FILES) tb/stanwood_tb.sv tools/power_up.sh
 	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR)
 	@test -n "$(BENCH_RUNS)" || { echo "no bench runs in $(DESIGN_JSON)"; exit 1; }
 	@printf '%s\n' $(POWER_UP_JOBS) | tr ':' ' ' | xargs -P $(THREADS) -L 1 sh -c \
-	  'tools/power_up.sh $(POWER_UP_DIR) "$$0" "$$1" "$$2" $(CORE_PERIOD_NS) $(DESIGN_FILES) tb/stanwood_tb.sv $(KIT_MODELS)' \
+	  'tools/power_up.sh $(POWER_UP_DIR) "$$0" "$$1" "$$2" $(CORE_PERIOD_NS) $(SIM_DEFINES) $(DESIGN_FILES) tb/stanwood_tb.sv $(KIT_MODELS)' \
 	  > $(POWER_UP_DIR)/results.txt || true
 	@sort $(POWER_UP_DIR)/results.txt
 	@jobs=$$(printf '%s\n' $(POWER_UP_JOBS) | wc -l); lines=$$(wc -l < $(POWER_UP_DIR)/results.txt); \

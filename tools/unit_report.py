@@ -35,7 +35,8 @@ def main():
     flat = read_usage(sys.argv[1])["stanwood"]
     units = {}
     for name, entry in read_usage(sys.argv[2]).items():
-        base = name.split("$")[0]
+        # Copies with their own parameters are named module__hash.
+        base = re.sub(r"__[0-9a-f]+$", "", name.split("$")[0])
         unit = units.setdefault(base, {"copies": 0, "cells": 0, "area": 0.0, "flops": 0})
         unit["copies"] += 1
         for key in ("cells", "area", "flops"):
