@@ -13,6 +13,7 @@ import stanwood_model as model  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 PACKAGE = ROOT / "rtl" / "stanwood_pkg.sv"
 CASES = ROOT / "tests" / "cases"
+CASES_2K = ROOT / "tests" / "cases2k"
 
 QUIET_START = 64
 SYNC_WIDTH = 4
@@ -261,18 +262,18 @@ def stream_end(last_group_end, pixels):
 
 # CASES
 
-def case_workload(taps):
+def case_workload(taps, seed=101, pixels=64):
     laser = Laser(period=3.125, period_ps=31250)
-    bench = Bench("workload", 101, laser, taps=taps)
+    bench = Bench("workload", seed, laser, taps=taps)
     bench.common_setup(period_init=3.125)
     bench.baselines([16, 16, 16, 16])
-    pixels, dwell, turnaround, repeats = 64, 16, 20, 4
+    dwell, turnaround, repeats = 16, 20, 4
     bench.geometry(pixels, dwell, turnaround, repeats)
 
     # two groups of four lines, 36 cycles apart
     bench.frame_sync(300)
     for index in range(8):
-        bench.line_sync(320 + 1080 * index)
+        bench.line_sync(320 + (turnaround + pixels * dwell + 36) * index)
     windows = planned_lines(bench, pixels, dwell, turnaround)
     last_end = windows[-1][1]
 
@@ -560,6 +561,142 @@ BUILDERS = {
 }
 
 
+# CASES OF STANWOOD-PCD 2K
+
+def case_workload_2k(taps):
+    # an odd line, so the last word of each bank holds one pixel
+    return case_workload(taps, seed=111, pixels=97)
+
+
+def case_full_line(taps):
+    laser = Laser(period=3.125, period_ps=31250)
+    detectors = [replace(DETECTORS[0], delay=56), replace(DETECTORS[1], delay=280), replace(DETECTORS[2], delay=610)]
+    bench = Bench("full_line", 808, laser, detectors, taps=taps)
+    bench.common_setup(period_init=3.125)
+    bench.baselines([16, 16, 16, 16])
+    pixels, dwell, turnaround, repeats = 2048, 16, 20, 1
+    bench.geometry(pixels, dwell, turnaround, repeats)
+    line_length = turnaround + pixels * dwell
+
+    # Frame A has PIXELS = 2048 as written. PIXELS = 0x0FFF lands by 3450,
+    # inside line A, so frame B runs over the limit. The 24,588-byte record
+    # of A is sent by 57,800, well before B ends at 66,008.
+    bench.frame_sync(300)
+    bench.line_sync(320)
+    bench.write(3000, model.REG_PIXELS, 0x0FFF)
+    bench.frame_sync(33200)
+    bench.line_sync(33220)
+
+    # Frame C has PIXELS = 0. Its line_sync at pixel 1100 acts inside the
+    # line only if 0 stands for 2048, so it is early, and the restarted line
+    # is still running when the stream ends.
+    bench.write(40000, model.REG_PIXELS, 0)
+    bench.frame_sync(66100)
+    bench.line_sync(66120)
+    bench.line_sync(66120 + turnaround + 1100 * dwell + 5)
+    last_end = 33220 + line_length
+    length = stream_end(last_end, pixels)
+    windows = planned_lines(bench, pixels, dwell, turnaround)
+
+    def photons(time):
+        if inside(bench.event_cycle(time), windows):
+            return [weighted(bench.rng, [0, 0.45, 0.3, 0.15, 0.1]) for _ in range(3)]
+        return [weighted(bench.rng, [0.4, 0.3, 0.2, 0.05, 0.05]) for _ in range(3)]
+
+    seed_and_train(bench, 101.13, 16, length - 500, True, photons)
+    return bench, length
+
+
+def case_halves(taps):
+    laser = Laser(period=3.125, period_ps=31250)
+    detectors = [replace(DETECTORS[0], delay=20), replace(DETECTORS[1], delay=330), replace(DETECTORS[2], delay=700)]
+    bench = Bench("halves", 909, laser, detectors, taps=taps)
+    bench.common_setup(period_init=3.125)
+    bench.baselines([16, 16, 16, 16])
+    pixels, dwell, turnaround, repeats = 37, 16, 10, 4
+    bench.geometry(pixels, dwell, turnaround, repeats)
+    line_length = turnaround + pixels * dwell
+
+    # frame A: four repeats of 37 pixels back to back, each line_sync one
+    # cycle after the last pixel of the line before
+    bench.frame_sync(300)
+    starts = [320]
+    for _ in range(3):
+        starts.append(starts[-1] + line_length + 1)
+    for cycle in starts:
+        bench.line_sync(cycle)
+
+    # frame B: one pixel, the lower half alone, three repeats
+    bench.write(1000, model.REG_PIXELS, 1)
+    bench.write(1100, model.REG_REPEATS, 3)
+    bench.frame_sync(3400)
+    for cycle in (3420, 3500, 3580):
+        bench.line_sync(cycle)
+
+    # Frame C: two pixels of one word, sixteen repeats. The writes land
+    # between 3500 and 4750, after frame B has taken its geometry.
+    bench.write(3400, model.REG_PIXELS, 2)
+    bench.write(3450, model.REG_REPEATS, 16)
+    bench.write(3500, model.REG_DWELL, 40)
+    bench.frame_sync(5000)
+    for index in range(16):
+        bench.line_sync(5020 + 150 * index)
+    windows = planned_lines(bench, pixels, dwell, turnaround)[:4]
+    windows += [(cycle + 1 + turnaround, cycle + turnaround + dwell) for cycle in (3420, 3500, 3580)]
+    windows += [(cycle + 1 + turnaround, cycle + turnaround + 80) for cycle in range(5020, 5020 + 150 * 16, 150)]
+    last_end = windows[-1][1]
+
+    # Every pulse near a pixel carries photons, so every half of every word is counted.
+    def photons(time):
+        if inside(bench.event_cycle(time), windows):
+            return [weighted(bench.rng, [0, 0.5, 0.3, 0.1, 0.1]) for _ in range(3)]
+        return [weighted(bench.rng, [0.5, 0.3, 0.1, 0.05, 0.05]) for _ in range(3)]
+
+    seed_and_train(bench, 98.44, 16, last_end + 150, True, photons)
+    return bench, stream_end(last_end, 2)
+
+
+def case_early_sync_2k(taps):
+    laser = Laser(period=3.125, period_ps=31250)
+    detectors = [replace(DETECTORS[0], delay=72), replace(DETECTORS[1], delay=200), replace(DETECTORS[2], delay=450)]
+    bench = Bench("early_sync", 313, laser, detectors, taps=taps)
+    bench.common_setup(period_init=3.125)
+    bench.baselines([16, 16, 16, 16])
+    pixels, dwell, turnaround, repeats = 151, 16, 8, 2
+    bench.geometry(pixels, dwell, turnaround, repeats)
+    short_pixels = 8
+
+    # frame A: the line_sync at 3600 cuts repeat 1 of the first group 800 cycles in
+    bench.frame_sync(300)
+    for cycle in (320, 2800, 3600, 6100):
+        bench.line_sync(cycle)
+
+    # Frame B has 8 pixels. Its first group ends at 8756, while the
+    # 1824-byte record of frame A (group end 8524) cannot be done before
+    # 10348, so it overruns. The second ends at 11136, after the latest
+    # plausible readout end of 10448.
+    bench.write(4000, model.REG_PIXELS, short_pixels)
+    bench.write(4100, model.REG_REPEATS, 1)
+    bench.frame_sync(8600)
+    bench.line_sync(8620)
+    bench.line_sync(11000)
+    last_end = 11000 + turnaround + short_pixels * dwell
+
+    def photons(time):
+        return [weighted(bench.rng, [0.3, 0.35, 0.2, 0.1, 0.05]) for _ in range(3)]
+
+    seed_and_train(bench, 99.02, 16, last_end + 150, True, photons)
+    return bench, stream_end(last_end, short_pixels)
+
+
+BUILDERS_2K = {
+    "workload": case_workload_2k,
+    "full_line": case_full_line,
+    "halves": case_halves,
+    "early_sync": case_early_sync_2k,
+}
+
+
 # CHECKS
 
 class CaseError(Exception):
@@ -727,14 +864,50 @@ def check_baseline_track(bench, result, report, taps, coefficients, stream):
                   class_margin=class_margin(result))
 
 
+def check_full_line(bench, result, report):
+    states = [group.state for group in result.groups]
+    require(states == ["sent", "sent", "dropped-early", "open"], f"groups {states}")
+    require([len(record) for record in result.records] == [24588, 24588],
+            f"record lengths {[len(record) for record in result.records]}")
+    require(all(record[4:6] == [0x08, 0x00] for record in result.records), "header pixel count is not 2048")
+    require(result.status & (1 << model.STATUS_LINE_EARLY), "the line_sync at pixel 1100 of frame C is not early")
+
+    # every pixel counts on every detector, so a lost half or a wrong address changes a word
+    empty = sum(1 for record in result.records for k in range(12, len(record), 4) if not any(record[k:k + 4]))
+    require(empty == 0, f"{empty} empty pixel words")
+    report.update(groups=states, class_margin=class_margin(result))
+
+
+def check_halves(bench, result, report):
+    shapes = [(group.state, group.geometry[0], len(group.lines)) for group in result.groups]
+    require(shapes == [("sent", 37, 4), ("sent", 1, 3), ("sent", 2, 16)], f"groups {shapes}")
+    empty = sum(1 for record in result.records for k in range(12, len(record), 4) if not any(record[k:k + 4]))
+    require(empty == 0, f"{empty} empty pixel words")
+    margin = class_margin(result)
+    require(margin >= 8, f"class margin {margin}")
+    report.update(groups=shapes, class_margin=margin)
+
+
+CHECKS = {
+    "standard": {name: globals()["check_" + name] for name in BUILDERS if name != "baseline_track"},
+    "2k": {"workload": check_workload, "full_line": check_full_line, "halves": check_halves,
+           "early_sync": check_early_sync},
+}
+SUITES = {
+    "standard": (model.STANDARD, BUILDERS, CASES),
+    "2k": (model.CHIP_2K, BUILDERS_2K, CASES_2K),
+}
+
+
 # OUTPUT
 
 def hex_lines(values, digits):
     return "".join(f"{value:0{digits}x}\n" for value in values)
 
 
-def build(name, taps):
-    bench, length = BUILDERS[name](taps)
+def build(name, taps, chip=model.STANDARD):
+    _, builders, _ = SUITES[chip.name]
+    bench, length = builders[name](taps)
     require([cycle for cycle, _, _ in bench.writes] == sorted(cycle for cycle, _, _ in bench.writes),
             f"{name}: writes out of order")
     stream = bench.render(length)
@@ -742,7 +915,7 @@ def build(name, taps):
     setup = bench.setup + [(model.REG_CONTROL, 1)]
     results = []
     for latencies in VARIANTS:
-        result = model.Model(taps, coefficients, setup, stream, bench.writes, latencies).run()
+        result = model.Model(taps, coefficients, setup, stream, bench.writes, latencies, chip).run()
         result.latencies = latencies
         results.append(result)
     nominal = results[0]
@@ -756,10 +929,10 @@ def build(name, taps):
     try:
         for result in results:
             check_common(bench, stream, result)
-        if name == "baseline_track":
+        if name == "baseline_track" and chip is model.STANDARD:
             check_baseline_track(bench, nominal, report, taps, coefficients, stream)
         else:
-            globals()["check_" + name](bench, nominal, report)
+            CHECKS[chip.name][name](bench, nominal, report)
     except CaseError as error:
         raise CaseError(f"{name}: {error}") from None
 
@@ -779,47 +952,70 @@ def build(name, taps):
     return files, report
 
 
-def generate(target, names, taps, verbose=True):
+def generate(target, names, taps, chip=model.STANDARD, verbose=True):
     total = 0
     for name in names:
-        files, report = build(name, taps)
+        files, report = build(name, taps, chip)
         folder = target / name
         folder.mkdir(parents=True, exist_ok=True)
         for filename, text in files.items():
             (folder / filename).write_text(text)
         total += report["cycles"]
         if verbose:
-            print(f"{name}:")
+            print(f"{chip.name} {name}:")
             for key, value in report.items():
                 print(f"  {key}: {value}")
     if verbose:
         print(f"total stream cycles: {total}")
 
 
+def compare(target, scratch, names):
+    differences = []
+    for name in names:
+        for path in sorted((scratch / name).iterdir()):
+            committed = target / name / path.name
+            if not committed.exists() or committed.read_bytes() != path.read_bytes():
+                differences.append(str(committed))
+        if (target / name).exists():
+            extra = {path.name for path in (target / name).iterdir()} - {path.name for path in (scratch / name).iterdir()}
+            differences += [str(target / name / filename) for filename in sorted(extra)]
+    return differences
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the testbench cases of tests/cases.")
+    parser = argparse.ArgumentParser(description="Write the testbench cases of tests/cases and tests/cases2k.")
     parser.add_argument("--check", action="store_true", help="regenerate into a scratch folder and compare")
-    parser.add_argument("--out", type=Path, default=CASES)
-    parser.add_argument("cases", nargs="*", default=list(BUILDERS))
+    parser.add_argument("--chip", choices=sorted(SUITES), action="append",
+                        help="standard (tests/cases) or 2k (tests/cases2k); both when not given")
+    parser.add_argument("--out", type=Path, help="folder for the cases of a single chip")
+    parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
     taps = model.read_taps(PACKAGE)
+    chips = arguments.chip or ["standard", "2k"]
+    if arguments.out and len(chips) != 1:
+        parser.error("--out needs a single --chip")
+
+    # the names given, within each chip that has them
+    plan = []
+    for chip_name in chips:
+        chip, builders, folder = SUITES[chip_name]
+        names = [name for name in arguments.cases if name in builders] if arguments.cases else list(builders)
+        plan.append((chip, names, arguments.out or folder))
+    unknown = [name for name in arguments.cases if not any(name in names for _, names, _ in plan)]
+    if unknown:
+        parser.error(f"no case {', '.join(unknown)} for {', '.join(chips)}")
 
     if not arguments.check:
-        generate(arguments.out, arguments.cases, taps)
+        for chip, names, folder in plan:
+            generate(folder, names, taps, chip)
         return 0
 
-    with tempfile.TemporaryDirectory() as scratch:
-        scratch = Path(scratch)
-        generate(scratch, arguments.cases, taps, verbose=False)
-        differences = []
-        for name in arguments.cases:
-            for path in sorted((scratch / name).iterdir()):
-                committed = arguments.out / name / path.name
-                if not committed.exists() or committed.read_bytes() != path.read_bytes():
-                    differences.append(str(committed))
-            if (arguments.out / name).exists():
-                extra = {path.name for path in (arguments.out / name).iterdir()} - {path.name for path in (scratch / name).iterdir()}
-                differences += [str(arguments.out / name / filename) for filename in sorted(extra)]
+    differences = []
+    for chip, names, folder in plan:
+        with tempfile.TemporaryDirectory() as scratch:
+            scratch = Path(scratch)
+            generate(scratch, names, taps, chip, verbose=False)
+            differences += compare(folder, scratch, names)
     if differences:
         print("cases differ from the generator:")
         for path in differences:

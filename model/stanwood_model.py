@@ -5,6 +5,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 # REGISTER ADDRESSES
+REG_ID = 0x00
 REG_CONTROL = 0x01
 REG_STATUS = 0x02
 REG_BASELINE0 = 0x04
@@ -25,6 +26,7 @@ REG_REPEATS = 0x3B
 REG_DT_KNEE1 = 0x40
 REG_DT_SLOPE0 = 0x43
 REG_DT_OFFSET1 = 0x47
+REG_PIXELS_SHADOW = 0x3C
 
 STATUS_LOCK = 0
 STATUS_OVERRUN = 1
@@ -64,6 +66,20 @@ for _index in range(3):
     REGISTER_FIELDS[REG_DT_OFFSET1 + _index] = (0xFFFF, 0x0000)
 for _index in range(4):
     REGISTER_FIELDS[REG_DT_SLOPE0 + _index] = (0x00FF, 0x0000)
+
+
+@dataclass(frozen=True)
+class Chip:
+    name: str
+    identity: int
+    line_pixels: int      # PIXELS of 0 or above this act as this, and its reset value
+    pixels_mask: int
+    pixels_per_word: int  # pixels in one line memory word, 32 bits each
+
+
+STANDARD = Chip("standard", 0x5350, 1024, 0x07FF, 1)
+CHIP_2K = Chip("2k", 0x534B, 2048, 0x0FFF, 2)
+CHIPS = {chip.name: chip for chip in (STANDARD, CHIP_2K)}
 
 
 def read_taps(package_path):
@@ -147,8 +163,8 @@ def line_word(word, corrected, multi, first):
     return (multi_field << 20) | photons
 
 
-def limit_geometry(pixels, dwell, turnaround, repeats):
-    pixels = 1024 if pixels == 0 or pixels > 1024 else pixels
+def limit_geometry(pixels, dwell, turnaround, repeats, line_pixels=1024):
+    pixels = line_pixels if pixels == 0 or pixels > line_pixels else pixels
     dwell = max(dwell, 16)
     repeats = min(max(repeats, 1), 16)
     return pixels, dwell, turnaround, repeats
@@ -171,6 +187,26 @@ def word_bytes(word):
     return [(word >> 24) & 0xFF, (word >> 16) & 0xFF, (word >> 8) & 0xFF, word & 0xFF]
 
 
+# LINE MEMORY WORDS
+def memory_address(pixel, chip):
+    return pixel // chip.pixels_per_word
+
+
+def pixel_mask(pixel, chip):
+    return 0xFFFFFFFF << (32 * (pixel % chip.pixels_per_word))
+
+
+def write_pixel(memory_word, pixel, pixel_word, chip):
+    """A pixel's write: the bit mask lets its own half through and keeps the other."""
+    mask = pixel_mask(pixel, chip)
+    shifted = (pixel_word & 0xFFFFFFFF) << (32 * (pixel % chip.pixels_per_word))
+    return (memory_word & ~mask) | (shifted & mask)
+
+
+def read_pixel(memory_word, pixel, chip):
+    return (memory_word >> (32 * (pixel % chip.pixels_per_word))) & 0xFFFFFFFF
+
+
 # Internal latencies that the interface leaves free. The defaults are the
 # nominal choice; the case generator reruns with others to prove that the
 # expected output does not depend on them.
@@ -191,8 +227,11 @@ UPDATE_CYCLE = 9
 
 
 class Registers:
-    def __init__(self):
-        self.values = {address: reset for address, (_, reset) in REGISTER_FIELDS.items()}
+    def __init__(self, chip=STANDARD):
+        self.chip = chip
+        self.fields = dict(REGISTER_FIELDS)
+        self.fields[REG_PIXELS] = (chip.pixels_mask, chip.line_pixels)
+        self.values = {address: reset for address, (_, reset) in self.fields.items()}
         self.log = {address: [(-1, value)] for address, value in self.values.items()}
         self.sticky = 0
 
@@ -200,11 +239,20 @@ class Registers:
         if address == REG_STATUS:
             self.sticky &= ~(data & 0x000E)
             return
-        if address not in REGISTER_FIELDS:
+        if address not in self.fields:
             return
-        mask = REGISTER_FIELDS[address][0]
+        mask = self.fields[address][0]
         self.values[address] = data & mask
         self.log[address].append((cycle, data & mask))
+
+    def read(self, address):
+        if address == REG_ID:
+            return self.chip.identity
+        return self.values.get(address, 0)
+
+    def geometry(self):
+        values = (self.values[address] for address in (REG_PIXELS, REG_DWELL, REG_TURNAROUND, REG_REPEATS))
+        return limit_geometry(*values, self.chip.line_pixels)
 
     def at(self, address, cycle):
         changes = self.log[address]
@@ -241,13 +289,14 @@ class Group:
 
 
 class Model:
-    def __init__(self, taps, coefficients, setup, stream, writes=(), latencies=None):
+    def __init__(self, taps, coefficients, setup, stream, writes=(), latencies=None, chip=STANDARD):
         self.taps = taps
         self.coefficients = coefficients
         self.setup = list(setup)
         self.stream = list(stream)
         self.writes = list(writes)
         self.latencies = latencies or Latencies()
+        self.chip = chip
 
     def coefficient_bytes(self, detector, phase):
         word = self.coefficients[64 * detector + phase]
@@ -257,7 +306,7 @@ class Model:
         latencies = self.latencies
         if not 2 <= latencies.acquire <= 9:
             raise ValueError("the seed must follow the crossing by 2 to 9 cycles")
-        registers = Registers()
+        registers = Registers(self.chip)
         for address, data in self.setup:
             registers.write(-1, address, data)
         if registers[REG_CONTROL] != 1:
@@ -317,7 +366,7 @@ class Model:
         self.strobes = []
 
         # line timing
-        geometry = limit_geometry(*(registers[address] for address in (REG_PIXELS, REG_DWELL, REG_TURNAROUND, REG_REPEATS)))
+        geometry = registers.geometry()
         frame_started = False
         line_number = 0
         repeat = 0
@@ -387,7 +436,7 @@ class Model:
 
             # synchronized frame and line starts
             if cycle in frame_acts and running:
-                geometry = limit_geometry(*(registers[address] for address in (REG_PIXELS, REG_DWELL, REG_TURNAROUND, REG_REPEATS)))
+                geometry = registers.geometry()
                 line_number = 0
                 if group is not None:
                     self._drop(group, "frame")
@@ -514,6 +563,7 @@ class Model:
 
         last = len(self.stream) - 1
         self.registers = registers
+        self.geometry = geometry
         self.final_lock = lock
         self.busy_until = busy_until
         readout_busy = int(busy_until is not None and last < busy_until)
@@ -558,18 +608,27 @@ class Model:
 
     def _record(self, registers, group):
         pixels, dwell, _, _ = group.geometry
+        chip = self.chip
         period_word, prediction, first_cycle = group.header
         data = header_bytes(group.lock, group.number, pixels, period_word, prediction, first_cycle)
+
+        # Each repeat reads a pixel's half, adds and writes that half alone, pixel after pixel.
+        banks = [[0] * -(-pixels // chip.pixels_per_word) for _ in range(DETECTORS)]
+        for repeat, line in enumerate(group.lines):
+            for pixel in range(pixels):
+                close = line.first + (pixel + 1) * dwell - 1 + self.latencies.close
+                knees = [registers.at(REG_DT_KNEE1 + k, close) for k in range(3)]
+                slopes = [registers.at(REG_DT_SLOPE0 + k, close) for k in range(4)]
+                offsets = [registers.at(REG_DT_OFFSET1 + k, close) for k in range(3)]
+                address = memory_address(pixel, chip)
+                for detector in range(DETECTORS):
+                    photons, multi = line.counts[detector][pixel]
+                    corrected = deadtime(min(photons, 65535), knees, slopes, offsets)
+                    bank = banks[detector]
+                    word = line_word(read_pixel(bank[address], pixel, chip), corrected, min(multi, 65535), repeat == 0)
+                    bank[address] = write_pixel(bank[address], pixel, word, chip)
+
         for pixel in range(pixels):
             for detector in range(DETECTORS):
-                word = 0
-                for repeat, line in enumerate(group.lines):
-                    photons, multi = line.counts[detector][pixel]
-                    close = line.first + (pixel + 1) * dwell - 1 + self.latencies.close
-                    knees = [registers.at(REG_DT_KNEE1 + k, close) for k in range(3)]
-                    slopes = [registers.at(REG_DT_SLOPE0 + k, close) for k in range(4)]
-                    offsets = [registers.at(REG_DT_OFFSET1 + k, close) for k in range(3)]
-                    corrected = deadtime(min(photons, 65535), knees, slopes, offsets)
-                    word = line_word(word, corrected, min(multi, 65535), repeat == 0)
-                data += word_bytes(word)
+                data += word_bytes(read_pixel(banks[detector][memory_address(pixel, chip)], pixel, chip))
         return data
