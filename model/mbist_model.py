@@ -16,16 +16,30 @@ class Shape:
     bits: int
     latency: int
     macros: tuple
+    masked: bool = False    # runs the masked-write check between the backgrounds
 
 
 LINE = Shape("line", 1024, 32, 3, (0, 1, 2, 3, 4, 5))
 COEF = Shape("coef", 64, 64, 2, (6, 7, 8))
+LINE_2K = Shape("line", 1024, 64, 3, (0, 1, 2, 3, 4, 5), masked=True)
 SHAPES = (LINE, COEF)
 MACROS = 9
 
 
-def shape_of(macro):
-    return LINE if macro in LINE.macros else COEF
+@dataclass(frozen=True)
+class Chip:
+    name: str
+    shapes: tuple
+    fail_detail: bool       # MBIST_FAIL_INFO 11:8 gives the step and the failing halves
+
+
+STANDARD = Chip("standard", SHAPES, False)
+CHIP_2K = Chip("2k", (LINE_2K, COEF), True)
+CHIPS = {chip.name: chip for chip in (STANDARD, CHIP_2K)}
+
+
+def shape_of(macro, chip=STANDARD):
+    return next((shape for shape in chip.shapes if macro in shape.macros), chip.shapes[-1])
 
 
 # SEQUENCE
@@ -40,6 +54,15 @@ ELEMENTS = (
 )
 ELEMENT_OFFSET = (0, 1, 3, 5, 7, 9)   # in units of N
 
+# MASKED-WRITE CHECK
+# Element 6, between the backgrounds: per word four steps of (half written, data), each followed by a
+# read of the whole word. Upper after lower and upper cleared before lower, so that each half is
+# written once while the other holds the opposite value.
+MASKED_ELEMENT = 6
+MASKED_STEPS = ((0, 1), (1, 1), (1, 0), (0, 0))    # half 0 is bits 31:0, half 1 bits 63:32
+MASKED_LENGTH = 8                                  # cycles a word
+BACKGROUND_LENGTH = 11                             # cycles a word
+
 
 @dataclass(frozen=True)
 class Access:
@@ -49,6 +72,30 @@ class Access:
     data: int          # 0 for the background word, 1 for its complement
     element: int
     background: int
+    step: int = 0      # of the masked-write check
+    half: int = None   # half written by a masked write, None for a whole word
+
+
+def half_mask(shape, half):
+    if half is None:
+        return (1 << shape.bits) - 1
+    width = shape.bits // 2
+    return ((1 << width) - 1) << (width * half)
+
+
+def masked_expected(shape, step):
+    """Word that the read of a step expects, from the all-zero array."""
+    word = 0
+    for half, data in MASKED_STEPS[:step + 1]:
+        mask = half_mask(shape, half)
+        word = (word & ~mask) | (mask if data else 0)
+    return word
+
+
+def expected_word(shape, access):
+    if access.element == MASKED_ELEMENT and not access.write:
+        return masked_expected(shape, access.step)
+    return background_word(shape, access.background, access.address, access.data)
 
 
 def background_word(shape, background, address, data):
@@ -73,7 +120,10 @@ _SEQUENCES = {}
 def _march(shape):
     words = shape.words
     for background in (0, 1):
-        begin = FIRST_ACCESS + 11 * words * background
+        begin = FIRST_ACCESS + BACKGROUND_LENGTH * words * background
+        if background and shape.masked:
+            yield from _masked_check(shape, begin)
+            begin += MASKED_LENGTH * words
         for element, (operations, descending) in enumerate(ELEMENTS):
             start = begin + ELEMENT_OFFSET[element] * words
             order = range(words - 1, -1, -1) if descending else range(words)
@@ -86,6 +136,14 @@ def _march(shape):
                                  int(operation[1]), element, background)
 
 
+def _masked_check(shape, start):
+    for address in range(shape.words):
+        for step, (half, data) in enumerate(MASKED_STEPS):
+            edge = start + MASKED_LENGTH * address + 2 * step
+            yield Access(edge, True, address, data, MASKED_ELEMENT, 0, step, half)
+            yield Access(edge + 1, False, address, data, MASKED_ELEMENT, 0, step)
+
+
 def sequence_length(shape):
     """Cycles from the first access to the end of the last element's idle cycle."""
     return sequence(shape)[-1].edge + 2 - FIRST_ACCESS
@@ -95,9 +153,9 @@ def last_compare(shape):
     return max(access.edge for access in sequence(shape) if not access.write) + shape.latency
 
 
-def full_test_cycles():
+def full_test_cycles(chip=STANDARD):
     """BUSY falls one edge after the last compare of the longer shape."""
-    return max(last_compare(shape) for shape in SHAPES) + 1
+    return max(last_compare(shape) for shape in chip.shapes) + 1
 
 
 # SIGNATURE
@@ -110,6 +168,8 @@ def fold_word(word, bits):
     return folded
 
 
+# After a masked write the running value also has bit 15 inverted for the lower half or bit 26 for
+# the upper half. An inversion, not a term, because the sum of such terms cancels over the array.
 def signature(shape):
     value = 0
     for access in sequence(shape):
@@ -117,15 +177,17 @@ def signature(shape):
             if access.write else 0
         term = (access.edge ^ (access.address << 16) ^ (int(access.write) << 30) ^ data) & 0xFFFFFFFF
         value = (value * 33 + term) & 0xFFFFFFFF
+        if access.write and access.half is not None:
+            value ^= 1 << (26 if access.half else 15)
     return value
 
 
-def access_summary(shape):
+def access_summary(shape, chip=STANDARD):
     """What each macro of a shape sees at its BIST port in a full test."""
     accesses = list(sequence(shape))
     return {
         "select_first": SELECT_RISE + 1,
-        "select_last": full_test_cycles() - 1,
+        "select_last": full_test_cycles(chip) - 1,
         "first_access": accesses[0].edge,
         "last_access": accesses[-1].edge,
         "reads": sum(not access.write for access in accesses),
@@ -135,9 +197,12 @@ def access_summary(shape):
 
 
 # FAULTS
+# A mask fault holds the macro's write mask bits bit to bit2 (bit alone when bit2 is lower) at value
+# on both ports: 1 writes them on every write, 0 never writes them. Cells that are never written hold
+# 0 from the start, as the fault bench's model sets them, so the prediction has no unknown read.
 KINDS = (
     "stuck", "transition_up", "transition_down", "alias_also", "alias_instead",
-    "inversion_up", "inversion_down", "idempotent_up", "idempotent_down", "dout",
+    "inversion_up", "inversion_down", "idempotent_up", "idempotent_down", "dout", "mask",
 )
 
 
@@ -156,8 +221,12 @@ class Fault:
                 f"+fault_bit={self.bit}", f"+fault_addr2={self.address2}", f"+fault_bit2={self.bit2}",
                 f"+fault_value={self.value}"]
 
-    def check(self):
-        shape = shape_of(self.macro)
+    def mask_bits(self):
+        last = max(self.bit, self.bit2)
+        return ((1 << (last + 1)) - 1) ^ ((1 << self.bit) - 1)
+
+    def check(self, chip=STANDARD):
+        shape = shape_of(self.macro, chip)
         if self.kind not in KINDS:
             raise ValueError(f"unknown fault kind {self.kind}")
         if not 0 <= self.macro < MACROS:
@@ -193,6 +262,8 @@ class MacroMemory:
         for fault in self.faults:
             if fault.kind == "stuck":
                 self._set_bit(fault.address, fault.bit, fault.value)
+            elif fault.kind == "mask" and not fault.value:
+                self.known = [known | fault.mask_bits() for known in self.known]
 
     def _bit(self, address, bit):
         if not (self.known[address] >> bit) & 1:
@@ -207,19 +278,19 @@ class MacroMemory:
     def _invert_bit(self, address, bit):
         self.value[address] ^= (1 << bit)
 
-    def _store(self, address, data):
+    def _store(self, address, data, mask):
         old_bits = {}
         for fault in self.faults:
             if fault.address == address:
                 old_bits[fault.bit] = self._bit(address, fault.bit)
-        self.value[address] = data
-        self.known[address] = self.full
+        self.value[address] = (self.value[address] & ~mask) | (data & mask)
+        self.known[address] |= mask
 
         for fault in self.faults:
             if fault.address != address:
                 continue
             before = old_bits[fault.bit]
-            wanted = (data >> fault.bit) & 1
+            wanted = (self.value[address] >> fault.bit) & 1
             if fault.kind == "transition_up" and before == 0 and wanted == 1:
                 self._set_bit(address, fault.bit, 0)
             elif fault.kind == "transition_down" and before == 1 and wanted == 0:
@@ -241,7 +312,12 @@ class MacroMemory:
             else:
                 self._set_bit(fault.address2, fault.bit2, fault.value)
 
-    def write(self, address, data):
+    def write(self, address, data, mask=None):
+        mask = self.full if mask is None else mask
+        for fault in self.faults:
+            if fault.kind == "mask":
+                bits = fault.mask_bits()
+                mask = (mask | bits) if fault.value else (mask & ~bits)
         targets = [address]
         for fault in self.faults:
             if fault.kind == "alias_also" and address == fault.address:
@@ -249,7 +325,7 @@ class MacroMemory:
             elif fault.kind == "alias_instead" and address == fault.address:
                 targets = [fault.address2]
         for target in targets:
-            self._store(target, data)
+            self._store(target, data, mask)
 
     def read(self, address):
         """The word on A_DOUT after a read, and the mask of its known bits."""
@@ -279,6 +355,8 @@ class Fail:
     address: int
     element: int
     background: int
+    step: int = 0
+    halves: int = 0    # bit 0 lower half, bit 1 upper half differs, where the chip records it
 
 
 @dataclass
@@ -302,34 +380,48 @@ class Injection:
     element: int
     background: int
 
-    def names_read(self):
-        if self.macro >= MACROS or not 1 <= self.element <= 5:
+    def names_read(self, chip=STANDARD):
+        if self.macro >= MACROS:
             return False
-        return self.address < shape_of(self.macro).words
+        shape = shape_of(self.macro, chip)
+        if self.element == MASKED_ELEMENT:
+            if not shape.masked or self.background:
+                return False
+        elif not 1 <= self.element <= 5:
+            return False
+        return self.address < shape.words
+
+    def names(self, access):
+        """The injected read is the named one, and in the masked-write check that of step 0."""
+        return (self.address == access.address and self.element == access.element
+                and self.background == access.background and access.step == 0)
 
 
-def macro_fails(macro, faults, injection=None):
+def macro_fails(macro, faults, injection=None, chip=STANDARD):
     """Every compare of one macro that fails, in edge order."""
-    shape = shape_of(macro)
+    shape = shape_of(macro, chip)
     memory = MacroMemory(shape, [fault for fault in faults if fault.macro == macro])
     fails = []
     for access in sequence(shape):
-        expected = background_word(shape, access.background, access.address, access.data)
+        expected = expected_word(shape, access)
         if access.write:
-            memory.write(access.address, expected)
+            memory.write(access.address, expected, half_mask(shape, access.half))
             continue
         value, known = memory.read(access.address)
-        injected = (injection is not None and injection.names_read() and injection.macro == macro
-                    and injection.address == access.address and injection.element == access.element
-                    and injection.background == access.background)
+        injected = (injection is not None and injection.names_read(chip) and injection.macro == macro
+                    and injection.names(access))
         if injected:
             expected ^= memory.full
         if known != memory.full:
             raise UnknownRead(f"macro {macro} reads unknown bits {memory.full & ~known:#x} at address "
                               f"{access.address}, element {access.element}, background {access.background}")
         if value != expected:
+            difference = value ^ expected
+            halves = 0
+            if chip.fail_detail:
+                halves = int(bool(difference & half_mask(shape, 0))) | int(bool(difference & half_mask(shape, 1))) << 1
             fails.append(Fail(access.edge + shape.latency, macro, access.address, access.element,
-                              access.background))
+                              access.background, access.step, halves))
     return fails
 
 
@@ -337,27 +429,27 @@ def macro_fails(macro, faults, injection=None):
 _FAULT_FREE = {}
 
 
-def _fault_free_fails(shape):
-    if shape not in _FAULT_FREE:
-        _FAULT_FREE[shape] = macro_fails(shape.macros[0], ())
-    return _FAULT_FREE[shape]
+def _fault_free_fails(shape, chip):
+    if (shape, chip) not in _FAULT_FREE:
+        _FAULT_FREE[shape, chip] = macro_fails(shape.macros[0], (), None, chip)
+    return _FAULT_FREE[shape, chip]
 
 
-def predict(faults=(), injection=None):
+def predict(faults=(), injection=None, chip=STANDARD):
     for fault in faults:
-        fault.check()
+        fault.check(chip)
     fails = []
     for macro in range(MACROS):
         own = [fault for fault in faults if fault.macro == macro]
         if own or (injection is not None and injection.macro == macro):
-            fails.extend(macro_fails(macro, own, injection))
+            fails.extend(macro_fails(macro, own, injection, chip))
         else:
-            fails.extend(replace(fail, macro=macro) for fail in _fault_free_fails(shape_of(macro)))
+            fails.extend(replace(fail, macro=macro) for fail in _fault_free_fails(shape_of(macro, chip), chip))
     fails.sort(key=lambda fail: (fail.edge, fail.macro))
 
     # An injection that names no read changes nothing, the stop at the first fail included.
     inject_on = injection is not None
-    stop = inject_on and injection.names_read()
+    stop = inject_on and injection.names_read(chip)
     if stop and fails:
         fails = [fail for fail in fails if fail.edge == fails[0].edge]
 
@@ -371,10 +463,12 @@ def predict(faults=(), injection=None):
     else:
         fail_addr = first.address
         fail_info = first.macro | (first.element << 4) | (first.background << 7)
+        if chip.fail_detail:
+            fail_info |= (first.step << 8) | (first.halves << 10)
     if stop and first is not None:
         busy_edges = (first.edge + 1, first.edge + STOP_LIMIT)
     else:
-        busy_edges = (full_test_cycles(), full_test_cycles())
+        busy_edges = (full_test_cycles(chip), full_test_cycles(chip))
     return Result(status, fail_addr, fail_info, fail_mask, first, busy_edges, fails)
 
 
@@ -385,8 +479,10 @@ def main(argv=None):
 
     parser = argparse.ArgumentParser(description="March C- prediction of the memory test registers")
     parser.add_argument("--fault", action="append", default=[],
-                        help="KIND:MACRO:ADDR:BIT[:ADDR2:BIT2[:VALUE]], or KIND:MACRO:ADDR:BIT:VALUE for stuck")
+                        help="KIND:MACRO:ADDR:BIT[:ADDR2:BIT2[:VALUE]], KIND:MACRO:ADDR:BIT:VALUE for stuck, "
+                             "or mask:MACRO:BIT:BIT2:VALUE")
     parser.add_argument("--inject", help="MACRO:ADDR:ELEMENT:BACKGROUND")
+    parser.add_argument("--chip", choices=sorted(CHIPS), default="standard")
     arguments = parser.parse_args(argv)
 
     faults = []
@@ -395,12 +491,14 @@ def main(argv=None):
         numbers = [int(number, 0) for number in numbers]
         if kind in ("stuck", "dout", "transition_up", "transition_down"):
             names = ("macro", "address", "bit", "value")
+        elif kind == "mask":
+            names = ("macro", "bit", "bit2", "value")
         else:
             names = ("macro", "address", "bit", "address2", "bit2", "value")
         faults.append(Fault(kind, **dict(zip(names, numbers))))
     injection = Injection(*[int(number, 0) for number in arguments.inject.split(":")]) if arguments.inject else None
 
-    result = predict(faults, injection)
+    result = predict(faults, injection, CHIPS[arguments.chip])
     report = dict(result.registers())
     report["fail_mask"] = result.fail_mask
     report["busy_edges"] = list(result.busy_edges)
