@@ -222,13 +222,14 @@ check-pad-drivers: $(SCAN_FINAL_NETLIST)
 	$(PYTHON) checks/pad_driver.py --netlist $(SCAN_FINAL_NETLIST) $(addprefix --pin ,$(STATUS_PAD_PINS))
 
 # PAD RING
-# The grade keeps release 1.3's package and bond plan: every pad, bond pad and corner of the ring
-# must stand where release 1.3 put it, in a cell of the same footprint.
+# Stanwood-PCD 2K keeps the package and pad order of release 1.3 in a larger die: every pad, bond
+# pad and corner of the ring must have release 1.3's footprint, orientation, side and place in its
+# side's order. The positions themselves are the 2K's, in the integration notes' pad list.
 PAD_LIST_REFERENCE ?= checks/pad_list_release_1_3.tsv
 
 .PHONY: check-pad-order check-cases
 check-pad-order: $(FINAL_DIR)/$(FINAL_STAGE).odb checks/pad_list.py $(PAD_LIST_REFERENCE)
-	$(PYTHON) checks/pad_list.py --def $(FINAL_DIR)/$(FINAL_STAGE).def \
+	$(PYTHON) checks/pad_list.py --def $(FINAL_DIR)/$(FINAL_STAGE).def --order \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --reference $(PAD_LIST_REFERENCE)
 
 # TESTBENCH CASES

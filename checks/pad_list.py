@@ -58,6 +58,18 @@ def ring_of(def_path, sizes):
     return pads
 
 
+def ranked(ring):
+    sides = {}
+    for name, (footprint, x, y, orient, cell) in ring.items():
+        sides.setdefault((orient, footprint), []).append((int(x), int(y), name))
+    result = {}
+    for (orient, footprint), members in sides.items():
+        for rank, (_, _, name) in enumerate(sorted(members)):
+            footprint_, x, y, orient_, cell = ring[name]
+            result[name] = (footprint, f"rank {rank}", f"of {len(members)}", orient, cell)
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
@@ -65,6 +77,8 @@ def main():
     parser.add_argument("--reference", required=True)
     parser.add_argument("--write", action="store_true", help="write the reference from the DEF")
     parser.add_argument("--source", default="", help="what the written reference was taken from")
+    parser.add_argument("--order", action="store_true",
+                        help="compare each cell's footprint, orientation, side and place in its side's order, not its position")
     args = parser.parse_args()
 
     pads = ring_of(args.def_path, macro_sizes(args.lef))
@@ -93,6 +107,11 @@ def main():
             expected[fields[0]] = tuple(fields[1:])
     if not expected:
         sys.exit(f"pad list: no pads in {args.reference}")
+
+    # In a die of another size the ring keeps its cells, sides and order, so each cell's position is
+    # replaced by its side (its orientation) and its rank along that side.
+    if args.order:
+        pads, expected = ranked(pads), ranked(expected)
 
     # A pad may change its cell within the same footprint, for another drive strength.
     faults = []

@@ -142,7 +142,7 @@ set_false_path -hold -to [get_ports {status_lock status_irq}]
 # takes no access in the cycle after a read, so A_DOUT holds for two cycles, and the word
 # register's clock gate opens exactly two cycles after the read. The timer starts these paths at
 # the macro's clock pin, so they are named through A_DOUT.
-set line_outputs [get_pins {u_core.gen_detector*.u_accumulator.gen_bank*.u_memory.u_macro/A_DOUT*}]
+set line_outputs [get_pins {u_core.gen_detector*.u_accumulator.gen_bank*.u_memory*.u_macro/A_DOUT*}]
 set line_words [get_cells {u_core.gen_detector*.u_accumulator.gen_bank*.word*}]
 set_multicycle_path -setup 2 -through $line_outputs -to $line_words
 # The hold check stays at the read edge. The bank's next access, and with it the next change of
