@@ -1,9 +1,11 @@
 import sys
+import types
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import stanwood_model as model  # noqa: E402
 
+MODEL_SOURCE = Path(model.__file__).read_text()
 PERIOD_3125 = 0x03200000  # 3.125 samples, Q8.24
 
 
@@ -127,6 +129,123 @@ def test_strobe_without_delay():
     events = {cycle for cycle, _, _ in result.events}
     strobes = [cycle for cycle, detector, *_ in result.strobes if detector == 0]
     assert events and all(cycle - 1 in events for cycle in strobes)
+
+
+# STANWOOD-PCD 2K
+# Each check takes a model module, so that it also runs on a broken copy below.
+def check_2k_registers(m):
+    registers = m.Registers(m.CHIP_2K)
+    assert registers.read(m.REG_ID) == 0x534B and registers.read(m.REG_PIXELS) == 0x0800
+    assert registers.geometry()[0] == 2048
+    for written, kept, pixels in ((0x0FFF, 0x0FFF, 2048), (0xF801, 0x0801, 2048), (0, 0, 2048),
+                                  (0x0800, 0x0800, 2048), (0x07FF, 0x07FF, 2047), (1, 1, 1)):
+        registers.write(0, m.REG_PIXELS, written)
+        assert registers.read(m.REG_PIXELS) == kept and registers.geometry()[0] == pixels
+    standard = m.Registers()
+    assert standard.read(m.REG_ID) == 0x5350 and standard.read(m.REG_PIXELS) == 0x0400
+    standard.write(0, m.REG_PIXELS, 0x0FFF)
+    assert standard.read(m.REG_PIXELS) == 0x07FF and standard.geometry()[0] == 1024
+    standard.write(0, m.REG_PIXELS, 0x0800)
+    assert standard.geometry()[0] == 1024
+
+
+def check_2k_limits(m):
+    assert m.limit_geometry(0, 10, 7, 0, 2048) == (2048, 16, 7, 1)
+    assert m.limit_geometry(2049, 16, 0, 4, 2048)[0] == 2048
+    assert m.limit_geometry(2048, 16, 0, 4, 2048)[0] == 2048
+    assert m.limit_geometry(2047, 16, 0, 4, 2048)[0] == 2047
+    assert m.limit_geometry(1025, 16, 0, 4, 2048)[0] == 1025
+    assert m.limit_geometry(1025, 16, 0, 4)[0] == 1024
+
+
+def check_2k_words(m):
+    chip = m.CHIP_2K
+    assert [m.memory_address(pixel, chip) for pixel in (0, 1, 2, 2047)] == [0, 0, 1, 1023]
+    word = m.write_pixel(0, 4, 0x11111111, chip)
+    word = m.write_pixel(word, 5, 0x22222222, chip)
+    assert m.memory_address(5, chip) == 2 and word == 0x22222222_11111111
+    word = m.write_pixel(word, 4, 0x33333333, chip)
+    assert (m.read_pixel(word, 4, chip), m.read_pixel(word, 5, chip)) == (0x33333333, 0x22222222)
+    assert m.memory_address(5, m.STANDARD) == 5 and m.write_pixel(7, 5, 9, m.STANDARD) == 9
+
+
+def synthetic_run(m, chip, pixels, repeats, length, line_edges, laser=True):
+    # class 3 at every strobe on every detector, with thresholds at -32768
+    stream = [quiet_word() for _ in range(length)]
+    for index in range(10, 14):
+        stream[index] |= 1 << 33
+    for edge in line_edges:
+        for index in range(edge, edge + 4):
+            stream[index] |= 1 << 32
+    if laser:
+        for start in range(60, length - 20, 4):
+            stream[start] = quiet_word() & ~0xFF | 116
+    setup = [(m.REG_PIXELS, pixels), (m.REG_REPEATS, repeats)]
+    setup += [(m.REG_THRESHOLD1 + index, 0x8000) for index in range(9)]
+    return m.Model(6, [0] * 192, setup + [(m.REG_CONTROL, 1)], stream, chip=chip).run()
+
+
+def check_2k_full_record(m):
+    # PIXELS 0 stands for 2048: the line ends at 22 + 2048 * 16
+    result = synthetic_run(m, m.CHIP_2K, 0, 1, 32900, [20], laser=False)
+    assert result.lines[0].end == 22 + 2048 * 16
+    assert [len(record) for record in result.records] == [24588]
+    assert result.records[0][4:6] == [0x08, 0x00]
+
+
+def check_2k_repeats(m):
+    # Three repeats of five pixels add to both halves of words 0 and 1 and to the lower half of word
+    # 2. The two-pixel word is internal, so the record is the standard chip's.
+    edges = [20, 140, 260]
+    words = synthetic_run(m, m.CHIP_2K, 5, 3, 500, edges)
+    standard = synthetic_run(m, m.STANDARD, 5, 3, 500, edges)
+    assert len(words.records) == 1 and words.records == standard.records
+    record = words.records[0]
+    pixel_words = [int.from_bytes(bytes(record[k:k + 4]), "big") for k in range(12, len(record), 4)]
+    assert len(pixel_words) == 15 and all(word & 0xFFFFF >= 9 for word in pixel_words)
+
+
+MUTANTS = {
+    "11-bit PIXELS in the 2K": ('CHIP_2K = Chip("2k", 0x534B, 2048, 0x0FFF, 2)', 'CHIP_2K = Chip("2k", 0x534B, 2048, 0x07FF, 2)'),
+    "limit at twice the line": ("pixels = line_pixels if pixels == 0 or pixels > line_pixels else pixels",
+                                "pixels = line_pixels if pixels == 0 or pixels > 2 * line_pixels else pixels"),
+    "odd pixel in the lower half": ("return 0xFFFFFFFF << (32 * (pixel % chip.pixels_per_word))",
+                                    "return 0xFFFFFFFF << (32 * ((pixel + 1) % chip.pixels_per_word))"),
+    "2K limited to 1024 pixels": ('CHIP_2K = Chip("2k", 0x534B, 2048,', 'CHIP_2K = Chip("2k", 0x534B, 1024,'),
+    "a write clears the other half": ("return (memory_word & ~mask) | (shifted & mask)", "return shifted & mask"),
+}
+
+CHECKS_2K = {
+    check_2k_registers: "11-bit PIXELS in the 2K",
+    check_2k_limits: "limit at twice the line",
+    check_2k_words: "odd pixel in the lower half",
+    check_2k_full_record: "2K limited to 1024 pixels",
+    check_2k_repeats: "a write clears the other half",
+}
+
+
+def broken_copy(name):
+    old, new = MUTANTS[name]
+    assert MODEL_SOURCE.count(old) == 1, f"mutant {name} does not apply"
+    module = types.ModuleType(f"stanwood_model_broken_{len(name)}")
+    module.__dict__["__name__"] = module.__name__
+    sys.modules[module.__name__] = module
+    exec(compile(MODEL_SOURCE.replace(old, new), f"<{name}>", "exec"), module.__dict__)
+    return module
+
+
+def test_2k_reference():
+    for check in CHECKS_2K:
+        check(model)
+
+
+def test_2k_checks_fail_on_broken_copies():
+    for check, name in CHECKS_2K.items():
+        try:
+            check(broken_copy(name))
+        except AssertionError:
+            continue
+        raise AssertionError(f"{check.__name__} passes on broken copy '{name}'")
 
 
 def main():
