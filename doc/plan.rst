@@ -484,3 +484,157 @@ stays at release 1.3, without it.
   shown at the test's own activity.
 - **Stuck-at patterns.** Made again on the new chip at a bar of 95% test coverage. The test's
   flops are on the four chains, which the stitch balances.
+
+Derivative: Stanwood-PCD 2K (release 3.0)
+-----------------------------------------
+
+Stanwood-PCD 2K takes lines of up to 2,048 pixels for large-field scanning. Everything else is
+release 2.2's: the 125 MHz grade (8.0 ns), the function in core cycles, the memory test, the
+package, the pad order, the board's budgets and the names of clocks, modes and ports. The line
+memories change shape, so the die, the floorplan, the clock tree and hold closure are new. One RTL
+serves both chips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - name
+   * - level
+     - ``stanwood2k``, a flat chip with release 2.2's top and core
+   * - configuration
+     - the define ``STANWOOD_2K``, which ``design2k.json`` sets for the RTL and the testbench.
+       ``stanwood_pkg`` alone tests it and turns it into the package parameter ``LINE_2K``, and
+       the other units use that parameter with generate blocks. ``design125.json`` sets nothing
+       and builds the standard chip
+   * - sign-off
+     - ``signoff/stanwood2k.toml`` with its locked limits in ``signoff/stanwood2k.limits.toml``
+   * - testbench cases
+     - ``tests/cases2k``, written by the model's case generator beside the unchanged
+       ``tests/cases``
+
+In the standard configuration the RTL must equal release 2.2's, which the equivalence checker
+proves, and release 2.2's testbench, taken from its commit, must pass on it. Release 2.2's chip
+stays buildable from its commit and is checked by its DEF's MD5.
+
+Memories
+~~~~~~~~
+
+Nine macros of two shapes, both 784.48 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 8 20 22
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - read access, slow
+   * - coefficients, unchanged
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 3
+     - 784.48 x 64.36
+     - 5.2 ns
+   * - line banks, 2,048 pixels x 32 bits
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 6
+     - 784.48 x 336.46
+     - 7.3 ns
+
+The macros take 6 x 0.2639 + 3 x 0.0505 = 1.735 mm2, against 0.993 mm2 in release 2.2. The slow
+Liberty puts the 1024x64's read within 30 ps of the 1024x32's, so line reads stay two-cycle.
+
+Line word and half writes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A line word holds two pixels: pixel 2k in bits 31:0 and pixel 2k + 1 in bits 63:32, each
+  ``{multi[11:0], photons[19:0]}``. The pixel index is 11 bits, and the word address is the index
+  without bit 0, which selects the half.
+- Every line write uses ``A_BM`` to write its own half. Repeat 0 writes its pixel's half. A later
+  repeat reads the word, adds to its half and writes that half alone. A pixel's update therefore
+  never writes its neighbour's half from read data that the neighbour's own update may have made
+  stale. Pixel 2k + 1 closes at least 16 cycles after pixel 2k, whose update ends about 4 cycles
+  after its close, so one update is in flight per detector as before.
+- The readout reads one word per pixel and takes its half, so it keeps its 12 cycles a pixel.
+  Detector 3's readout word passes one more register, so that accumulator 3 can sit on its own
+  macro row's pin side.
+- ``A_BM`` is now a functional input that needs hold repair like ``A_DIN``. Each line macro's
+  ``A_BM`` and ``A_BIST_BM`` are driven from one pair of half-select nets, and the choice between
+  function and memory test is made in the core ahead of the hold cells. The memory test then uses
+  the nets and delay cells that the function uses. The functional leg of that choice and the
+  macro's own ``A_BM`` input stage lie in the memories' shadow, as ``A_DIN``'s do.
+- The coefficient macros' ``A_BM`` and ``A_BIST_BM`` stay tied high, because coefficient writes
+  are whole words.
+
+Function at the pins
+~~~~~~~~~~~~~~~~~~~~
+
+- ``PIXELS`` holds bits 11:0. A value of 0 or over 2048 becomes 2048, and the reset value is 2048.
+- A record is ``12 + 12 * PIXELS`` bytes, up to 24,588. A line of 2,048 pixels at dwell 16 fills in
+  32,768 cycles and is sent in 24,588, so the readout keeps up at every dwell.
+- ``ID`` reads 0x534B, so a host can tell the chips apart.
+- The counters of the line timer and the readout grow by one bit for the 11-bit pixel index.
+
+Memory test
+~~~~~~~~~~~
+
+March C- runs with both backgrounds over 64-bit words on both shapes, as in release 2.2. The line
+shape adds a masked-write check (element 6), because the function now relies on ``A_BM``. A mask bit
+that writes when it should not shows only when the masked half holds the opposite of the data
+written, so the check runs between the backgrounds on the all-zero array, ascending, with four steps
+a word: lower half to 1, upper half to 1, upper half to 0, lower half to 0, each write followed by a
+read of the whole word. Each half is thus written once while the other holds the opposite value, and
+a mask bit stuck at either value is found. The data bus carries all ones or all zeros on all 64 bits
+and the mask alone picks the half.
+
+- Time: 11 x 1,024 + 8 x 1,024 + 11 x 1,024 = 30,720 cycles of sequence, and with the start and
+  the compare pipeline 30,725 cycles, 245.8 us at 125 MHz (release 2.2: 22,533 cycles, 180.3 us).
+- The fail record gains the step of element 6 and the failing halves in ``MBIST_FAIL_INFO`` 11:8,
+  and injection reaches element 6 at step 0. Registers, keys, start and refusal rules and the
+  abort are as in release 2.2.
+- The memory fault bench adds the 1024x64 shape, a mask bit stuck at write in each half
+  (``A_BM[8]`` and ``A_BM[40]``) and, on the routed netlist, a stuck mask net ahead of the macro.
+
+Size
+~~~~
+
+- Cells: about 28,500 synthesized, about 600 more than release 2.2's 27,921, from the 11-bit pixel
+  index, the half selects and the wider line compare.
+- Standard cells after layout: 0.61 to 0.62 mm2. From release 2.2's 0.571 mm2 we add the line word
+  registers, which double to 64 bits (192 more scan flops of 63.5 um2, 0.012 mm2), hold repair on
+  846 driven line-macro inputs instead of 270 (6 x (64 + 64 + 13) against 6 x (32 + 13), about
+  0.018 mm2 more), and the new logic, about 0.01 mm2.
+- Core: at 56% utilization, counting cells and macros over the core area with fill excluded, the
+  core side is sqrt((0.62 + 1.735) / 0.56) = 2.05 mm.
+- Die: with release 2.2's 345 um from core edge to die edge, the die is 2.74 to 2.75 mm square,
+  7.5 to 7.56 mm2. The limits' outline ceiling of 7.7 mm2 would allow 0.70 mm2 of standard cells
+  at 56%, and does not replace the utilization check.
+- The core is set from the first routed trial's measured cell area and held at 56 +- 0.5% by the
+  project's own check.
+
+The die and the floorplan are derived from the first routed trial and are described in the run
+record Release 3.0.
+
+Clocking
+~~~~~~~~
+
+- One ``adc_clk`` pad on the west feeds a core of about 2.05 mm across. We plan 2.5 ns of
+  insertion delay at slow (limit 3.5 ns) and at most 0.6 ns of skew, macro pins included, with each
+  macro's ``A_CLK`` and ``A_BIST_CLK`` joined on one leaf as in release 2.2.
+- The 1024x64's internal clock delay differs from the 1024x32's, so the SRAM clock delay cells are
+  chosen again from the Liberty.
+- A longer tree makes the ADC input hold repair larger, because data is valid 1.0 ns after the
+  pad's edge. It also changes the forwarded ``host_clk`` delay chain, which is derived again at
+  both corners.
+
+Power
+~~~~~
+
+- On the workload the macros take about 1 mW, so the total stays near release 2.2's 34 mW.
+- A memory test accesses all nine macros every cycle. The typical Liberty gives the 1024x64 1.88
+  times the 1024x32's write energy and 1.90 times its read energy. Release 2.2 measured 64.1 mW in a
+  test, 28.8 mW of it in the macros, almost all in the line macros. Scaling the macros' part by 1.9
+  gives 35.3 + 54.7 = about 90 mW, an estimate.
+- The grid is derived again for the larger core, and IR drop and current density are shown at both
+  activities.
