@@ -55,6 +55,16 @@ module stanwood_tb;
   localparam int WRITES_MAX = 1024;
   localparam int COEF_WORDS = 192;
 
+  // CHIP
+`ifdef STANWOOD_2K
+  localparam logic [15:0] CHIP_ID    = 16'h534B;
+  localparam int          PIXELS_MAX = 2048;
+  localparam logic [15:0] LONG_PIXELS [0:5] = '{16'd2048, 16'd2049, 16'h0FFF, 16'hF7FF, 16'h1000, 16'd1535};    // PIXELS writes past the standard range
+`else
+  localparam logic [15:0] CHIP_ID    = 16'h5350;
+  localparam int          PIXELS_MAX = 1024;
+`endif
+
   // PINS
   logic       adc_clk = 1'b0;
   logic [7:0] adc_d0 = 8'h00;
@@ -169,6 +179,15 @@ module stanwood_tb;
   int          expected_count = 0;
   int          write_count = 0;
 
+`ifdef STANWOOD_2K
+  // Stanwood-PCD 2K has cases of its own, and plays the standard chip's for the rest.
+  string own_case_root = "tests/cases2k";
+
+  function automatic bit own_case(input string name);
+    return name inside {"workload", "early_sync", "full_line", "halves"};
+  endfunction
+
+`endif
   function automatic bit file_present(input string path);
     int descriptor;
     descriptor = $fopen(path, "r");
@@ -190,7 +209,11 @@ module stanwood_tb;
     string folder;
     int    filled;
     case_name = name;
+`ifdef STANWOOD_2K
+    folder = {own_case(name) ? own_case_root : case_root, "/", name};
+`else
     folder = {case_root, "/", name};
+`endif
     $display("case %s", folder);
 
     foreach (meta_word[index]) meta_word[index] = {1'b1, 32'h0};
@@ -256,7 +279,7 @@ module stanwood_tb;
     reset_value = 16'h0000;
     mask = 16'hFFFF;
     case (address)
-      7'h00: begin kind = READ_ONLY; reset_value = 16'h5350; end
+      7'h00: begin kind = READ_ONLY; reset_value = CHIP_ID; end
       7'h01: mask = 16'h0003;
       7'h02: kind = STICKY;
       7'h03: begin reset_value = 16'h000E; mask = 16'h000E; end
@@ -277,11 +300,19 @@ module stanwood_tb;
       7'h21, 7'h22, 7'h23, 7'h24: ;
       7'h25: kind = COMMAND;
       7'h28, 7'h29, 7'h2A, 7'h2B, 7'h2C, 7'h2D, 7'h2E, 7'h2F, 7'h30: reset_value = 16'h7FFF;
+`ifdef STANWOOD_2K
+      7'h38: begin reset_value = 16'h0800; mask = 16'h0FFF; end
+`else
       7'h38: begin reset_value = 16'h0400; mask = 16'h07FF; end
+`endif
       7'h39: reset_value = 16'h0010;
       7'h3A: ;
       7'h3B: begin reset_value = 16'h0001; mask = 16'h001F; end
+`ifdef STANWOOD_2K
+      7'h3C: begin kind = READ_ONLY; reset_value = 16'h0800; end
+`else
       7'h3C: begin kind = READ_ONLY; reset_value = 16'h0400; end
+`endif
       7'h3D: begin kind = READ_ONLY; reset_value = 16'h0010; end
       7'h3E: kind = READ_ONLY;
       7'h3F: begin kind = READ_ONLY; reset_value = 16'h0001; end
@@ -296,7 +327,11 @@ module stanwood_tb;
   // Shadow registers take the limited geometry.
   function automatic logic [15:0] limit_geometry(input logic [6:0] address, input logic [15:0] value);
     case (address)
+`ifdef STANWOOD_2K
+      PIXELS:  return (value[11:0] == 0 || value[11:0] > 2048) ? 16'd2048 : {4'b0, value[11:0]};
+`else
       PIXELS:  return (value[10:0] == 0 || value[10:0] > 1024) ? 16'd1024 : {5'b0, value[10:0]};
+`endif
       DWELL:   return (value < 16) ? 16'd16 : value;
       REPEATS: return (value[4:0] == 0) ? 16'd1 : (value[4:0] > 16) ? 16'd16 : {11'b0, value[4:0]};
       default: return value;
@@ -480,7 +515,7 @@ module stanwood_tb;
     if (record_position == 4) record_pixels_high = value;
     if (record_position == 5) begin
       pixels = int'({record_pixels_high, value});
-      if (pixels == 0 || pixels > 1024) fail($sformatf("record pixel count %0d out of range", pixels));
+      if (pixels == 0 || pixels > PIXELS_MAX) fail($sformatf("record pixel count %0d out of range", pixels));
       record_length = 12 + 12 * pixels;
     end
     record_position++;
@@ -955,6 +990,75 @@ module stanwood_tb;
     expected_count = position;
   endtask
 
+`ifdef STANWOOD_2K
+  // HALF WORDS
+  // With a dwell of 18, a pixel that starts in a cycle c with c mod 4 = 0 holds five events and one
+  // that starts at c mod 4 = 2 holds four. Even and odd pixels, the halves of a line word, so get
+  // different counts, and a line that starts 2 cycles later swaps them.
+  function automatic int lattice_events(input int line, input int pixel, input int dwell, input int turnaround);
+    int first;
+    int events = 0;
+    first = line_edge + line * line_spacing + 3 + turnaround + pixel * dwell;
+    for (int index = first; index < first + dwell; index++)
+      if (index % laser_spacing == 1) events++;
+    return events;
+  endfunction
+
+  task automatic expect_lattice(input int records, input int pixels, input int dwell, input int turnaround,
+                                input int repeats);
+    int          position = 0;
+    int          start;
+    int          offset;
+    int          events;
+    logic [31:0] word;
+    for (int record = 0; record < records; record++) begin
+      start = line_edge + record * repeats * line_spacing + 3 + turnaround;
+      offset = 64 * (((1 - start) % laser_spacing + laser_spacing) % laser_spacing) + 18;
+      expected_byte[position + 0] = 9'h0A5;
+      expected_byte[position + 1] = 9'h001;
+      expected_byte[position + 2] = {1'b0, 8'(record >> 8)};
+      expected_byte[position + 3] = {1'b0, 8'(record)};
+      expected_byte[position + 4] = {1'b0, 8'(pixels >> 8)};
+      expected_byte[position + 5] = {1'b0, 8'(pixels)};
+      expected_byte[position + 6] = {1'b0, 8'(laser_spacing)};
+      expected_byte[position + 7] = 9'h000;
+      expected_byte[position + 8] = 9'h000;
+      expected_byte[position + 9] = 9'h000;
+      expected_byte[position + 10] = {1'b0, 8'(offset >> 8)};
+      expected_byte[position + 11] = {1'b0, 8'(offset)};
+      position += 12;
+      for (int pixel = 0; pixel < pixels; pixel++) begin
+        word = 32'h0;
+        for (int repeat_index = 0; repeat_index < repeats; repeat_index++) begin
+          events = lattice_events(record * repeats + repeat_index, pixel, dwell, turnaround);
+          word += {12'(events), 20'(3 * events)};
+        end
+        for (int detector = 0; detector < 3; detector++) begin
+          for (int part = 0; part < 4; part++) expected_byte[position + part] = {1'b0, word[31 - 8 * part -: 8]};
+          position += 4;
+        end
+      end
+    end
+    expected_count = position;
+  endtask
+
+  // Lines come every line_spacing cycles, 2 mod 4, so that repeats alternate.
+  task automatic lattice_acquisition(input int pixels, input int dwell, input int turnaround, input int repeats,
+                                     input int records);
+    line_geometry(16'(pixels), 16'(dwell), 16'(turnaround), 16'(repeats));
+    frame_edge = int'(cycle) + 20;
+    line_spacing = (turnaround + pixels * dwell + 40) / 4 * 4 + 2;
+    line_total = records * repeats;
+    line_edge = next_line_edge(int'(cycle) + 100);
+    expect_lattice(records, pixels, dwell, turnaround, repeats);
+    monitor_restart(1'b1, expected_count);
+    wait (int'(cycle) > line_edge + line_total * line_spacing + 12 + 12 * pixels + 400);
+    if (received_count != expected_count || first_mismatch >= 0)
+      fail($sformatf("half words, %0d pixels, dwell %0d, %0d repeats: %0d of %0d host bytes, first mismatch at %0d",
+                     pixels, dwell, repeats, received_count, expected_count, first_mismatch));
+  endtask
+
+`endif
   // STATUS_LOCK TIMING
   // The pin is a register that takes STATUS.LOCK at each rising edge, so a lock that changes in
   // cycle n reaches the pin at edge n + 1: the pin holds its old level until just before that edge
@@ -1218,6 +1322,14 @@ module stanwood_tb;
     geometry(16'd1025, 16'd16, 16'd0, 16'd17);
     pulse_sync(1'b1);
     check_shadows(16'd1025, 16'd16, 16'd0, 16'd17);
+`ifdef STANWOOD_2K
+    foreach (LONG_PIXELS[index]) begin
+      spi_write(PIXELS, LONG_PIXELS[index]);
+      check_register(PIXELS, LONG_PIXELS[index] & 16'h0FFF);
+      pulse_sync(1'b1);
+      check_register(PIXELS_ACTIVE, limit_geometry(PIXELS, LONG_PIXELS[index]));
+    end
+`endif
     geometry(16'd3, 16'd17, 16'd0, 16'd16);
     pulse_sync(1'b1);
     check_shadows(16'd3, 16'd17, 16'd0, 16'd16);
@@ -1333,7 +1445,7 @@ module stanwood_tb;
     spi_frame({40'h0, 1'b1, KP, 16'h00AA} >> 1, 23, 1'b0, 2.0 * SPI_HALF_NS, sampled);
     check_register(KP, 16'h0055);
     spi_frame({32'h0, 1'b0, ID, 8'h00, 16'h0000} >> 20, 12, 1'b1, 2.0 * SPI_HALF_NS, sampled);
-    check_register(ID, 16'h5350);
+    check_register(ID, CHIP_ID);
     spi_frame({32'h0, 1'b0, ID, 8'h00, 16'h0000} >> 8, 24, 1'b1, 2.0 * SPI_HALF_NS, sampled);
     if (sampled[7:0] != 8'h53) fail($sformatf("read cut after 24 bits gave 0x%02h, expected 0x53", sampled[7:0]));
     spi_write(KP, 16'h0066);
@@ -1353,14 +1465,14 @@ module stanwood_tb;
     spi_frame({24'h0, 1'b1, KP, 16'h0011, 16'hFFFF}, 40, 1'b0, 2.0 * SPI_HALF_NS, sampled);
     check_register(KP, 16'h0011);
     spi_frame({24'h0, 1'b0, ID, 8'h00, 16'h0000, 8'hFF}, 40, 1'b1, 2.0 * SPI_HALF_NS, sampled);
-    if (sampled[23:8] != 16'h5350) fail($sformatf("ID read in a 40-bit frame gave 0x%04h", sampled[23:8]));
+    if (sampled[23:8] != CHIP_ID) fail($sformatf("ID read in a 40-bit frame gave 0x%04h", sampled[23:8]));
 
     // back-to-back frames at the minimum chip-select high time
     for (int index = 0; index < 4; index++) spi_write(7'h04 + 7'(index), 16'h0100 + 16'(index * 37));
     for (int index = 0; index < 4; index++) check_register(7'h04 + 7'(index), 16'h0100 + 16'(index * 37));
     spi_read(ID, value);
     spi_read(ID, value);
-    if (value != 16'h5350) fail($sformatf("ID read back to back gave 0x%04h", value));
+    if (value != CHIP_ID) fail($sformatf("ID read back to back gave 0x%04h", value));
 
     // read frames write nothing
     // DT_KNEE1 reads back with bit 15 set and the address of DT_KNEE2 in bits 14:8, so that a read
@@ -1412,7 +1524,7 @@ module stanwood_tb;
     #(ADC_DRIVE_NS);
     rst_n = 1'b1;
     #(100.0);
-    check_register(ID, 16'h5350);
+    check_register(ID, CHIP_ID);
   endtask
 
   // The pull is high and then low, each for MISO_PULL_NS: a driven line holds one known level, a
@@ -1528,7 +1640,7 @@ module stanwood_tb;
     #(200.0);
     rst_n = 1'b1;
     #(100.0);
-    check_register(ID, 16'h5350);
+    check_register(ID, CHIP_ID);
     check_register(CONTROL, 16'h0000);
 
     // release inside a read frame
@@ -1539,7 +1651,7 @@ module stanwood_tb;
     reset_inside_frame(1'b0, 46'h0);
     check_register(KI, 16'h0010);
     check_register(CONTROL, 16'h0000);
-    check_register(ID, 16'h5350);
+    check_register(ID, CHIP_ID);
     check_register(7'h7F, 16'h0000);
     reset_inside_frame(1'b0, {24'h810003, 22'h0});
     check_register(CONTROL, 16'h0000);
@@ -1575,8 +1687,56 @@ module stanwood_tb;
     logic [15:0] reset_value;
     logic [15:0] mask;
     int          middle;
+`ifdef STANWOOD_2K
+    int          last_sync;
+    int          line_start;
+    logic [15:0] pixels;
+    logic [15:0] dwell;
+    logic [15:0] turnaround;
+    logic [64:0] coef_loaded [0:COEF_WORDS-1];
+    bit          coef_same = 1'b1;
+`endif
     case_name = "reset_datapath";
     power_on_reset();
+`ifdef STANWOOD_2K
+    load_case("full_line");
+    quiet_word = stream_word[0][31:0];
+    drive_quiet();
+    load_coefficients();
+    write_setup(1'b0);
+    control_value = setup_value[CONTROL];
+    monitor_restart(1'b1, expected_count);
+
+    // The case ends inside a line of 2048 pixels, which runs on into the quiet input, and
+    // ACQ_RESET comes in its pixel 1200. The sync driven after edge c acts in cycle c + 3.
+    last_sync = stream_count - 1;
+    while (last_sync > 0 && !(stream_word[last_sync][32] && !stream_word[last_sync - 1][32])) last_sync--;
+    fork
+      play_stream();
+      stream_register_writes(stream_count, 1'b0);
+      begin
+        wait (stream_cycle == last_sync);
+        line_start = int'(cycle) + 4;
+      end
+    join
+    finish_case();
+    for (int index = 0; index < write_count; index++) begin
+      setup_value[write_word[index][22:16]] = write_word[index][15:0];
+      setup_written[write_word[index][22:16]] = 1'b1;
+    end
+    spi_read(PIXELS_ACTIVE, pixels);
+    spi_read(PIXELS_ACTIVE + 7'd1, dwell);
+    spi_read(PIXELS_ACTIVE + 7'd2, turnaround);
+    middle = line_start + int'(turnaround) + 1200 * int'(dwell);
+    if (pixels <= 1200 || int'(cycle) + 200 > middle)
+      abort_run($sformatf("bench: no pixel 1200 ahead in the last line of %s (%0d pixels, now cycle %0d, pixel 1200 at %0d)",
+                          case_name, pixels, cycle, middle));
+    wait (int'(cycle) >= middle - 200);
+    enter_acq_reset(control_value);
+    $display("ACQ_RESET set in pixel %0d of %0d after %0d host bytes", (int'(cycle) - line_start - int'(turnaround)) / int'(dwell),
+             pixels, received_count);
+    repeat (3000) @(posedge adc_clk);
+`else
     load_case("workload");
     quiet_word = stream_word[0][31:0];
     drive_quiet();
@@ -1602,6 +1762,7 @@ module stanwood_tb;
       fail($sformatf("workload before ACQ_RESET: first mismatch at host byte %0d: expected 0x%02h, got 0x%02h",
                      first_mismatch, expected_byte[first_mismatch][7:0], received_byte[first_mismatch]));
     if (received_count == 0) fail("no host bytes before ACQ_RESET");
+`endif
 
     // registers keep their values
     check_register(CONTROL, control_value | ACQ_RESET);
@@ -1619,10 +1780,20 @@ module stanwood_tb;
       register_info(7'(address), kind, reset_value, mask);
       if (setup_written[address] && kind == READ_WRITE && 7'(address) != CONTROL) spi_write(7'(address), reset_value);
     end
+`ifdef STANWOOD_2K
+    // The coefficient memories keep their words through ACQ_RESET, so equal words are not loaded again.
+    foreach (coef_word[index]) coef_loaded[index] = coef_word[index];
+    load_case("halves");
+    quiet_word = stream_word[0][31:0];
+    drive_quiet();
+    foreach (coef_word[index]) if (coef_word[index] != coef_loaded[index]) coef_same = 1'b0;
+    if (!coef_same) load_coefficients();
+`else
     load_case("baseline_track");
     quiet_word = stream_word[0][31:0];
     drive_quiet();
     load_coefficients();
+`endif
     monitor_restart(1'b1, expected_count);
     record_cut_allowed = 1'b0;
     write_setup(1'b1);
@@ -1655,7 +1826,11 @@ module stanwood_tb;
 
   localparam int  LINE_WORDS  = 1024;
   localparam int  COEF_PHASES = 64;
+`ifdef STANWOOD_2K
+  localparam int  TEST_CYCLES = 30725;
+`else
   localparam int  TEST_CYCLES = 22533;
+`endif
   localparam int  STOP_CYCLES = 6;       // failing compare to BUSY low
   localparam int  SYNC_MARGIN = 3;
   localparam real SCK_PHASE_NS = 3.0;    // timed SCK edges after an adc_clk edge
@@ -1802,6 +1977,20 @@ module stanwood_tb;
 
   // SCHEDULE
   // Edge at which the read of a word is compared.
+`ifdef STANWOOD_2K
+  // Element 6 takes 8 cycles a word on the line memories between their backgrounds, and an
+  // injection names the read of its step 0.
+  function automatic int compare_edge(input int macro, input int address, input int element, input int background);
+    int words;
+    int position;
+    int read_edge;
+    if (macro < 6 && element == 6) return 3 + 11 * LINE_WORDS + 8 * address + 1 + 3;
+    words = (macro < 6) ? LINE_WORDS : COEF_PHASES;
+    position = (element == 3 || element == 4) ? words - 1 - address : address;
+    read_edge = 3 + ((macro < 6) ? 19 : 11) * words * background + (2 * element - 1) * words + 2 * position;
+    return read_edge + ((macro < 6) ? 3 : 2);
+  endfunction
+`else
   function automatic int compare_edge(input int macro, input int address, input int element, input int background);
     int words;
     int position;
@@ -1811,6 +2000,7 @@ module stanwood_tb;
     read_edge = 3 + 11 * words * background + (2 * element - 1) * words + 2 * position;
     return read_edge + ((macro < 6) ? 3 : 2);
   endfunction
+`endif
 
   function automatic logic [15:0] bist_command(input int element, input int background, input bit inject);
     return {MBIST_KEY, 1'(background), 3'(element), 2'b00, inject, 1'b1};
@@ -1834,7 +2024,12 @@ module stanwood_tb;
     wait_bist_idle(compare + 1000, what);
     kept_status = BIST_DONE | BIST_INJECT | 16'(1 << macro);
     kept_address = 16'(address);
+`ifdef STANWOOD_2K
+    // An injected read differs in both halves, and an injection in element 6 names step 0.
+    kept_info = {4'h0, 2'b11, 2'b00, 1'(background), 3'(element), 4'(macro)};
+`else
     kept_info = {8'h00, 1'(background), 3'(element), 4'(macro)};
+`endif
     check_results(kept_status, kept_address, kept_info, 16'h0000, what);
     check_bist(MBIST_INJECT, {2'b00, 4'(macro), 10'(address)}, what);
   endtask
@@ -1996,6 +2191,11 @@ module stanwood_tb;
     injected_test(2, 'h002, 1, 0, 1'b1);
     injected_test(4, 'h004, 1, 0, 1'b0);
     injected_test(5, 'h010, 1, 0, 1'b1);
+`ifdef STANWOOD_2K
+    injected_test(5, 'h155, 6, 0, 1'b1);
+    injected_test(2, 'h2AA, 6, 0, 1'b0);
+    injected_test(4, 'h2C7, 1, 1, 1'b1);
+`endif
 
     // ACQUISITION
     // Every pulse is class 3 whatever the coefficients, and the second repeat adds to the word
@@ -2016,6 +2216,9 @@ module stanwood_tb;
     if (received_count != expected_count || first_mismatch >= 0)
       fail($sformatf("acquisition after the memory tests: %0d of %0d host bytes, first mismatch at %0d",
                      received_count, expected_count, first_mismatch));
+`ifdef STANWOOD_2K
+    lattice_acquisition(9, 18, 4, 3, 2);
+`endif
 
     // REFUSED STARTS
     // readout busy after RUN fell
@@ -2094,6 +2297,10 @@ module stanwood_tb;
     unread_injection(6, 4, 6, 0, compare_edge(6, 4, 2, 0) + STOP_CYCLES + SYNC_MARGIN);
     unread_injection(6, 4, 7, 1, compare_edge(6, 4, 3, 1) + STOP_CYCLES + SYNC_MARGIN);
     unread_injection(8, 74, 1, 0, compare_edge(8, 10, 1, 0) + STOP_CYCLES + SYNC_MARGIN);
+`ifdef STANWOOD_2K
+    unread_injection(3, 9, 6, 1, compare_edge(3, 9, 6, 0) + STOP_CYCLES + SYNC_MARGIN);
+    unread_injection(1, 9, 7, 0, compare_edge(1, 9, 6, 0) + STOP_CYCLES + SYNC_MARGIN);
+`endif
 
     // ABORT
     // Element 2 of the coefficient memories rewrites word i at edge 3 + 3 * 64 + 2i + 1 with the
@@ -2135,7 +2342,11 @@ module stanwood_tb;
       "spi", "reset_chip": limit_us = 4000.0;
       "reset_datapath": limit_us = 12000.0;
       "saturation": limit_us = 14000.0;
+`ifdef STANWOOD_2K
+      "mbist": limit_us = 4000.0;
+`else
       "mbist": limit_us = 3000.0;
+`endif
       default: limit_us = 7000.0;
     endcase
     limit_us = limit_us * period / 10.0;
