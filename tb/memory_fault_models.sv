@@ -26,7 +26,7 @@ module memory_fault_array #(
 
   typedef enum int {
     NONE, STUCK, TRANSITION_UP, TRANSITION_DOWN, ALIAS_ALSO, ALIAS_INSTEAD,
-    INVERSION_UP, INVERSION_DOWN, IDEMPOTENT_UP, IDEMPOTENT_DOWN, DOUT
+    INVERSION_UP, INVERSION_DOWN, IDEMPOTENT_UP, IDEMPOTENT_DOWN, DOUT, MASK
   } kind_t;
 
   logic [BITS-1:0] memory [WORDS];
@@ -42,6 +42,7 @@ module memory_fault_array #(
   int    fault_address2 = 0;
   int    fault_bit2 = 0;
   logic  fault_value = 1'b0;
+  logic [BITS-1:0] mask_bits = '0;    // a mask fault holds bits fault_bit to fault_bit2, or fault_bit alone
 
   function automatic int index_after(input string path, input string key);
     for (int position = 0; position + key.len() < path.len(); position++) begin
@@ -77,6 +78,7 @@ module memory_fault_array #(
       "idempotent_up":   return IDEMPOTENT_UP;
       "idempotent_down": return IDEMPOTENT_DOWN;
       "dout":            return DOUT;
+      "mask":            return MASK;
       default:           return NONE;
     endcase
   endfunction
@@ -90,6 +92,11 @@ module memory_fault_array #(
     path = $sformatf("%m");
     macro = macro_of(path);
     if (macro < 0) $display("MEMORY MODEL ERROR no macro number in %s", path);
+
+    // Cells that are never written, behind a mask stuck at 0, need a known power-up value. The
+    // mask fault below clears its own, and a run that forces a mask net asks for the whole array.
+    if ($value$plusargs("power_up=%d", value))
+      for (int address = 0; address < WORDS; address++) memory[address] = {BITS{value[0]}};
 
     // A second macro can take the same fault, so that two macros fail at the same edges.
     if (!$value$plusargs("fault_macro=%d", target)) target = -1;
@@ -105,6 +112,10 @@ module memory_fault_array #(
       if (fault_address >= WORDS || fault_address2 >= WORDS || fault_bit >= BITS || fault_bit2 >= BITS)
         $display("MEMORY MODEL ERROR fault outside macro %0d", macro);
       if (kind == STUCK) memory[fault_address][fault_bit] = fault_value;
+      for (int index = 0; index < BITS; index++)
+        mask_bits[index] = kind == MASK && (index == fault_bit || (index > fault_bit && index <= fault_bit2));
+      if (kind == MASK && fault_value == 1'b0)
+        for (int address = 0; address < WORDS; address++) memory[address] &= ~mask_bits;
     end
     $display("MEMORY MODEL macro %0d fault %s address %0d bit %0d address2 %0d bit2 %0d value %0d path %s",
              macro, kind == NONE ? "none" : name, fault_address, fault_bit, fault_address2, fault_bit2,
@@ -153,7 +164,10 @@ module memory_fault_array #(
     end
   endtask
 
+  // A mask fault sits on the array's own write-mask lines behind the port select, so writes through
+  // either port take the stuck bits, at every address.
   task automatic write_word(input int address, input logic [BITS-1:0] data, input logic [BITS-1:0] mask);
+    if (kind == MASK) mask = fault_value ? mask | mask_bits : mask & ~mask_bits;
     if (kind == ALIAS_INSTEAD && address == fault_address) begin
       store(fault_address2, data, mask);
     end else begin
@@ -186,7 +200,10 @@ module memory_fault_array #(
   // BIST PORT RECORD
   // Edges are counted from the start of the test: the select rises at edge 1, so the first edge
   // that samples it high is edge 2. Each access is folded into a signature that the reference
-  // model predicts.
+  // model predicts. A write of one half then inverts bit 15 (lower) or 26 (upper) of it, and a
+  // write with any other partial mask folds that mask in, which the model never predicts.
+  localparam logic [BITS-1:0] FULL  = '1;
+  localparam logic [BITS-1:0] LOWER = FULL >> (BITS / 2);
   bit              selected = 1'b0;
   int              edge_number = 0;
   int              first_access = -1;
@@ -221,6 +238,11 @@ module memory_fault_array #(
         else reads++;
         signature = signature * 33 + (edge_number ^ (int'(addr_mux) << 16) ^ (int'(wen_mux === 1'b1) << 30)
                                       ^ (wen_mux === 1'b1 ? fold(din_mux) : 0));
+        if (wen_mux === 1'b1 && bm_mux !== FULL) begin
+          if (bm_mux === LOWER) signature ^= 1 << 15;
+          else if (bm_mux === ~LOWER) signature ^= 1 << 26;
+          else signature ^= fold(bm_mux) ^ 1;
+        end
       end
     end else if (selected) begin
       selected = 1'b0;
@@ -252,6 +274,30 @@ module RM_IHPSG13_1P_1024x32_c2_bm_bist (
 );
 
   memory_fault_array #(.WORDS(1024), .BITS(32), .ADDR_W(10)) u_array (.*);
+
+endmodule
+
+module RM_IHPSG13_1P_1024x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [9:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [9:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  memory_fault_array #(.WORDS(1024), .BITS(64), .ADDR_W(10)) u_array (.*);
 
 endmodule
 

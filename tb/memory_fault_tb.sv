@@ -9,18 +9,26 @@ module memory_fault_tb;
   localparam logic [6:0]  MBIST_STATUS        = 7'h52;
   localparam logic [6:0]  MBIST_FAIL_ADDR     = 7'h53;
   localparam logic [6:0]  MBIST_FAIL_INFO     = 7'h54;
-  localparam logic [15:0] ID_VALUE            = 16'h5350;
   localparam logic [15:0] START               = 16'h4D01;
   localparam logic [15:0] INJECT              = 16'h0002;
   localparam int          BUSY                = 9;
   localparam int          DONE                = 10;
+`ifdef STANWOOD_2K
+  localparam logic [15:0] ID_VALUE            = 16'h534B;
+`else
+  localparam logic [15:0] ID_VALUE            = 16'h5350;
+`endif
 
   // TIMING
   localparam real SPI_HALF_NS = 25.0;     // 20 MHz
   localparam real SPI_LEAD_NS = 10.0;     // spi_cs_n falling to the first rising edge
   localparam real SPI_GAP_NS  = 60.0;
   localparam real POLL_NS     = 10000.0;
+`ifdef STANWOOD_2K
+  localparam real LIMIT_NS    = 500000.0;  // twice the 245.8 us of a full test at 125 MHz
+`else
   localparam real LIMIT_NS    = 400000.0;  // twice the 180.3 us of a full test at 125 MHz
+`endif
 
   // PINS
   logic       adc_clk = 1'b0;
@@ -108,6 +116,15 @@ module memory_fault_tb;
     spi_frame({1'b0, address, 8'h00, 16'h0000}, 32, sampled);
     data = sampled[15:0];
   endtask
+
+  // NET FAULT
+  // A net of the netlist is held at a value for the whole run by a force statement that the driver
+  // writes, since a hierarchical path cannot come from a plusarg.
+`ifdef MEMORY_FAULT_NET
+  initial begin
+    `include "memory_fault_net.svh"
+  end
+`endif
 
   // RUN
   // The design's assertions wait for the reset, since before it they see the power-up state.
