@@ -2,6 +2,7 @@
 import argparse
 import os
 import sys
+from dataclasses import dataclass
 
 # TESTER TIMING
 # One vector is one adc_clk period of the 125 MHz grade. The clock pulses in every vector, the other
@@ -40,19 +41,18 @@ MBIST_STATUS = 0x52
 MBIST_FAIL_ADDR = 0x53
 MBIST_FAIL_INFO = 0x54
 MBIST_REASON = 0x55
-ID_VALUE = 0x5350
 KEY = 0x4D
 START = 0x01
 INJECT = 0x02
+BUSY = 1 << 9
 DONE = 1 << 10
 STATUS_INJECT = 1 << 14
 
 # MEMORY TEST TIMING
-# A test takes 22,533 core cycles from the edge that takes the start. A register write takes
-# effect within 60 ns of the 24th rising edge, and a read samples the register at the 8th.
+# A register write takes effect within 60 ns of the 24th rising edge, and a read samples the
+# register at the 8th.
 LINE_WORDS = 1024
 LINE_MACROS = range(6)
-TEST_CYCLES = 22533
 FIRST_ACCESS = 3
 LINE_COMPARE_DELAY = 3
 STOP_CYCLES = 6
@@ -60,11 +60,37 @@ ELEMENT_OFFSET = {1: 1, 2: 3, 3: 5, 4: 7, 5: 9}
 WRITE_EFFECT_CYCLES = 8
 MARGIN_CYCLES = 64
 
-# INJECTED FAIL
-INJECT_MACRO = 3                # detector 2, bank 1
-INJECT_ADDRESS = 0x15A
-INJECT_ELEMENT = 4              # r1, w0, descending
-INJECT_BACKGROUND = 1
+# CHIPS
+# The 2K's line memories run element 6, the masked-write check, between the two backgrounds, so
+# its test is longer and its background 1 starts later. Its full test also reads BUSY 64 cycles
+# before the end, since a DONE read alone would pass a test without element 6. Its injected fail is
+# made in element 6, where the record also gives the step and both halves.
+MASKED_ELEMENT = 6
+MASKED_STEP_CYCLES = 8
+FAIL_INFO_LOWER = 1 << 10
+FAIL_INFO_UPPER = 1 << 11
+
+
+@dataclass(frozen=True)
+class Chip:
+    name: str
+    title: str                     # after the pattern's name in the file's comment
+    id_value: int
+    test_cycles: int
+    background_cycles: tuple       # line memories' first edge of each background, from the start
+    inject_macro: int
+    inject_address: int
+    inject_element: int
+    inject_background: int
+    busy_read: bool                # read BUSY shortly before the end of the full test
+
+
+CHIPS = {
+    "stanwood125": Chip("stanwood125", "", 0x5350, 22533, (FIRST_ACCESS, FIRST_ACCESS + 11 * LINE_WORDS),
+                        3, 0x15A, 4, 1, False),                # detector 2, bank 1; r1, w0, descending
+    "stanwood2k": Chip("stanwood2k", " of Stanwood-PCD 2K", 0x534B, 30725, (FIRST_ACCESS, FIRST_ACCESS + 19 * LINE_WORDS),
+                       3, 0x15A, MASKED_ELEMENT, 0, True),     # step 0 of element 6
+}
 
 INPUTS = (["adc_clk", "frame_sync", "line_sync", "rst_n", "scan_en", "spi_cs_n", "spi_mosi", "spi_sck", "test_mode"]
           + [f"adc_d{channel}[{bit}]" for channel in range(4) for bit in range(8)])
@@ -83,6 +109,7 @@ class Pattern:
         self.records = []
         self.vectors = 0
         self.label = None
+        self.write_edge = None
 
     def mark(self, label):
         self.label = label
@@ -119,6 +146,7 @@ class Pattern:
     def write(self, address, data, name):
         self.mark(f"write_{name}_{data:04x}")
         bits = f"1{address:07b}{data:016b}"
+        self.write_edge = self.vectors + 23 * SCK_PERIOD + SCK_LOW
         self.frame(bits, "0" * len(bits))
 
     def read(self, address, data, name):
@@ -146,10 +174,10 @@ class Pattern:
     # Puts the 8th rising edge of the next read the given number of cycles after the 24th rising
     # edge of the last write.
     def wait_after_write(self, cycles, name):
-        after_edge = CS_LAG + CS_GAP
-        before_edge = 7 * SCK_PERIOD + SCK_LOW
+        count = self.write_edge + cycles - (7 * SCK_PERIOD + SCK_LOW) - self.vectors
+        assert count > 0, f"{name}: the next read cannot sample {cycles} cycles after the write"
         self.mark(name)
-        self.vector(count=cycles - after_edge - before_edge)
+        self.vector(count=count)
 
     def lines(self):
         out = []
@@ -160,18 +188,34 @@ class Pattern:
         return out
 
 
-def injected_stop_cycle():
-    order = LINE_WORDS - 1 - INJECT_ADDRESS if INJECT_ELEMENT in (3, 4) else INJECT_ADDRESS
-    read = FIRST_ACCESS + 11 * LINE_WORDS * INJECT_BACKGROUND + ELEMENT_OFFSET[INJECT_ELEMENT] * LINE_WORDS + 2 * order
-    return read + LINE_COMPARE_DELAY + STOP_CYCLES
+def injected_read_edge(chip):
+    if chip.inject_element == MASKED_ELEMENT:
+        return FIRST_ACCESS + 11 * LINE_WORDS + 1 + MASKED_STEP_CYCLES * chip.inject_address
+    descending = chip.inject_element in (3, 4)
+    order = LINE_WORDS - 1 - chip.inject_address if descending else chip.inject_address
+    return (chip.background_cycles[chip.inject_background] + ELEMENT_OFFSET[chip.inject_element] * LINE_WORDS
+            + 2 * order)
 
 
-def full_test():
+def injected_fail_info(chip):
+    info = chip.inject_background << 7 | chip.inject_element << 4 | chip.inject_macro
+    if chip.name == "stanwood2k":
+        info |= FAIL_INFO_LOWER | FAIL_INFO_UPPER
+    return info
+
+
+def full_test(chip):
     pattern = Pattern("mbist_full")
     pattern.reset()
-    pattern.read(ID, ID_VALUE, "ID")
+    pattern.read(ID, chip.id_value, "ID")
     pattern.write(MBIST_CONTROL, KEY << 8 | START, "MBIST_CONTROL")
-    pattern.wait_after_write(TEST_CYCLES + WRITE_EFFECT_CYCLES + MARGIN_CYCLES, "wait_for_test")
+    done = chip.test_cycles + WRITE_EFFECT_CYCLES + MARGIN_CYCLES
+    if chip.busy_read:
+        pattern.wait_after_write(chip.test_cycles - MARGIN_CYCLES, "wait_before_end")
+        pattern.read(MBIST_STATUS, BUSY, "MBIST_STATUS")
+        # The read's frame goes on for 208 cycles after it samples, so DONE is read later.
+        done += 4 * MARGIN_CYCLES
+    pattern.wait_after_write(done, "wait_for_test")
     pattern.read(MBIST_STATUS, DONE, "MBIST_STATUS")
     pattern.read(MBIST_FAIL_ADDR, 0, "MBIST_FAIL_ADDR")
     pattern.read(MBIST_FAIL_INFO, 0, "MBIST_FAIL_INFO")
@@ -179,27 +223,28 @@ def full_test():
     return pattern
 
 
-def injected_fail():
-    assert INJECT_MACRO in LINE_MACROS and INJECT_ELEMENT in (3, 4)
+def injected_fail(chip):
+    assert chip.inject_macro in LINE_MACROS
     pattern = Pattern("mbist_inject")
     pattern.reset()
-    pattern.read(ID, ID_VALUE, "ID")
-    inject = 0x4000 | INJECT_MACRO << 10 | INJECT_ADDRESS
+    pattern.read(ID, chip.id_value, "ID")
+    inject = 0x4000 | chip.inject_macro << 10 | chip.inject_address
     pattern.write(MBIST_INJECT, inject, "MBIST_INJECT")
     pattern.read(MBIST_INJECT, inject & 0x3FFF, "MBIST_INJECT")
-    command = KEY << 8 | INJECT_BACKGROUND << 7 | INJECT_ELEMENT << 4 | INJECT | START
+    command = KEY << 8 | chip.inject_background << 7 | chip.inject_element << 4 | INJECT | START
     pattern.write(MBIST_CONTROL, command, "MBIST_CONTROL")
-    pattern.wait_after_write(injected_stop_cycle() + WRITE_EFFECT_CYCLES + MARGIN_CYCLES, "wait_for_stop")
-    pattern.read(MBIST_STATUS, STATUS_INJECT | DONE | 1 << INJECT_MACRO, "MBIST_STATUS")
-    pattern.read(MBIST_FAIL_ADDR, INJECT_ADDRESS, "MBIST_FAIL_ADDR")
-    pattern.read(MBIST_FAIL_INFO, INJECT_BACKGROUND << 7 | INJECT_ELEMENT << 4 | INJECT_MACRO, "MBIST_FAIL_INFO")
+    stop = injected_read_edge(chip) + LINE_COMPARE_DELAY + STOP_CYCLES
+    pattern.wait_after_write(stop + WRITE_EFFECT_CYCLES + MARGIN_CYCLES, "wait_for_stop")
+    pattern.read(MBIST_STATUS, STATUS_INJECT | DONE | 1 << chip.inject_macro, "MBIST_STATUS")
+    pattern.read(MBIST_FAIL_ADDR, chip.inject_address, "MBIST_FAIL_ADDR")
+    pattern.read(MBIST_FAIL_INFO, injected_fail_info(chip), "MBIST_FAIL_INFO")
     pattern.read(MBIST_REASON, 0, "MBIST_REASON")
     return pattern
 
 
-def write(pattern, path):
+def write(pattern, chip, path):
     lines = ["STANWOOD-PATTERNS 1",
-             f"# {pattern.name}, written by dft/bist_patterns.py",
+             f"# {pattern.name}{chip.title}, written by dft/bist_patterns.py",
              "design stanwood",
              f"timing {PERIOD_NS} {CLOCK_RISE_NS} {CLOCK_FALL_NS} {INPUT_NS} {STROBE_NS}",
              "clock adc_clk",
@@ -216,11 +261,13 @@ def write(pattern, path):
 def main():
     parser = argparse.ArgumentParser(description="Write the memory test's tester patterns in the pattern format.")
     parser.add_argument("--out", required=True, help="folder for mbist_full.txt and mbist_inject.txt")
+    parser.add_argument("--chip", choices=sorted(CHIPS), default="stanwood125")
     arguments = parser.parse_args()
+    chip = CHIPS[arguments.chip]
     os.makedirs(arguments.out, exist_ok=True)
-    for pattern in (full_test(), injected_fail()):
+    for pattern in (full_test(chip), injected_fail(chip)):
         path = os.path.join(arguments.out, f"{pattern.name}.txt")
-        write(pattern, path)
+        write(pattern, chip, path)
         print(f"bist patterns: wrote {path}: {pattern.vectors} vectors, "
               f"{pattern.vectors * PERIOD_NS / 1000.0:.1f} us at {PERIOD_NS} ns")
     return 0

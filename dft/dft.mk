@@ -92,17 +92,19 @@ check-atpg:
 # MEMORY TEST PATTERNS
 # The memory test's tester patterns are functional vectors at the core clock, made from the
 # interface specification alone, so no netlist is a prerequisite. The generator writes both pattern
-# files, and each gets its STIL view.
-BIST_PATTERN_DIR ?= $(ATPG_DIR)/mbist
+# files, and each gets its STIL view. The design JSON's defines choose the chip.
+BIST_CHIP        := $(if $(filter STANWOOD_2K=%,$(DESIGN_DEFINES)),stanwood2k,stanwood125)
+BIST_GRADE       := $(if $(filter stanwood2k,$(BIST_CHIP)),--grade '2K 125 MHz',--design-json $(DESIGN_JSON))
+BIST_PATTERN_DIR ?= $(BUILD)/atpg/$(BIST_CHIP)/mbist
 BIST_PATTERNS    := mbist_full mbist_inject
 BIST_PLAY        ?= $(foreach name,$(BIST_PATTERNS),$(BIST_PATTERN_DIR)/$(name).txt)
 
-$(BIST_PATTERN_DIR)/patterns.done: dft/bist_patterns.py
-	$(PYTHON) dft/bist_patterns.py --out $(BIST_PATTERN_DIR)
+$(BIST_PATTERN_DIR)/patterns.done: dft/bist_patterns.py $(DESIGN_JSON)
+	$(PYTHON) dft/bist_patterns.py --chip $(BIST_CHIP) --out $(BIST_PATTERN_DIR)
 	touch $@
 
 $(BIST_PATTERN_DIR)/%.stil: $(BIST_PATTERN_DIR)/patterns.done dft/stil.py
-	$(PYTHON) dft/stil.py write --patterns $(BIST_PATTERN_DIR)/$*.txt --out $@.new && mv $@.new $@
+	$(PYTHON) dft/stil.py write --patterns $(BIST_PATTERN_DIR)/$*.txt --out $@.new $(BIST_GRADE) && mv $@.new $@
 
 .PHONY: bist-patterns check-bist-stil
 bist-patterns: $(foreach name,$(BIST_PATTERNS),$(BIST_PATTERN_DIR)/$(name).stil)
