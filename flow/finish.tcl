@@ -1,5 +1,5 @@
 source flow/setup.tcl
-set from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "4_route"}]
+set from [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "4_2_eco"}]
 set stage [expr {[info exists ::env(FINISH_TO)] ? $::env(FINISH_TO) : "5_final"}]
 load_design $layout_dir/$from.odb
 set ::clock_tree_built 1

@@ -60,9 +60,13 @@ set_global_routing_layer_adjustment Metal3 $::env(METAL3_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(UPPER_ADJUSTMENT)
 global_route -congestion_iterations 50 -congestion_report_file $layout_dir/reports/congestion.rpt -verbose
 
-# ANTENNAS AND TIMING
+# ANTENNAS, SLEW AND TIMING
+# The placement's estimate misses detours around the crowded channels between the coefficient
+# macros, where a small gate's net reached 2.9 ns of slew on the extracted chip, so slew and load
+# are repaired again on the global routes, with a margin.
 repair_antennas -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -22,8 +22,8 @@ export KLAYOUT_TECH_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 # The macros are six line memories of 784.48 x 336.46 um and three coefficient memories of
 # 784.48 x 64.36 um, 1,735,144 um2 together. The core side comes from the standard-cell area of
 # the first routed trial (run record Release 3.0): sqrt((A + 1,735,144 um2) / 0.56).
-export CORE_SIZE          ?= 2050.00
-export DIE_SIZE           ?= 2736.72
+export CORE_SIZE          ?= 2045.90
+export DIE_SIZE           ?= 2732.94
 export UTILIZATION_TARGET ?= 56
 export UTILIZATION_TOLERANCE ?= 0.5
 MACRO_AREA := $(shell awk 'BEGIN { print 6 * 784.48 * 336.46 + 3 * 784.48 * 64.36 }')
@@ -92,6 +92,10 @@ export HOST_CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 export HOLD_BUFFER_LIMIT  ?= 8
 
 # ROUTING
+# The routed chip's last step buffers any net that breaks the load limit or this slew, which lies
+# 0.2 ns inside the slow corner's library limit of 2.507 ns.
+export ECO_MAX_SLEW       ?= 2.3
+export ECO_SLEW_BUFFER    ?= sg13g2_buf_4
 # TopMetal2 is left to the power grid. The router knows only its 2 um spacing, and signal wires
 # beside the 6 um stripes broke the kit's 5 um rule for wide lines (TM2.bR).
 export MIN_ROUTING_LAYER  ?= Metal1
@@ -144,7 +148,10 @@ $(LAYOUT_DIR)/4_1_groute.odb: $(LAYOUT_DIR)/3_cts.odb $(LAYOUT_SETUP) $(SCAN_SDC
 $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_DIR)/4_1_groute.odb $(LAYOUT_SETUP) flow/route.tcl
 	$(call run_stage,4_route,route)
 
-$(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_route.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/finish.tcl
+$(LAYOUT_DIR)/4_2_eco.odb: $(LAYOUT_DIR)/4_route.odb $(LAYOUT_SETUP) flow/route_eco.tcl
+	$(call run_stage,4_2_eco,route_eco)
+
+$(LAYOUT_DIR)/5_final.odb: $(LAYOUT_DIR)/4_2_eco.odb $(LAYOUT_SETUP) $(SCAN_SDC) flow/finish.tcl
 	$(call run_stage,5_final,finish)
 
 # GDS

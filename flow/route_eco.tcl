@@ -1,0 +1,135 @@
+source flow/setup.tcl
+load_design $layout_dir/4_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-$::env(MAX_ROUTING_LAYER)
+
+# SLEW AND LOAD ON THE ROUTED NETS
+# A net that the detailed router takes round a macro can end longer than its global route, and
+# its driver then breaks the slew or load limit on the extracted wires. Each such driver gets a
+# buffer beside it, and only the touched nets are routed again. The routes are extracted and their
+# capacitance spread over the corners as sign-off spreads it (12% up at the slow corner, 12% down
+# at the fast one), and slew is held below the library's limit by a margin.
+proc read_routed_parasitics {name} {
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set nominal_path $::layout_dir/$name.spef
+  write_spef $nominal_path
+  foreach corner $::corners {
+    set nominal [open $nominal_path]
+    set scaled [open $::layout_dir/${name}_$corner.spef w]
+    while {[gets $nominal line] >= 0} {
+      if {[string match {\*C_UNIT *} $line]} {
+        puts $scaled "*C_UNIT [dict get {slow 1.12 typ 1 fast 0.88} $corner] PF"
+        break
+      }
+      puts $scaled $line
+    }
+    if {[eof $nominal]} {
+      error "$nominal_path has no capacitance unit"
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    read_spef -corner $corner $::layout_dir/${name}_$corner.spef
+  }
+}
+
+read_routed_parasitics 4_2_eco_before
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/4_2_eco_before.rpt
+
+proc violating_nets {report} {
+  set block [ord::get_db_block]
+  set nets {}
+  set in_table 0
+  foreach line [split [read [set file [open $report]]] "\n"] {
+    if {[regexp {^-+$} [string trim $line]]} {
+      set in_table 1
+      continue
+    }
+    if {!$in_table || [llength $line] < 4 || ![string match *VIOLATED* $line]} {
+      continue
+    }
+    # Ports, pads and bond pads face the board, whose load the pads' tables cover.
+    set pin_name [lindex $line 0]
+    if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+      if {[$block findBTerm $pin_name] eq "NULL"} {
+        error "unread line in the limit report: $line"
+      }
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "limit report names $inst_name, which is not in the design"
+    }
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL" && ![is_tree_net $net] && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  close $file
+  return $nets
+}
+
+proc set_status {status} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+
+set nets [violating_nets $layout_dir/reports/4_2_eco_before.rpt]
+puts "eco: [llength $nets] nets over the load limit or $::env(ECO_MAX_SLEW) ns of slew"
+if {[llength $nets] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set_status LOCKED
+  set touched {}
+  set index 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    incr index
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(ECO_SLEW_BUFFER) \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+    puts "eco: [$net getName] driven by [[$driver getInst] getName] gets [$inst getName]"
+  }
+  detailed_placement
+  set_status PLACED
+  check_placement
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $layout_dir/reports/4_2_eco_drc.rpt -verbose 1
+  check_antennas -report_file $layout_dir/reports/4_2_eco_antenna.rpt
+  puts "eco antenna violations: [ant::antenna_violation_count]"
+  check_wiring
+}
+
+read_routed_parasitics 4_2_eco_after
+report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/4_2_eco_after.rpt
+puts "eco: [llength [violating_nets $layout_dir/reports/4_2_eco_after.rpt]] nets over the limits after the repair"
+write_stage 4_2_eco
