@@ -40,19 +40,19 @@ def stale(path, reference):
 
 
 def utilization(path, layout):
-    row = Row("core utilization", "the routable ceiling", path)
+    row = Row("core utilization", "the target", path)
     if not os.path.isfile(path):
         row.missing("not found")
     elif reason := stale(path, layout):
         row.missing(reason)
     else:
-        match = re.search(r"utilization (\d+(?:\.\d+)?)% \(ceiling (\d+(?:\.\d+)?)%\)", open(path).read())
+        match = re.search(r"utilization (\d+(?:\.\d+)?)% \(target (\d+(?:\.\d+)?) \+- (\d+(?:\.\d+)?)%\)", open(path).read())
         if not match:
-            row.missing("no utilization line")
+            row.missing("no utilization line of a routed layout")
         else:
-            value, ceiling = float(match.group(1)), float(match.group(2))
-            row.limit = f"at most {ceiling:.1f} %"
-            row.judge(f"{value:.2f} %", value <= ceiling)
+            value, target, tolerance = (float(group) for group in match.groups())
+            row.limit = f"{target:.1f} +- {tolerance:.1f} %"
+            row.judge(f"{value:.2f} %", abs(value - target) <= tolerance + 1e-9)
     return [row]
 
 
