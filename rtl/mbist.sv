@@ -205,11 +205,17 @@ module mbist
   );
 
   logic [2:0] line_element;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] line_step;     // of element 6, in the 2K
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       line_background;
   logic [2:0] coef_element;
   logic       coef_background;
 
-  mbist_sequencer #(.ADDR_W(LINE_ADDR_W)) u_line_sequencer (
+  mbist_sequencer #(
+    .ADDR_W     (LINE_ADDR_W),
+    .MASK_CHECK (LINE_2K)
+  ) u_line_sequencer (
     .clk        (test_clk),
     .rst_n      (rst_n),
     .go         (go),
@@ -221,10 +227,14 @@ module mbist
     .addr       (line_addr),
     .din_even   (line_din_even),
     .din_odd    (line_din_odd),
+    .mask_lower (line_mask_lower),
+    .mask_upper (line_mask_upper),
     .element    (line_element),
+    .step       (line_step),
     .background (line_background)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
   mbist_sequencer #(.ADDR_W(PHASE_W)) u_coef_sequencer (
     .clk        (test_clk),
     .rst_n      (rst_n),
@@ -237,18 +247,22 @@ module mbist
     .addr       (coef_addr),
     .din_even   (coef_din_even),
     .din_odd    (coef_din_odd),
+    .mask_lower (),
+    .mask_upper (),
     .element    (coef_element),
+    .step       (),
     .background (coef_background)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // A read made at edge k is followed by its address, element and background: a line memory's
   // word register takes A_DOUT at edge k + 2 and is compared at k + 3, a coefficient memory's at
   // k + 1 and k + 2.
   typedef struct packed {
-    logic               valid;
+    logic                   valid;
     logic [LINE_ADDR_W-1:0] addr;
-    logic [2:0]         element;
-    logic               background;
+    logic [2:0]             element;
+    logic                   background;
   } access_t;
 
   access_t line_pipe [3];
@@ -272,25 +286,46 @@ module mbist
     end
   end
 
+  // The step of element 6 follows the line memories' reads in a pipeline of its own.
+  logic [1:0] compare_step;
+
+  if (LINE_2K) begin : gen_step_pipe
+    logic [2:0][1:0] step_pipe;
+
+    always_ff @(posedge test_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        step_pipe <= '0;
+      end else begin
+        step_pipe <= {step_pipe[1:0], line_step};
+      end
+    end
+
+    assign compare_step = step_pipe[2];
+  end else begin : gen_step_pipe
+    assign compare_step = '0;
+  end
+
   assign line_load = line_pipe[1].valid;
-  assign line_mask_lower = 1'b1;
-  assign line_mask_upper = 1'b1;
   assign coef_load = coef_pipe[0].valid;
 
   // COMPARE
   // Read data is compared one register after the word registers that already take A_DOUT, so no
   // new path leaves a macro's output. Elements 2 and 4 read data 1, the others data 0. The
   // injected access is compared against the complement of the expected word.
-  logic               line_value;
-  logic               line_even;
-  logic               line_odd;
-  logic               coef_value;
-  logic               coef_even;
-  logic               coef_odd;
-  logic               line_inject;
-  logic               coef_inject;
-  logic [MACROS-1:0]  mismatch;
-  logic [MACROS-1:0]  new_fail;
+  logic                    line_value;
+  logic                    line_even;
+  logic                    line_odd;
+  logic [LINE_MACRO_W-1:0] line_expected;
+  logic                    coef_value;
+  logic                    coef_even;
+  logic                    coef_odd;
+  logic                    line_inject;
+  logic                    coef_inject;
+  logic [MACROS-1:0]       mismatch;
+  logic [MACROS-1:0]       new_fail;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [MACROS-1:0][1:0]  halves;       // upper and lower half of the word differ, in the 2K
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign line_value = (line_pipe[2].element == 3'd2) | (line_pipe[2].element == 3'd4);
   assign line_even  = line_value ^ (line_pipe[2].background & line_pipe[2].addr[0]);
@@ -299,16 +334,31 @@ module mbist
   assign coef_even  = coef_value ^ (coef_pipe[1].background & coef_pipe[1].addr[0]);
   assign coef_odd   = coef_value ^ (coef_pipe[1].background & ~coef_pipe[1].addr[0]);
 
+  // Element 6 expects the lower half set after steps 0 to 2 and the upper half after step 1.
+  if (LINE_2K) begin : gen_line_expected
+    assign line_expected = (line_pipe[2].element == 3'd6)
+                         ? {{LINE_WORD_W{compare_step == 2'd1}}, {LINE_WORD_W{compare_step != 2'd3}}}
+                         : {(LINE_MACRO_W / 2){line_odd, line_even}};
+  end else begin : gen_line_expected
+    assign line_expected = {(LINE_MACRO_W / 2){line_odd, line_even}};
+  end
+
+  // In element 6 only the read of step 0 takes an injection.
   assign line_inject = inject_on & (line_pipe[2].addr == inject_addr) & (line_pipe[2].element == inject_element)
-                     & (line_pipe[2].background == inject_background);
+                     & (line_pipe[2].background == inject_background) & (compare_step == 2'd0);
   assign coef_inject = inject_on & (coef_pipe[1].addr == inject_addr) & (coef_pipe[1].element == inject_element)
                      & (coef_pipe[1].background == inject_background);
 
   for (genvar macro = 0; macro < LINE_MACROS; macro++) begin : gen_line_compare
     logic [LINE_MACRO_W-1:0] expected;
-    assign expected = {(LINE_MACRO_W / 2){line_odd, line_even}}
-                    ^ {LINE_MACRO_W{line_inject & (inject_macro == 4'(macro))}};
+    assign expected = line_expected ^ {LINE_MACRO_W{line_inject & (inject_macro == 4'(macro))}};
     assign mismatch[macro] = line_pipe[2].valid & (line_word[macro] != expected);
+    if (LINE_2K) begin : gen_halves
+      assign halves[macro] = {line_word[macro][LINE_MACRO_W-1:LINE_WORD_W] != expected[LINE_MACRO_W-1:LINE_WORD_W],
+                              line_word[macro][LINE_WORD_W-1:0] != expected[LINE_WORD_W-1:0]};
+    end else begin : gen_halves
+      assign halves[macro] = '0;
+    end
   end
 
   for (genvar macro = LINE_MACROS; macro < MACROS; macro++) begin : gen_coef_compare
@@ -316,19 +366,26 @@ module mbist
     assign expected = {(COEF_WORD_W / 2){coef_odd, coef_even}}
                     ^ {COEF_WORD_W{coef_inject & (inject_macro == 4'(macro))}};
     assign mismatch[macro] = coef_pipe[1].valid & (coef_word[macro - LINE_MACROS] != expected);
+    if (LINE_2K) begin : gen_halves
+      assign halves[macro] = {coef_word[macro - LINE_MACROS][COEF_WORD_W-1:32] != expected[COEF_WORD_W-1:32],
+                              coef_word[macro - LINE_MACROS][31:0] != expected[31:0]};
+    end else begin : gen_halves
+      assign halves[macro] = '0;
+    end
   end
 
   assign new_fail = mismatch & {MACROS{~stopped}};
 
   // RESULTS
   // Cleared at the first edge of the test clock after a start, which comes before any compare.
-  logic [MACROS-1:0]  fail;
-  logic               recorded;
-  logic [3:0]         first_macro;
+  logic [MACROS-1:0]      fail;
+  logic                   recorded;
+  logic [3:0]             first_macro;
   logic [LINE_ADDR_W-1:0] first_addr;
-  logic [2:0]         first_element;
-  logic               first_background;
-  logic [3:0]         lowest;
+  logic [2:0]             first_element;
+  logic                   first_background;
+  logic [3:0]             first_detail;   // MBIST_FAIL_INFO 11:8 in the 2K: halves and step
+  logic [3:0]             lowest;
 
   always_comb begin
     lowest = '0;
@@ -377,6 +434,20 @@ module mbist
     end
   end
 
+  if (LINE_2K) begin : gen_detail
+    always_ff @(posedge test_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_detail <= '0;
+      end else if (state == S_ENABLE) begin
+        first_detail <= '0;
+      end else if (new_fail != '0 && !recorded) begin
+        first_detail <= {halves[lowest], (new_fail[LINE_MACROS-1:0] != '0) ? compare_step : 2'd0};
+      end
+    end
+  end else begin : gen_detail
+    assign first_detail = '0;
+  end
+
   // A line memory's read data is taken two edges after its read, so a line memory is never read
   // at two edges in a row (the functional constraints give A_DOUT two cycles).
   line_read_apart: assert property (@(posedge clk) disable iff (!rst_n)
@@ -393,7 +464,7 @@ module mbist
       REG_MBIST_INJECT:    reg_rdata = {2'b00, inject_macro, inject_addr};
       REG_MBIST_STATUS:    reg_rdata = {1'b0, inject_on, ignored != '0, refused != '0, aborted, done, busy, fail};
       REG_MBIST_FAIL_ADDR: reg_rdata = {6'd0, first_addr};
-      REG_MBIST_FAIL_INFO: reg_rdata = {8'd0, first_background, first_element, first_macro};
+      REG_MBIST_FAIL_INFO: reg_rdata = {4'd0, first_detail, first_background, first_element, first_macro};
       REG_MBIST_REASON:    reg_rdata = {6'd0, ignored, 3'd0, refused};
       default:             reg_rdata = '0;
     endcase
