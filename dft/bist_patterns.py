@@ -88,7 +88,8 @@ class Chip:
 CHIPS = {
     "stanwood125": Chip("stanwood125", "", 0x5350, 22533, (FIRST_ACCESS, FIRST_ACCESS + 11 * LINE_WORDS),
                         3, 0x15A, 4, 1, False),                # detector 2, bank 1; r1, w0, descending
-    "stanwood2k": Chip("stanwood2k", " of Stanwood-PCD 2K", 0x534B, 30725, (FIRST_ACCESS, FIRST_ACCESS + 19 * LINE_WORDS),
+    "stanwood2k": Chip("stanwood2k", " of Stanwood-PCD 2K", 0x534B, 30725,
+                       (FIRST_ACCESS, FIRST_ACCESS + 19 * LINE_WORDS),
                        3, 0x15A, MASKED_ELEMENT, 0, True),     # step 0 of element 6
 }
 
