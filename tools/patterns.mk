@@ -70,7 +70,7 @@ check-inject: dft/inject_faults.py dft/tests_sim/branch_test.py dft/tests_sim/br
 # The memory test's functional vectors are played through the pins, one simulation a pattern file,
 # on the RTL with the kit's memory and pad models and on the routed netlist. The pattern files are
 # listed in BIST_PLAY, which dft/dft.mk sets.
-BIST_SIM_DIR ?= $(BUILD)/dft-sim/mbist
+BIST_SIM_DIR ?= $(BUILD)/dft-sim/mbist-$(BIST_CHIP)
 VECTOR_TB    := $(abspath dft/vector_tb.sv)
 VECTOR_SIM    = $(SIM) sim -nospecify +define+FUNCTIONAL --threads 1 --build-threads 1 --top vector_tb
 
@@ -94,9 +94,9 @@ endef
 
 .PHONY: check-bist-patterns check-bist-patterns-rtl
 check-bist-patterns-rtl: bist-patterns $(DESIGN_FILES)
-	@$(call play_vectors,$(abspath $(BIST_SIM_DIR))/rtl,$(abspath $(DESIGN_FILES)) $(KIT_MODELS))
+	@$(call play_vectors,$(abspath $(BIST_SIM_DIR))/rtl,$(SIM_DEFINES) $(abspath $(DESIGN_FILES)) $(KIT_MODELS))
 
 # The netlist is not a prerequisite, as for the scan patterns.
 check-bist-patterns: bist-patterns
 	@test -s $(PATTERN_NETLIST) || { echo "no netlist $(PATTERN_NETLIST)"; exit 1; }
-	@$(call play_vectors,$(abspath $(BIST_SIM_DIR))/final,$(SCAN_MODELS) $(abspath $(PATTERN_NETLIST)))
+	@$(call play_vectors,$(abspath $(BIST_SIM_DIR))/final,$(KIT_MODELS) $(abspath $(PATTERN_NETLIST)))
