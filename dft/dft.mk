@@ -1,5 +1,5 @@
 # SCAN PATTERNS
-# Stuck-at patterns for the routed netlist of each grade, from the project's own ATPG, and their
+# Stuck-at patterns for the routed netlist of each chip, from the project's own ATPG, and their
 # STIL view. The generation repeats exactly for a given netlist and seed, whatever the job count.
 ifeq ($(SCAN_LIBS),)
 $(error dft/dft.mk needs SCAN_LIBS, so it is included after tools/scan.mk)
@@ -38,17 +38,17 @@ record-coverage-$(1): $(2)/patterns.txt
 	$(PYTHON) dft/coverage_check.py --summary $(2)/summary.json --grade $(1) --record $(ATPG_RECORD) --write
 endef
 
-# 125 MHZ GRADE
-ATPG_DIR := $(BUILD)/atpg/stanwood125
-$(eval $(call atpg_grade,stanwood125,$(ATPG_DIR),$(SCAN_FINAL_NETLIST),$(SCAN_FINAL_OFF_CHAIN),125 MHz))
+# STANWOOD-PCD 2K
+ATPG_DIR := $(BUILD)/atpg/stanwood2k
+$(eval $(call atpg_grade,stanwood2k,$(ATPG_DIR),$(SCAN_FINAL_NETLIST),$(SCAN_FINAL_OFF_CHAIN),2K 125 MHz))
 
 .PHONY: atpg check-coverage check-stil check-patterns
-atpg: atpg-stanwood125
-check-coverage: check-coverage-stanwood125
-check-stil: check-stil-stanwood125
+atpg: atpg-stanwood2k
+check-coverage: check-coverage-stanwood2k
+check-stil: check-stil-stanwood2k
 check-patterns: $(ATPG_DIR)/patterns.txt
 	$(MAKE) --no-print-directory sim-patterns PATTERN_FILE=$(ATPG_DIR)/patterns.txt PATTERN_NETLIST=$(SCAN_FINAL_NETLIST) \
-	  PATTERN_DIR=$(BUILD)/dft-sim/stanwood125
+	  PATTERN_DIR=$(BUILD)/dft-sim/stanwood2k
 
 # RELEASE 1.3
 # Release 1.3's routed database, rebuilt from its commit, is written out as a netlist without fill
