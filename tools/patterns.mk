@@ -5,7 +5,7 @@ ifeq ($(SCAN_MODELS),)
 $(error tools/patterns.mk needs SCAN_MODELS, so it is included after tools/scan.mk)
 endif
 
-PATTERN_FILE    ?= $(BUILD)/atpg/stanwood125/patterns.txt
+PATTERN_FILE    ?= $(BUILD)/atpg/stanwood2k/patterns.txt
 PATTERN_NETLIST ?= $(FINAL_DIR)/$(FINAL_STAGE)_logic.v
 PATTERN_DIR     ?= $(BUILD)/dft-sim/patterns
 PATTERN_FLAGS   ?=
