@@ -106,10 +106,10 @@ $(eval $(call equiv_job,final,$(FINAL_DIR)/$(FINAL_STAGE)_logic.v,scan_en: 0$(co
 # FOUR-STATE CHECK
 # The chip runs from unknown state through reset in the four-state simulator, with the kit's own
 # cell and memory models; no control output may be unknown afterwards.
-KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-              $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
-              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(foreach macro,$(DESIGN_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+KIT_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+                   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+KIT_MODELS      := $(KIT_CELL_MODELS) $(foreach macro,$(DESIGN_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: check-xprop
 check-xprop: $(DESIGN_FILES) checks/xprop_tb.sv
@@ -176,27 +176,125 @@ check-loop: rtl/stanwood_pkg.sv rtl/dpll.sv checks/dpll_compare_tb.sv
 	done
 	@echo "loop comparison passed"
 
-# RELEASE 2.1 BENCH
-# Release 2.1's bench, taken unchanged from the repository's history, runs each of its runs to the
-# end on the current RTL in the four-state simulator, with the memories' words drawn at random as
-# for the power-up runs' listed misses. The runs come from that commit's design JSON. A missing
-# commit, a failed compile or a missing pass line is a failure.
+# STANDARD CONFIGURATION
+# The checks against earlier releases run the standard chip, whichever chip DESIGN_JSON names. Its
+# design JSON sets no defines.
+STANDARD_JSON      := design125.json
+STANDARD_FILES     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(STANDARD_JSON)"))["files"]))')
+STANDARD_MACROS    := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(STANDARD_JSON)"))["macros"]))')
+STANDARD_DEFINES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(STANDARD_JSON)")).get("defines", {})))')
+STANDARD_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('$(STANDARD_JSON)'))['clocks'][0]['period_ns'])")
+STANDARD_LIBS      := $(foreach macro,$(STANDARD_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+STANDARD_MODELS    := $(KIT_CELL_MODELS) $(foreach macro,$(STANDARD_MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+
+# RELEASE BENCHES
+# The bench of release 2.1 and that of release 2.2, each taken unchanged from the repository's
+# history, run each of their runs to the end on the current RTL in the standard configuration, in
+# the four-state simulator, with the memories' words drawn at random as for the power-up runs'
+# listed misses. The runs come from that commit's design JSON. A missing commit, a failed compile
+# or a missing pass line is a failure.
 BENCH_2_1_COMMIT ?= ac8bbbc
 BENCH_2_1_DIR    ?= $(BUILD)/checks/bench-2-1
-BENCH_2_1_FILES  ?= $(DESIGN_FILES)
-BENCH_2_1_JOBS   ?= 4
+BENCH_2_1_FILES  ?= $(STANDARD_FILES)
+BENCH_2_2_COMMIT ?= c8a12a0
+BENCH_2_2_DIR    ?= $(BUILD)/checks/bench-2-2
+BENCH_2_2_FILES  ?= $(STANDARD_FILES)
+BENCH_JOBS       ?= 4
 
-.PHONY: check-bench-2-1
+check-bench-2-1: BENCH_RELEASE = 2.1
+check-bench-2-1: BENCH_COMMIT = $(BENCH_2_1_COMMIT)
+check-bench-2-1: BENCH_DIR = $(BENCH_2_1_DIR)
+check-bench-2-1: BENCH_FILES = $(BENCH_2_1_FILES)
+check-bench-2-2: BENCH_RELEASE = 2.2
+check-bench-2-2: BENCH_COMMIT = $(BENCH_2_2_COMMIT)
+check-bench-2-2: BENCH_DIR = $(BENCH_2_2_DIR)
+check-bench-2-2: BENCH_FILES = $(BENCH_2_2_FILES)
+
+.PHONY: check-bench-2-1 check-bench-2-2
 check-bench-2-1: $(BENCH_2_1_FILES) tools/power_up.sh
-	@rm -rf $(BENCH_2_1_DIR) && mkdir -p $(BENCH_2_1_DIR)
-	git show $(BENCH_2_1_COMMIT):tb/stanwood_tb.sv > $(BENCH_2_1_DIR)/stanwood_tb.sv
-	git show $(BENCH_2_1_COMMIT):$(DESIGN_JSON) > $(BENCH_2_1_DIR)/design.json
-	$(PYTHON) -c "import json; print('\n'.join(a.split('=', 1)[1] for a in json.load(open('$(BENCH_2_1_DIR)/design.json'))['bench']['plusargs']))" \
-	  > $(BENCH_2_1_DIR)/runs.txt
-	@xargs -P $(BENCH_2_1_JOBS) -I RUN tools/power_up.sh $(BENCH_2_1_DIR) memories RUN 1 $(CORE_PERIOD_NS) \
-	  $(BENCH_2_1_FILES) $(BENCH_2_1_DIR)/stanwood_tb.sv $(KIT_MODELS) < $(BENCH_2_1_DIR)/runs.txt \
-	  > $(BENCH_2_1_DIR)/results.txt || true
-	@sort $(BENCH_2_1_DIR)/results.txt
-	@runs=$$(wc -l < $(BENCH_2_1_DIR)/runs.txt); passed=$$(grep -c ": pass$$" $(BENCH_2_1_DIR)/results.txt); \
-	echo "release 2.1 bench on the current RTL: $$passed of $$runs runs passed"; \
+check-bench-2-2: $(BENCH_2_2_FILES) tools/power_up.sh
+check-bench-2-1 check-bench-2-2: $(STANDARD_JSON)
+	@test -z "$(STANDARD_DEFINES)" || { echo "$(STANDARD_JSON) sets defines ($(STANDARD_DEFINES))"; exit 1; }
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	git show $(BENCH_COMMIT):tb/stanwood_tb.sv > $(BENCH_DIR)/stanwood_tb.sv
+	git show $(BENCH_COMMIT):$(STANDARD_JSON) > $(BENCH_DIR)/design.json
+	$(PYTHON) -c "import json; print('\n'.join(a.split('=', 1)[1] for a in json.load(open('$(BENCH_DIR)/design.json'))['bench']['plusargs']))" \
+	  > $(BENCH_DIR)/runs.txt
+	@xargs -P $(BENCH_JOBS) -I RUN tools/power_up.sh $(BENCH_DIR) memories RUN 1 $(STANDARD_PERIOD_NS) \
+	  $(BENCH_FILES) $(BENCH_DIR)/stanwood_tb.sv $(STANDARD_MODELS) < $(BENCH_DIR)/runs.txt \
+	  > $(BENCH_DIR)/results.txt || true
+	@sort $(BENCH_DIR)/results.txt
+	@runs=$$(wc -l < $(BENCH_DIR)/runs.txt); passed=$$(grep -c ": pass$$" $(BENCH_DIR)/results.txt); \
+	echo "release $(BENCH_RELEASE) bench on the current RTL: $$passed of $$runs runs passed"; \
 	test $$runs -gt 0 && test $$passed -eq $$runs
+
+# RELEASE 2.2 EQUIVALENCE
+# In the standard configuration the RTL must do what release 2.2's RTL does. Both RTLs are
+# synthesized with their stages, by the current script and constraints, and each netlist is proved
+# against a reference written from the other RTL: the current standard netlist against release
+# 2.2's RTL (to-release), and release 2.2's netlist against the current standard RTL
+# (from-release). Both proofs hold scan_en low, as the netlist checks above do, and compare the
+# macros at their pins. Release 2.2's sources and file list are taken from its commit. A missing
+# commit, a failed synthesis or reference, or any exit of the checker but 0 is a failure. A source
+# edited in the release folder after a first run is taken as it stands, so a broken copy can be
+# shown to fail.
+EQUIV_2_2_COMMIT ?= c8a12a0
+EQUIV_2_2_DIR    ?= $(BUILD)/equiv-2-2
+EQUIV_2_2_FILES  := $(shell git show $(EQUIV_2_2_COMMIT):$(STANDARD_JSON) 2>/dev/null \
+                      | $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2>/dev/null)
+EQUIV_2_2_SOURCES := $(addprefix $(EQUIV_2_2_DIR)/release/src/,$(EQUIV_2_2_FILES))
+
+$(EQUIV_2_2_DIR)/release/src.done:
+	@git cat-file -e $(EQUIV_2_2_COMMIT)^{commit} 2>/dev/null || { echo "release 2.2 ($(EQUIV_2_2_COMMIT)) is not in this checkout's history"; exit 1; }
+	@test -n "$(EQUIV_2_2_FILES)" || { echo "no file list in $(EQUIV_2_2_COMMIT):$(STANDARD_JSON)"; exit 1; }
+	rm -rf $(EQUIV_2_2_DIR)/release/src && mkdir -p $(EQUIV_2_2_DIR)/release/src
+	git show $(EQUIV_2_2_COMMIT):$(STANDARD_JSON) > $(EQUIV_2_2_DIR)/release/src/design.json
+	@$(PYTHON) -c "import json, sys; sys.exit('release 2.2 sets defines' if json.load(open('$(EQUIV_2_2_DIR)/release/src/design.json')).get('defines') else 0)"
+	for file in $(EQUIV_2_2_FILES); do \
+	  mkdir -p $(EQUIV_2_2_DIR)/release/src/$$(dirname $$file) && git show $(EQUIV_2_2_COMMIT):$$file > $(EQUIV_2_2_DIR)/release/src/$$file || exit 1; \
+	done
+	touch $@
+
+$(EQUIV_2_2_SOURCES): $(EQUIV_2_2_DIR)/release/src.done
+	@test -s $@
+
+# $(call equiv_2_2_side,SIDE,SOURCES)
+define equiv_2_2_side
+$(EQUIV_2_2_DIR)/$(1)/synth.done: $(2) tools/synth.tcl constraints/func.sdc
+	@rm -rf $(EQUIV_2_2_DIR)/$(1)/synth && mkdir -p $(EQUIV_2_2_DIR)/$(1)/synth
+	$(SYNTH) tools/synth.tcl $(EQUIV_2_2_DIR)/$(1)/synth $(THREADS) constraints/func.sdc flat '$(STANDARD_MACROS)' '' $(2) \
+	  > $(EQUIV_2_2_DIR)/$(1)/synth.log 2>&1 || { tail -30 $(EQUIV_2_2_DIR)/$(1)/synth.log; exit 1; }
+	touch $$@
+
+$(EQUIV_2_2_DIR)/$(1)/ref.done: $(2)
+	@rm -rf $(EQUIV_2_2_DIR)/$(1)/ref && mkdir -p $(EQUIV_2_2_DIR)/$(1)/ref
+	$(SYNTH) ref --top stanwood --lib $(STDCELL_LIB) --lib $(IO_LIB) $(addprefix --lib ,$(STANDARD_LIBS)) \
+	  --findings $(EQUIV_2_2_DIR)/$(1)/ref/stanwood_ref.findings -o $(EQUIV_2_2_DIR)/$(1)/ref/stanwood_ref.v $(2) \
+	  > $(EQUIV_2_2_DIR)/$(1)/ref.log 2>&1 || { tail -20 $(EQUIV_2_2_DIR)/$(1)/ref.log; exit 1; }
+	touch $$@
+endef
+$(eval $(call equiv_2_2_side,main,$(STANDARD_FILES)))
+$(eval $(call equiv_2_2_side,release,$(EQUIV_2_2_SOURCES)))
+
+# $(call equiv_2_2_job,NAME,REFERENCE SIDE,NETLIST SIDE)
+define equiv_2_2_job
+$(EQUIV_2_2_DIR)/$(1)/pass: $(EQUIV_2_2_DIR)/$(2)/ref.done $(EQUIV_2_2_DIR)/$(3)/synth.done tools/eqcheck/stanwood.yaml \
+    tools/eqcheck/pads.v tools/eqcheck/tri_pad.lib
+	rm -rf $(EQUIV_2_2_DIR)/$(1) && mkdir -p $(EQUIV_2_2_DIR)/$(1)/in
+	cp $(EQUIV_2_2_DIR)/$(2)/ref/stanwood_ref.v $(EQUIV_2_2_DIR)/$(2)/ref/stanwood_ref.v.boxes tools/eqcheck/pads.v \
+	  tools/eqcheck/tri_pad.lib $(EQUIV_2_2_DIR)/$(1)/in/
+	cp $(EQUIV_2_2_DIR)/$(3)/synth/stanwood.v $(EQUIV_2_2_DIR)/$(1)/in/stanwood.v
+	cp -r $(EQUIV_2_2_DIR)/$(3)/synth/stages $(EQUIV_2_2_DIR)/$(1)/in/stages
+	sed -e 's|@STDCELL_LIB@|$(STDCELL_LIB)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@CONSTANTS@|scan_en: 0|' \
+	  -e 's|@COEF_LIB@|$(word 1,$(STANDARD_LIBS))|' -e 's|@LINE_LIB@|$(word 2,$(STANDARD_LIBS))|' \
+	  tools/eqcheck/stanwood.yaml > $(EQUIV_2_2_DIR)/$(1)/job.yaml
+	cd $(EQUIV_2_2_DIR)/$(1) && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -30 run.log; exit 1; }
+	@grep -m 1 "Verdict" $(EQUIV_2_2_DIR)/$(1)/run.log | sed 's/^.*Verdict/$(1): verdict/'
+	touch $$@
+endef
+$(eval $(call equiv_2_2_job,to-release,release,main))
+$(eval $(call equiv_2_2_job,from-release,main,release))
+
+.PHONY: equiv-2-2
+equiv-2-2: $(EQUIV_2_2_DIR)/to-release/pass $(EQUIV_2_2_DIR)/from-release/pass
+	@echo "the standard configuration's RTL is equal to release 2.2's ($(EQUIV_2_2_COMMIT)) in both directions"
