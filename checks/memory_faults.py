@@ -6,6 +6,7 @@ import re
 import shlex
 import subprocess
 import sys
+import threading
 from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, replace
 from pathlib import Path
@@ -157,9 +158,11 @@ def case_plusargs(case):
 # MASK NETS
 # In the routed netlist each line memory is one instance of the kit's cell, named by its RTL path
 # as one escaped name. A pin's connection is a net, a bit of a bus or a concatenation of them, most
-# significant first. In RTL the net is the memory bank's half-select input.
-LINE_INSTANCE = re.compile(r"^\s*(RM_IHPSG13_1P_1024x\d+_c2_bm_bist)\s+(\\\S+|\w+)\s*\((.*?)\);",
-                           re.MULTILINE | re.DOTALL)
+# significant first. A held net reaches every pin behind it through buffers, delay cells and
+# inverters. In RTL the net is the memory bank's half-select input.
+CELL_INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+LINE_CELL = re.compile(r"RM_IHPSG13_1P_1024x\d+_c2_bm_bist$")
+BUFFER_CELL = re.compile(r"sg13g2_(buf|dly|inv)\w*$")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^()]*?)\s*\)", re.DOTALL)
 LINE_PATH = "dut.u_core.gen_detector[{detector}].u_accumulator.gen_bank[{bank}].u_memory.mask_{half}"
 
@@ -167,8 +170,26 @@ LINE_PATH = "dut.u_core.gen_detector[{detector}].u_accumulator.gen_bank[{bank}].
 @dataclass(frozen=True)
 class HeldNet:
     path: str          # hierarchical path in the bench
-    bits: dict         # line memory: its mask bits whose A_BIST_BM pin is on the net
+    bits: dict         # line memory: {mask bit whose A_BIST_BM pin the net reaches: value there}
     problems: tuple = ()
+
+
+@dataclass
+class Netlist:
+    macros: dict       # line memory: {pin: nets, bit 0 first}
+    fanout: dict       # net: [(net behind a buffer or inverter, inverted)]
+
+    def cone(self, net):
+        """Nets that follow the net, each with its inversion."""
+        reached = {net: False}
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for following, inverted in self.fanout.get(current, ()):
+                if following not in reached:
+                    reached[following] = reached[current] ^ inverted
+                    stack.append(following)
+        return reached
 
 
 def macro_number(name):
@@ -187,16 +208,36 @@ def bus_bits(text, name):
     return [f"{name}[{index}]" for index in range(low, high + 1)]
 
 
-def line_macro_pins(path):
-    """Nets of every line memory's pins, bit 0 first, by macro number."""
+_NETLISTS = {}
+_NETLIST_LOCK = threading.Lock()
+
+
+def read_netlist(path):
+    with _NETLIST_LOCK:
+        if path not in _NETLISTS:
+            _NETLISTS[path] = _parse_netlist(path)
+        return _NETLISTS[path]
+
+
+def _parse_netlist(path):
     text = Path(path).read_text()
     macros = {}
-    for instance in LINE_INSTANCE.finditer(text):
-        macro = macro_number(instance.group(2))
+    fanout = {}
+    for instance in CELL_INSTANCE.finditer(text):
+        cell, name, body = instance.groups()
+        if BUFFER_CELL.match(cell):
+            pins = {connection.group(1): connection.group(2) for connection in CONNECTION.finditer(body)}
+            output = "Y" if "Y" in pins else "X"
+            if "A" in pins and output in pins:
+                fanout.setdefault(pins["A"], []).append((pins[output], output == "Y"))
+            continue
+        if not LINE_CELL.match(cell):
+            continue
+        macro = macro_number(name)
         if macro is None:
-            raise ValueError(f"no macro number in the instance name {instance.group(2)}")
+            raise ValueError(f"no macro number in the instance name {name}")
         pins = {}
-        for connection in CONNECTION.finditer(instance.group(3)):
+        for connection in CONNECTION.finditer(body):
             expression = connection.group(2)
             if expression.startswith("{"):
                 nets = [part.strip() for part in expression[1:-1].split(",")][::-1]
@@ -205,8 +246,12 @@ def line_macro_pins(path):
             else:
                 nets = [expression]
             pins[connection.group(1)] = nets
+        if len(pins.get("A_BM", ())) != 64 or len(pins.get("A_BIST_BM", ())) != 64:
+            raise ValueError(f"line memory {macro} has no 64-bit A_BM and A_BIST_BM in {path}")
         macros[macro] = pins
-    return macros
+    if sorted(macros) != list(range(6)):
+        raise ValueError(f"line memories {sorted(macros)} in {path}, expected 0 to 5")
+    return Netlist(macros, fanout)
 
 
 def force_path(net):
@@ -218,32 +263,42 @@ def force_path(net):
     return f"dut.{net}"
 
 
-def held_net(case, netlist=None):
+def held_net(case, netlist_path=None):
     fault = case.net
-    if netlist is None:
+    if netlist_path is None:
         detector, bank = divmod(fault.macro, 2)
         half = "upper" if fault.bit >= 32 else "lower"
-        bits = tuple(range(32, 64) if half == "upper" else range(32))
-        return HeldNet(LINE_PATH.format(detector=detector, bank=bank, half=half), {fault.macro: bits})
+        bits = range(32, 64) if half == "upper" else range(32)
+        return HeldNet(LINE_PATH.format(detector=detector, bank=bank, half=half),
+                       {fault.macro: {bit: fault.value for bit in bits}})
 
-    # One net can reach several line memories, as synthesis may leave it, and each of them takes the fault.
-    macros = line_macro_pins(netlist)
-    if fault.macro not in macros:
-        raise ValueError(f"no line memory {fault.macro} in {netlist}")
-    if any(len(pins.get("A_BM", ())) != 64 or len(pins.get("A_BIST_BM", ())) != 64 for pins in macros.values()):
-        raise ValueError(f"the line memories in {netlist} have no 64-bit A_BM and A_BIST_BM")
-    net = macros[fault.macro]["A_BM"][fault.bit]
+    netlist = read_netlist(netlist_path)
+    net = netlist.macros[fault.macro]["A_BM"][fault.bit]
+    reached = netlist.cone(net)
     bits = {}
-    problems = []
-    for macro, pins in sorted(macros.items()):
-        functional = {bit for bit, name in enumerate(pins["A_BM"]) if name == net}
-        test = {bit for bit, name in enumerate(pins["A_BIST_BM"]) if name == net}
-        if functional != test:
-            problems.append(f"net {net} drives A_BM bits {bit_list(functional)} but A_BIST_BM bits "
-                            f"{bit_list(test)} of line memory {macro}, so the test does not see the functional mask")
+    for macro, pins in sorted(netlist.macros.items()):
+        test = {bit: fault.value ^ reached[name] for bit, name in enumerate(pins["A_BIST_BM"]) if name in reached}
         if test:
-            bits[macro] = tuple(sorted(test))
-    return HeldNet(force_path(net), bits, tuple(problems))
+            bits[macro] = test
+    problems = ()
+    if not bits:
+        problems = (f"net {net} on A_BM[{fault.bit}] of line memory {fault.macro} reaches no A_BIST_BM pin, "
+                    f"so the test does not see it stuck",)
+    return HeldNet(force_path(net), bits, problems)
+
+
+def mask_nets(netlist_path):
+    """Nets at A_BM pins that reach no A_BIST_BM pin, and the number of bits whose two pins differ."""
+    netlist = read_netlist(netlist_path)
+    test = {name for pins in netlist.macros.values() for name in pins["A_BIST_BM"]}
+    functional = {}
+    split = 0
+    for macro, pins in sorted(netlist.macros.items()):
+        for bit, (net, test_net) in enumerate(zip(pins["A_BM"], pins["A_BIST_BM"])):
+            functional.setdefault(net, {}).setdefault(macro, []).append(bit)
+            split += net != test_net
+    escapes = {net: pins for net, pins in functional.items() if not test & set(netlist.cone(net))}
+    return escapes, split
 
 
 def bit_list(bits):
@@ -256,15 +311,16 @@ def bit_list(bits):
     return ", ".join(str(low) if low == high else f"{low}:{high}" for low, high in runs) or "none"
 
 
-def net_faults(case, held):
-    """The held net as the reference model's mask faults, one for each run of bits."""
+def net_faults(held):
+    """The held net as the reference model's mask faults, one for each run of bits at one value."""
     faults = []
     for macro, bits in sorted(held.bits.items()):
-        for bit in bits:
-            if faults and faults[-1].macro == macro and faults[-1].bit2 == bit - 1:
-                faults[-1] = replace(faults[-1], bit2=bit)
+        for bit, value in sorted(bits.items()):
+            last = faults[-1] if faults else None
+            if last and (last.macro, last.bit2, last.value) == (macro, bit - 1, value):
+                faults[-1] = replace(last, bit2=bit)
             else:
-                faults.append(Fault("mask", macro, bit=bit, bit2=bit, value=case.net.value))
+                faults.append(Fault("mask", macro, bit=bit, bit2=bit, value=value))
     return tuple(faults)
 
 
@@ -362,7 +418,7 @@ def run_case(case, arguments):
         except (OSError, ValueError) as error:
             return case, "no prediction", [f"mask net: {error}"], {}
         problems += held.problems
-        faults += net_faults(case, held)
+        faults += net_faults(held)
         # The bench's models would start with unknown cells where the held net stops every write.
         plusargs += ["+define+MEMORY_FAULT_NET", f"+incdir+{folder.resolve()}", "+power_up=0"]
         (folder / "memory_fault_net.svh").write_text(
@@ -498,7 +554,23 @@ def main(argv=None):
         print(f"listed miss: design assertion {name} failed {count} times over the runs")
     kind = "names checked" if arguments.names_only else "cases matched the reference model"
     print(f"{len(results) - missed} of {len(results)} {kind}")
-    return 1 if missed else 0
+
+    # Every net at an A_BM pin, and so every hold cell that drives one, must also reach an
+    # A_BIST_BM pin, or a stuck one escapes the memory test. The net cases above hold two of them.
+    escapes = {}
+    if arguments.netlist is not None and any(shape.masked for shape in arguments.chip.shapes):
+        try:
+            escapes, split = mask_nets(arguments.netlist)
+            print(f"mask nets: {len(escapes)} at A_BM pins reach no A_BIST_BM pin; {split} bits have their "
+                  f"A_BM and A_BIST_BM pins on different nets")
+        except (OSError, ValueError) as error:
+            escapes = {None: ()}
+            print(f"mask nets: FAIL, {error}")
+        for net, pins in sorted(escapes.items(), key=str):
+            if net is not None:
+                reached = ", ".join(f"{bit_list(bits)} of line memory {macro}" for macro, bits in pins.items())
+                print(f"mask nets: FAIL, {net} drives A_BM bits {reached} and no A_BIST_BM pin")
+    return 1 if missed or escapes else 0
 
 
 if __name__ == "__main__":
