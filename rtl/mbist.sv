@@ -73,8 +73,8 @@ module mbist
   assign start_refused = start_cmd & (refusal != '0);
 
   // INJECTION REGISTER
-  logic                inject_clk;
-  logic [3:0]          inject_macro;
+  logic                   inject_clk;
+  logic [3:0]             inject_macro;
   logic [LINE_ADDR_W-1:0] inject_addr;
 
   clock_gate u_gate_inject (

@@ -210,12 +210,12 @@ module pixel_accumulator
   // A_DOUT. The accumulator wins a bank over the readout, also in the cycle after its own read.
   // The line timer keeps them on different banks.
   logic [1:0][LINE_MACRO_W-1:0] bank_word;
-  logic [1:0]                  bank_enable;      // the bank is accessed in this cycle
-  logic [1:0]                  bank_read;        // the bank is read in this cycle
-  logic [1:0]                  bank_word_load;   // the bank's word register loads at the next edge
-  logic [1:0]                  bank_host_read;   // the bank takes the readout's read in this cycle
-  logic [READ_LATENCY-1:0]     read_bank_delay;  // read_bank of the last READ_LATENCY cycles
-  logic                        bist_read;        // the memory test reads both banks in this cycle
+  logic [1:0]                   bank_enable;      // the bank is accessed in this cycle
+  logic [1:0]                   bank_read;        // the bank is read in this cycle
+  logic [1:0]                   bank_word_load;   // the bank's word register loads at the next edge
+  logic [1:0]                   bank_host_read;   // the bank takes the readout's read in this cycle
+  logic [READ_LATENCY-1:0]      read_bank_delay;  // read_bank of the last READ_LATENCY cycles
+  logic                         bist_read;        // the memory test reads both banks in this cycle
 
   assign bist_read = bist_en & bist_men & bist_ren;
 
