@@ -139,7 +139,8 @@ early: $(LAYOUT_DIR)/2_place.odb
 # The project's own checks run after the command, each to its end, so one miss hides no other.
 OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-pad-order check-margins check-scan-final \
               check-xprop check-pad-drivers check-power-up check-cases check-loop check-coverage check-patterns check-stil \
-              check-memory-faults-final check-bist-patterns check-bist-stil check-bench-2-1 check-mbist-power
+              check-memory-faults-final check-bist-patterns check-bist-stil check-mbist-power equiv-2-2 check-bench-2-2 \
+              check-bench-2-1
 
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -248,8 +249,8 @@ check-model:
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --only $(CI_GROUPS)
 
-CI_STEPS := check-tools ci-signoff check-cases check-loop check-xprop check-power-up ci-flow equiv early check-floorplan check-scan \
-            check-atpg check-model check-memory-faults check-bist-patterns-rtl check-bist-stil
+CI_STEPS := check-tools ci-signoff equiv-2-2 check-cases check-loop check-xprop check-power-up ci-flow equiv early check-floorplan \
+            check-scan check-atpg check-model check-memory-faults check-bist-patterns-rtl check-bist-stil
 
 ci:
 	@passed=0; failed=0; \
@@ -272,7 +273,7 @@ HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_NOTES ?= doc/integration.rst
 PACKAGE_PINS  ?= 72
 PAD_TABLE      = $(PYTHON) flow/handoff_tables.py pads --def $(FINAL_DIR)/$(FINAL_STAGE).def \
-                   --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --uses flow/pad_uses.tsv --pins $(PACKAGE_PINS)
+                   --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --uses flow/pad_uses.tsv --pins $(PACKAGE_PINS)
 MARGIN_REPORTS = $(foreach mode,func scan,$(foreach corner,slow fast,$(HANDOFF_DIR)/port_margins_$(mode)_$(corner).tsv))
 MARGIN_TABLE   = $(PYTHON) flow/handoff_tables.py margins $(addprefix --report ,$(MARGIN_REPORTS))
 

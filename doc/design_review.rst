@@ -377,3 +377,87 @@ DR-24 are that review's. Figures are from the run record Release 2.2.
      - the mutant and coverage bars of the release run on this bench; the twelve runs' time; the
        memory fault bench (``make check-memory-faults``, on the routed netlist in ``make
        signoff``)
+
+Stanwood-PCD 2K
+---------------
+
+The plan for the derivative of release 3.0 (2048-pixel lines on six 1024x64 line banks, half-word
+writes through the bit mask, a masked-write check in the memory test, a die of its own at 56%) was
+reviewed across ordinary operation, limits and mode changes, and the budgets, with release 2.2's
+documents and RTL, the kit's SRAM views and the sign-off command's notes. Findings DR-25 to DR-29 are
+that review's. Figures are from the run record Release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - The masked-write check misses every lower-half mask bit stuck at write. The test's data is
+       the same on both halves, so with the order lower to 1, upper to 1, lower to 0, upper to 0 the
+       upper writes always find the lower half holding the data written, and ``A_BM[8]`` stuck at
+       write shows nothing. In the field every write of pixel 2k+1 would then overwrite bit 8 of
+       pixel 2k
+     - medium
+     - element 6 writes the lower half to 1, the upper half to 1, the upper half to 0 and the lower
+       half to 0, each write followed by a read of the whole word, from the all-zero array that
+       background 0 leaves, so each half is written once while the other holds the opposite data
+     - the memory fault bench's cases with ``A_BM[8]`` and ``A_BM[40]`` stuck at write, each found
+       at the macro, address, element and step that the model predicts, in RTL (``make
+       check-memory-faults``, CI) and on the routed netlist (``make check-memory-faults-final``,
+       ``make signoff``)
+   * - DR-26
+     - The test drives ``A_BIST_BM``, which the macro selects over ``A_BM`` while ``A_BIST_EN`` is
+       high. The functional mask nets and their hold cells are seen by neither the test nor scan: a
+       delay cell on ``A_BM[40]`` with its output stuck at 0 passes both, and in function bit 8 of
+       every odd pixel's photon count keeps stale data
+     - medium
+     - each line macro's ``A_BM`` and ``A_BIST_BM`` hang on one pair of half-select nets, with the
+       choice between function and test made in the accumulator ahead of the hold cells. The
+       functional leg of that choice and the macro's own ``A_BM`` input stage stay in the memories'
+       shadow, as ``A_DIN``'s do
+     - the memory fault bench on the routed netlist with a half-select net stuck after its hold
+       cells; the memories' shadow restated in the coverage record (run record Release 3.0)
+   * - DR-27
+     - With three rows of two, only the upper two rows face the accumulator channel. Row 3's pins
+       face south, 713 um from the channel behind two rows that block Metal1 to Metal4, so an
+       accumulator 3 in the channel means about 420 signals crossing two macro rows and a 0.7 mm
+       stretch in the one-cycle read-add-write path at 8.0 ns
+     - medium
+     - accumulator 3 on row 3's pin side, in a band of its own above the front end. Detector 3's
+       selected readout word reaches the readout through one registered hop
+     - the floorplan check (``make check-floorplan``, CI, and on the routed chip in ``make
+       signoff``): every cell on a line macro's data and mask pins, and the logic behind their
+       buffers, on the macro's own pin side with no macro row between; the trial's worst paths
+   * - DR-28
+     - The standard-cell estimate of 0.60 mm2 leaves out the doubled line word registers (192 scan
+       flops, about 0.012 mm2) and hold repair on 846 driven line-macro inputs instead of 270
+       (about 0.018 mm2 more)
+     - low
+     - 0.61 to 0.62 mm2, a core of 2.05 mm and a die of 2.74 to 2.75 mm (7.5 to 7.56 mm2), under the
+       7.7 mm2 ceiling. The core is set from the first routed trial's measured area
+     - the first routed trial's area (608,846 um2, core 2,045.9 um, die 2,732.94 um); the
+       utilization check at 56 +- 0.5% on the routed chip (``make check-targets``)
+   * - DR-29
+     - The memory test's power was put at 85 mW from access energies alone. Release 2.2 measured
+       64.1 mW in a test, 28.8 mW of it in the macros, almost all line macros, and the 1.9 energy
+       ratio of the 1024x64 gives about 90 mW
+     - low
+     - about 90 mW, estimated from release 2.2's measurement
+     - the power, supply drop and current density of a memory test on the routed 2K chip (``make
+       check-mbist-power``, ``make signoff``)
+
+The review also traced through release 2.2's RTL and found sound the half-word accumulate (pixel
+2k+1 closes at least 16 cycles after pixel 2k, whose update ends about 4 cycles after its close),
+the readout of a pixel pair, a bank swap, odd ``PIXELS``, ``PIXELS`` at 0 and 2048, an early
+``line_sync``, an overrun and ``ACQ_RESET``; the macro area of 1.735 mm2; the 1024x64's read, 26 ps
+slower than the 1024x32's at slow, so that two-cycle reads stand; hold on ``A_DIN`` and ``A_BM`` of
+1.05 to 1.22 ns at slow; a test time of 30,720 cycles; a 24,588-byte record read out within the
+next line group; a 391 um west column and room for two coefficient macros side by side. It did not
+check IR drop or current density by calculation, clock insertion beyond distance, stuck-at coverage,
+the bench's time, counter widths in the line timer and readout at 2048 pixels, or the bond plan of
+the larger die in the QFN-72.

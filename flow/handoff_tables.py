@@ -97,7 +97,7 @@ def statements(lines, wires=False):
 
 
 def read_def(path):
-    layout = {"units": None, "die": None, "components": {}, "pins": {}, "supply_ports": {}, "nets": {}, "special": {}}
+    layout = {"units": None, "die": None, "components": {}, "bonds": {}, "pins": {}, "supply_ports": {}, "nets": {}, "special": {}}
     with open(path) as lines:
         for line in lines:
             words = line.split()
@@ -116,6 +116,9 @@ def read_def(path):
                     if match and match.group(2).startswith("sg13g2_IOPad"):
                         name, master, x, y, orient = match.groups()
                         layout["components"][plain(name)] = (master, int(x), int(y), orient)
+                    elif match and match.group(2) == "bondpad_70x70":
+                        name, master, x, y, orient = match.groups()
+                        layout["bonds"][plain(name)] = (master, int(x), int(y), orient)
             elif words[0] == "PINS":
                 for text in statements(lines):
                     match = re.match(r"- (\S+) \+ NET (\S+)", text)
@@ -168,13 +171,17 @@ def cell_direction(master, cells):
     raise TableError(f"pad cell {master} has neither p2c nor c2p")
 
 
-def side_and_position(layout, cells, master, x, y, orient):
+def centre(layout, cells, master, x, y, orient):
     width, height = cells[master]["size"]
     units = layout["units"]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
-    centre_x = x / units + width / 2
-    centre_y = y / units + height / 2
+    return x / units + width / 2, y / units + height / 2
+
+
+def side_and_position(layout, cells, master, x, y, orient):
+    centre_x, centre_y = centre(layout, cells, master, x, y, orient)
+    units = layout["units"]
     left, bottom, right, top = (value / units for value in layout["die"])
     distances = {"west": centre_x - left, "east": right - centre_x, "south": centre_y - bottom, "north": top - centre_y}
     side = min(distances, key=distances.get)
@@ -264,7 +271,13 @@ def pad_rows(layout, cells, uses, package_pins):
     for instance, (name, direction) in pads.items():
         master, x, y, orient = layout["components"][instance]
         side, order = side_and_position(layout, cells, master, x, y, orient)
-        by_side[side].append((order, name, side, master, direction))
+        bond = layout["bonds"].get(f"IO_BOND_{instance}")
+        if bond is None:
+            raise TableError(f"pad {instance} has no bond pad IO_BOND_{instance}")
+        if bond[0] not in cells:
+            raise TableError(f"bond pad cell {bond[0]} is in no LEF")
+        positions = ["{:.1f}, {:.1f}".format(*centre(layout, cells, *entry)) for entry in (layout["components"][instance], bond)]
+        by_side[side].append((order, name, side, master, direction, positions))
     for side in SIDES:
         if len(by_side[side]) != package_pins // 4:
             raise TableError(f"{len(by_side[side])} pads on the {side} side, the package has {package_pins // 4}")
@@ -272,9 +285,9 @@ def pad_rows(layout, cells, uses, package_pins):
     rows = []
     used = set()
     for side in SIDES:
-        for _, name, side, master, direction in sorted(by_side[side]):
+        for _, name, side, master, direction, positions in sorted(by_side[side]):
             function, test = describe(name, uses, used)
-            rows.append([str(len(rows) + 1), name, side, master, direction, pad_kind(master, cells), function, test])
+            rows.append([str(len(rows) + 1), name, side, master, direction, pad_kind(master, cells), *positions, function, test])
     unused = sorted(set(uses) - used)
     if unused:
         raise TableError(f"description rows that match no pad: {', '.join(unused)}")
@@ -388,7 +401,7 @@ def main():
         if args.table == "pads":
             if not (args.layout and args.lef and args.uses):
                 raise TableError("pads needs --def, --lef and --uses")
-            header = ["pad", "name", "side", "cell", "dir", "type", "function", "test mode"]
+            header = ["pad", "name", "side", "cell", "dir", "type", "pad centre (um)", "bond pad centre (um)", "function", "test mode"]
             rows = pad_rows(read_def(args.layout), read_lef(args.lef), read_uses(args.uses), args.pins)
             lines = block("pads", simple_table(header, rows))
         else:

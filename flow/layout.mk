@@ -88,13 +88,14 @@ export HOLD_MARGIN        ?= 0.05
 export SRAM_HOLD_MARGIN   ?= 0.1
 export CLOCK_INSERTION_LIMIT ?= 3.5
 export CLOCK_SKEW_LIMIT   ?= 0.6
-export HOST_CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+export HOST_CLOCK_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1
 export HOLD_BUFFER_LIMIT  ?= 8
 
 # ROUTING
-# The routed chip's last step buffers any net that breaks the load limit or this slew, which lies
-# 0.2 ns inside the slow corner's library limit of 2.507 ns.
+# The routed chip's last step repairs setup to this margin on the extracted wires, and buffers any
+# net that breaks the load limit or this slew, 0.2 ns inside the slow corner's limit of 2.507 ns.
 export ECO_MAX_SLEW       ?= 2.3
+export ECO_SETUP_MARGIN   ?= 0.05
 export ECO_SLEW_BUFFER    ?= sg13g2_buf_4
 # TopMetal2 is left to the power grid. The router knows only its 2 um spacing, and signal wires
 # beside the 6 um stripes broke the kit's 5 um rule for wide lines (TM2.bR).

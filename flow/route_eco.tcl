@@ -37,7 +37,15 @@ proc read_routed_parasitics {name} {
   }
 }
 
+# Functional mode as sign-off times it, with both test inputs held low, so that no data passes
+# through a scan flop's shift input. The timer still checks that input against its clock, which
+# would send the repair after shift paths from the scan-in pads.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_false_path -to [get_pins -hierarchical */SCD]
 read_routed_parasitics 4_2_eco_before
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $layout_dir/reports/4_2_eco_setup_before.rpt
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/4_2_eco_before.rpt
 
@@ -88,13 +96,44 @@ proc set_status {status} {
   }
 }
 
+# SETUP ON THE ROUTED NETS
+# The router times the slow corner at nominal capacitance, 12% below sign-off, so a long net in
+# the register file's read path met its estimate and missed sign-off by 0.24 ns. Setup is repaired
+# on the spread extraction by sizing and buffering alone, with no cell moved, and every cell that
+# changed is then legalized and its nets routed again.
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+remove_fillers
+global_route -start_incremental
+set before [cell_masters]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -skip_remap -skip_placing_again
+set_status LOCKED
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr changed
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  }
+}
+puts "eco: setup repair changed or added $changed cells"
+
 set nets [violating_nets $layout_dir/reports/4_2_eco_before.rpt]
 puts "eco: [llength $nets] nets over the load limit or $::env(ECO_MAX_SLEW) ns of slew"
-if {[llength $nets] > 0} {
-  remove_fillers
-  global_route -start_incremental
-  set_status LOCKED
-  set touched {}
+if {[llength $nets] > 0 || $changed > 0} {
   set index 0
   foreach net $nets {
     set driver [$net getFirstOutput]
@@ -116,6 +155,9 @@ if {[llength $nets] > 0} {
   set_status PLACED
   check_placement
   foreach net [lsort -unique $touched] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -127,9 +169,17 @@ if {[llength $nets] > 0} {
   check_antennas -report_file $layout_dir/reports/4_2_eco_antenna.rpt
   puts "eco antenna violations: [ant::antenna_violation_count]"
   check_wiring
+} else {
+  global_route -end_incremental
+  set_status PLACED
+  filler_placement $fill_cells
+  global_connect
 }
 
 read_routed_parasitics 4_2_eco_after
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} > $layout_dir/reports/4_2_eco_setup_after.rpt
 report_check_types -max_slew -max_capacitance -violators > $layout_dir/reports/4_2_eco_after.rpt
 puts "eco: [llength [violating_nets $layout_dir/reports/4_2_eco_after.rpt]] nets over the limits after the repair"
 write_stage 4_2_eco
