@@ -111,12 +111,55 @@ proc cell_masters {} {
 
 remove_fillers
 global_route -start_incremental
+
+# MASK PINS
+# Hold repair buffers each pin by its own needs, so some A_BIST_BM pins of a line macro end on a
+# net of their own. Each joins the net of its A_BM pin again, behind that pin's delay cells, so
+# that the memory test drives the functional mask path as built. A buffer left without loads is
+# taken out. A_BM needs more hold than A_BIST_BM, so the joined pin keeps its hold.
+set mask_touched {}
+set mask_moved 0
+set mask_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $line_macro} {
+    continue
+  }
+  for {set bit 0} {$bit < 64} {incr bit} {
+    set function_pin [$inst findITerm "A_BM\[$bit\]"]
+    set test_pin [$inst findITerm "A_BIST_BM\[$bit\]"]
+    set net [$function_pin getNet]
+    set old [$test_pin getNet]
+    if {$old eq $net} {
+      continue
+    }
+    $test_pin disconnect
+    $test_pin connect $net
+    lappend mask_touched $net
+    incr mask_moved
+    while {$old ne "NULL"} {
+      set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set driver [$old getFirstOutput]
+      if {[llength $loads] > 0 || $driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+        lappend mask_touched $old
+        break
+      }
+      set buffer [$driver getInst]
+      set upstream [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $old
+      incr mask_removed
+      set old $upstream
+    }
+  }
+}
+puts "eco: $mask_moved A_BIST_BM pins joined to their A_BM nets, $mask_removed buffers taken out"
+
 set before [cell_masters]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_remap -skip_placing_again
 set_status LOCKED
-set touched {}
-set changed 0
+set touched $mask_touched
+set changed $mask_moved
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
@@ -174,6 +217,16 @@ if {[llength $nets] > 0 || $changed > 0} {
   set_status PLACED
   filler_placement $fill_cells
   global_connect
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $line_macro} {
+    for {set bit 0} {$bit < 64} {incr bit} {
+      if {[[$inst findITerm "A_BM\[$bit\]"] getNet] ne [[$inst findITerm "A_BIST_BM\[$bit\]"] getNet]} {
+        error "[$inst getName]: A_BM\[$bit\] and A_BIST_BM\[$bit\] are on different nets"
+      }
+    }
+  }
 }
 
 read_routed_parasitics 4_2_eco_after
