@@ -119,7 +119,7 @@ synth: $(SYNTH_DIR)/stanwood.v $(SYNTH_DIR)/units.txt
 
 # The bench runs in Verilator at sign-off, so the RTL is linted there too.
 lint: $(LINT_DIR)/lint.done
-	verilator --lint-only --top-module stanwood tools/lint_cells.sv $(DESIGN_FILES)
+	verilator --lint-only --top-module stanwood $(SIM_DEFINES) tools/lint_cells.sv $(DESIGN_FILES)
 
 # EQUIVALENCE
 equiv: $(EQUIV_DIR)/place/pass
