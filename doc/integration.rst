@@ -1,14 +1,25 @@
 Integration notes
 =================
 
-Stanwood-PCD is one flat IHP SG13G2 die in a QFN-72. It samples a quad 8-bit ADC on ``adc_clk``
-(100 MHz in the 100 MHz grade, release 1.3; 125 MHz in the 125 MHz grade, release 2.2), sends finished lines to the acquisition FPGA on an 8-bit source-synchronous host port
-with a forwarded clock, and is configured over SPI. Pins, registers and their behaviour are defined
-in the specification (Stanwood-PCD interface). These notes give what the board and the FPGA must
-provide, and what the routed chip measures at its pins. Both grades share the die, the pad ring, the
-pad order and the package, so the board and the bond plan serve both. Where a figure differs, the
-generated tables are the 125 MHz grade's, from its routed chip, and the 100 MHz grade's stand
-beside them as release 1.3 measured them.
+Stanwood-PCD is one flat IHP SG13G2 die in a QFN-72. It samples a quad 8-bit ADC on ``adc_clk``,
+sends finished lines to the acquisition FPGA on an 8-bit source-synchronous host port with a
+forwarded clock, and is configured over SPI. Pins, registers and their behaviour are defined in the
+specification (Stanwood-PCD interface). These notes give what the board and the FPGA must provide,
+and what the routed chip measures at its pins.
+
+There are three chips with the same pins, pin functions, pad order and package:
+
+- the 100 MHz grade (release 1.3), with ``adc_clk`` at 100 MHz,
+- the 125 MHz grade (release 2.2), with ``adc_clk`` at 125 MHz,
+- Stanwood-PCD 2K (release 3.0), which runs at the 125 MHz grade's clocks and budgets and takes
+  lines of up to 2,048 pixels.
+
+The two grades share one die. The 2K has a larger die of its own, so the board serves all three
+while the bond plan and the package's die-attach pad differ (section Die size and bond plan). What
+these notes say of the 125 MHz grade's clock (8.0 ns) holds for the 2K as well. The generated tables
+are the 2K's, from the routed chip of release 3.0's layout. Release 2.2's generated tables stand in
+the integration notes at its commit ``c8a12a0``, with its figures in the run record Release 2.2, and
+the figures of release 2.2 and release 1.3 that the board needs are kept below beside the 2K's.
 
 Package and pads
 ----------------
@@ -42,90 +53,144 @@ period away from them. The faster clock pad therefore adds no current at the por
 own switching instant. No simultaneous-switching analysis of the pad ring was made.
 
 The list below is generated from the routed layout by ``flow/handoff_tables.py`` (``make
-pad-table``), and ``make check-pads`` fails when the layout no longer matches it. Order, side, cell
-and direction come from the layout and the pad cells' LEF. The function and test-mode columns come
-from the description table ``flow/pad_uses.tsv``, keyed by port or supply net.
+pad-table``), and ``make check-pads`` fails when the layout no longer matches it. It is the 2K's.
+Order, side, cell, direction and the centres of the pad cell and of its bond pad come from the
+layout and the pad cells' LEF. Centres are in um from the die's lower-left corner, seen from the
+top. The function and test-mode columns come from the description table ``flow/pad_uses.tsv``,
+keyed by port or supply net. On the grades' die every column but the centres is the same, except
+that release 1.3 drives ``host_clk`` from a 16 mA pad.
 
 .. PAD LIST: generated from the routed layout by flow/handoff_tables.py, do not edit
 
-=== ============ ===== ====================== ====== ====================== ======================================================= =============================
-pad name         side  cell                   dir    type                   function                                                test mode
-=== ============ ===== ====================== ====== ====================== ======================================================= =============================
-1   adc_d0[7]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 7
-2   adc_d0[6]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 6
-3   adc_d0[5]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 5
-4   adc_d0[4]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 4
-5   adc_d0[3]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 3
-6   adc_d0[2]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 2
-7   adc_d0[1]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 1
-8   adc_d0[0]    west  sg13g2_IOPadIn         in     input                  ADC channel 0 (laser sync), bit 0
-9   VSS          west  sg13g2_IOPadVss        ground core ground            core return
-10  adc_clk      west  sg13g2_IOPadIn         in     input                  ADC sample clock, 100 MHz, core clock                   scan clock, 25 MHz
-11  adc_d1[7]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 7
-12  adc_d1[6]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 6
-13  adc_d1[5]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 5
-14  adc_d1[4]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 4
-15  adc_d1[3]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 3
-16  adc_d1[2]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 2
-17  adc_d1[1]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 1
-18  adc_d1[0]    west  sg13g2_IOPadIn         in     input                  ADC channel 1 (detector 1), bit 0
-19  adc_d2[0]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 0
-20  adc_d2[1]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 1
-21  adc_d2[2]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 2
-22  adc_d2[3]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 3
-23  adc_d2[4]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 4
-24  adc_d2[5]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 5
-25  adc_d2[6]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 6
-26  adc_d2[7]    south sg13g2_IOPadIn         in     input                  ADC channel 2 (detector 2), bit 7
-27  VDD          south sg13g2_IOPadVdd        power  core supply            1.2 V
-28  VSS          south sg13g2_IOPadVss        ground core ground            core return
-29  adc_d3[0]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 0                       scan_in[0], chain 0
-30  adc_d3[1]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 1                       scan_in[1], chain 1
-31  adc_d3[2]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 2                       scan_in[2], chain 2
-32  adc_d3[3]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 3                       scan_in[3], chain 3
-33  adc_d3[4]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 4
-34  adc_d3[5]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 5
-35  adc_d3[6]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 6
-36  adc_d3[7]    south sg13g2_IOPadIn         in     input                  ADC channel 3 (detector 3), bit 7
-37  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             pad return
-38  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             3.3 V
-39  VSS          east  sg13g2_IOPadVss        ground core ground            core return
-40  VDD          east  sg13g2_IOPadVdd        power  core supply            1.2 V
-41  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             3.3 V
-42  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             pad return
-43  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             3.3 V
-44  host_data[0] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 0                                   scan_out[0], chain 0
-45  host_data[1] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 1                                   scan_out[1], chain 1
-46  host_data[2] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 2                                   scan_out[2], chain 2
-47  host_data[3] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 3                                   scan_out[3], chain 3
-48  host_clk     east  sg13g2_IOPadOut30mA    out    30 mA output           forwarded clock, adc_clk inverted                       scan clock inverted
-49  host_valid   east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte valid
-50  host_data[4] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 4
-51  host_data[5] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 5
-52  host_data[6] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 6
-53  host_data[7] east  sg13g2_IOPadOut16mA    out    16 mA output           host port byte, bit 7
-54  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             pad return
-55  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             pad return
-56  status_irq   north sg13g2_IOPadOut16mA    out    16 mA output           interrupt request
-57  status_lock  north sg13g2_IOPadOut16mA    out    16 mA output           PLL locked, from a register (STATUS.LOCK a cycle later)
-58  VDD          north sg13g2_IOPadVdd        power  core supply            1.2 V
-59  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             3.3 V
-60  spi_miso     north sg13g2_IOPadTriOut16mA out    16 mA tri-state output SPI data out, high impedance while spi_cs_n is high     driven while spi_cs_n is low
-61  spi_mosi     north sg13g2_IOPadIn         in     input                  SPI data in
-62  spi_cs_n     north sg13g2_IOPadIn         in     input                  SPI chip select, active low
-63  spi_sck      north sg13g2_IOPadIn         in     input                  SPI clock, mode 0, up to 20 MHz                         not used
-64  VSS          north sg13g2_IOPadVss        ground core ground            core return
-65  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             pad return
-66  frame_sync   north sg13g2_IOPadIn         in     input                  frame start, rising edge, asynchronous
-67  line_sync    north sg13g2_IOPadIn         in     input                  line start, rising edge, asynchronous
-68  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             3.3 V
-69  VDD          north sg13g2_IOPadVdd        power  core supply            1.2 V
-70  scan_en      north sg13g2_IOPadIn         in     input                  low in operation                                        high to shift, low to capture
-71  test_mode    north sg13g2_IOPadIn         in     input                  low in operation                                        high
-72  rst_n        north sg13g2_IOPadIn         in     input                  chip reset, active low, asynchronous                    drives every reset
-=== ============ ===== ====================== ====== ====================== ======================================================= =============================
+=== ============ ===== ====================== ====== ====================== =============== ==================== ======================================================= =============================
+pad name         side  cell                   dir    type                   pad centre (um) bond pad centre (um) function                                                test mode
+=== ============ ===== ====================== ====== ====================== =============== ==================== ======================================================= =============================
+1   adc_d0[7]    west  sg13g2_IOPadIn         in     input                  222.0, 2362.0   97.0, 2362.0         ADC channel 0 (laser sync), bit 7
+2   adc_d0[6]    west  sg13g2_IOPadIn         in     input                  222.0, 2245.0   97.0, 2245.0         ADC channel 0 (laser sync), bit 6
+3   adc_d0[5]    west  sg13g2_IOPadIn         in     input                  222.0, 2128.0   97.0, 2128.0         ADC channel 0 (laser sync), bit 5
+4   adc_d0[4]    west  sg13g2_IOPadIn         in     input                  222.0, 2011.0   97.0, 2011.0         ADC channel 0 (laser sync), bit 4
+5   adc_d0[3]    west  sg13g2_IOPadIn         in     input                  222.0, 1894.0   97.0, 1894.0         ADC channel 0 (laser sync), bit 3
+6   adc_d0[2]    west  sg13g2_IOPadIn         in     input                  222.0, 1777.0   97.0, 1777.0         ADC channel 0 (laser sync), bit 2
+7   adc_d0[1]    west  sg13g2_IOPadIn         in     input                  222.0, 1659.0   97.0, 1659.0         ADC channel 0 (laser sync), bit 1
+8   adc_d0[0]    west  sg13g2_IOPadIn         in     input                  222.0, 1542.0   97.0, 1542.0         ADC channel 0 (laser sync), bit 0
+9   VSS          west  sg13g2_IOPadVss        ground core ground            222.0, 1425.0   97.0, 1425.0         core return
+10  adc_clk      west  sg13g2_IOPadIn         in     input                  222.0, 1308.0   97.0, 1308.0         ADC sample clock, 125 MHz, core clock                   scan clock, 25 MHz
+11  adc_d1[7]    west  sg13g2_IOPadIn         in     input                  222.0, 1191.0   97.0, 1191.0         ADC channel 1 (detector 1), bit 7
+12  adc_d1[6]    west  sg13g2_IOPadIn         in     input                  222.0, 1074.0   97.0, 1074.0         ADC channel 1 (detector 1), bit 6
+13  adc_d1[5]    west  sg13g2_IOPadIn         in     input                  222.0, 956.0    97.0, 956.0          ADC channel 1 (detector 1), bit 5
+14  adc_d1[4]    west  sg13g2_IOPadIn         in     input                  222.0, 839.0    97.0, 839.0          ADC channel 1 (detector 1), bit 4
+15  adc_d1[3]    west  sg13g2_IOPadIn         in     input                  222.0, 722.0    97.0, 722.0          ADC channel 1 (detector 1), bit 3
+16  adc_d1[2]    west  sg13g2_IOPadIn         in     input                  222.0, 605.0    97.0, 605.0          ADC channel 1 (detector 1), bit 2
+17  adc_d1[1]    west  sg13g2_IOPadIn         in     input                  222.0, 488.0    97.0, 488.0          ADC channel 1 (detector 1), bit 1
+18  adc_d1[0]    west  sg13g2_IOPadIn         in     input                  222.0, 371.0    97.0, 371.0          ADC channel 1 (detector 1), bit 0
+19  adc_d2[0]    south sg13g2_IOPadIn         in     input                  371.0, 222.0    371.0, 97.0          ADC channel 2 (detector 2), bit 0
+20  adc_d2[1]    south sg13g2_IOPadIn         in     input                  488.0, 222.0    488.0, 97.0          ADC channel 2 (detector 2), bit 1
+21  adc_d2[2]    south sg13g2_IOPadIn         in     input                  605.0, 222.0    605.0, 97.0          ADC channel 2 (detector 2), bit 2
+22  adc_d2[3]    south sg13g2_IOPadIn         in     input                  722.0, 222.0    722.0, 97.0          ADC channel 2 (detector 2), bit 3
+23  adc_d2[4]    south sg13g2_IOPadIn         in     input                  839.0, 222.0    839.0, 97.0          ADC channel 2 (detector 2), bit 4
+24  adc_d2[5]    south sg13g2_IOPadIn         in     input                  956.0, 222.0    956.0, 97.0          ADC channel 2 (detector 2), bit 5
+25  adc_d2[6]    south sg13g2_IOPadIn         in     input                  1074.0, 222.0   1074.0, 97.0         ADC channel 2 (detector 2), bit 6
+26  adc_d2[7]    south sg13g2_IOPadIn         in     input                  1191.0, 222.0   1191.0, 97.0         ADC channel 2 (detector 2), bit 7
+27  VDD          south sg13g2_IOPadVdd        power  core supply            1308.0, 222.0   1308.0, 97.0         1.2 V
+28  VSS          south sg13g2_IOPadVss        ground core ground            1425.0, 222.0   1425.0, 97.0         core return
+29  adc_d3[0]    south sg13g2_IOPadIn         in     input                  1542.0, 222.0   1542.0, 97.0         ADC channel 3 (detector 3), bit 0                       scan_in[0], chain 0
+30  adc_d3[1]    south sg13g2_IOPadIn         in     input                  1659.0, 222.0   1659.0, 97.0         ADC channel 3 (detector 3), bit 1                       scan_in[1], chain 1
+31  adc_d3[2]    south sg13g2_IOPadIn         in     input                  1777.0, 222.0   1777.0, 97.0         ADC channel 3 (detector 3), bit 2                       scan_in[2], chain 2
+32  adc_d3[3]    south sg13g2_IOPadIn         in     input                  1894.0, 222.0   1894.0, 97.0         ADC channel 3 (detector 3), bit 3                       scan_in[3], chain 3
+33  adc_d3[4]    south sg13g2_IOPadIn         in     input                  2011.0, 222.0   2011.0, 97.0         ADC channel 3 (detector 3), bit 4
+34  adc_d3[5]    south sg13g2_IOPadIn         in     input                  2128.0, 222.0   2128.0, 97.0         ADC channel 3 (detector 3), bit 5
+35  adc_d3[6]    south sg13g2_IOPadIn         in     input                  2245.0, 222.0   2245.0, 97.0         ADC channel 3 (detector 3), bit 6
+36  adc_d3[7]    south sg13g2_IOPadIn         in     input                  2362.0, 222.0   2362.0, 97.0         ADC channel 3 (detector 3), bit 7
+37  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             2510.0, 371.0   2635.0, 371.0        pad return
+38  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             2510.0, 488.0   2635.0, 488.0        3.3 V
+39  VSS          east  sg13g2_IOPadVss        ground core ground            2510.0, 605.0   2635.0, 605.0        core return
+40  VDD          east  sg13g2_IOPadVdd        power  core supply            2510.0, 722.0   2635.0, 722.0        1.2 V
+41  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             2510.0, 839.0   2635.0, 839.0        3.3 V
+42  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             2510.0, 956.0   2635.0, 956.0        pad return
+43  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             2510.0, 1074.0  2635.0, 1074.0       3.3 V
+44  host_data[0] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1191.0  2635.0, 1191.0       host port byte, bit 0                                   scan_out[0], chain 0
+45  host_data[1] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1308.0  2635.0, 1308.0       host port byte, bit 1                                   scan_out[1], chain 1
+46  host_data[2] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1425.0  2635.0, 1425.0       host port byte, bit 2                                   scan_out[2], chain 2
+47  host_data[3] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1542.0  2635.0, 1542.0       host port byte, bit 3                                   scan_out[3], chain 3
+48  host_clk     east  sg13g2_IOPadOut30mA    out    30 mA output           2510.0, 1659.0  2635.0, 1659.0       forwarded clock, adc_clk inverted                       scan clock inverted
+49  host_valid   east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1777.0  2635.0, 1777.0       host port byte valid
+50  host_data[4] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1894.0  2635.0, 1894.0       host port byte, bit 4
+51  host_data[5] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 2011.0  2635.0, 2011.0       host port byte, bit 5
+52  host_data[6] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 2128.0  2635.0, 2128.0       host port byte, bit 6
+53  host_data[7] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 2245.0  2635.0, 2245.0       host port byte, bit 7
+54  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             2510.0, 2362.0  2635.0, 2362.0       pad return
+55  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             2362.0, 2510.0  2362.0, 2635.0       pad return
+56  status_irq   north sg13g2_IOPadOut16mA    out    16 mA output           2245.0, 2510.0  2245.0, 2635.0       interrupt request
+57  status_lock  north sg13g2_IOPadOut16mA    out    16 mA output           2128.0, 2510.0  2128.0, 2635.0       PLL locked, from a register (STATUS.LOCK a cycle later)
+58  VDD          north sg13g2_IOPadVdd        power  core supply            2011.0, 2510.0  2011.0, 2635.0       1.2 V
+59  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             1894.0, 2510.0  1894.0, 2635.0       3.3 V
+60  spi_miso     north sg13g2_IOPadTriOut16mA out    16 mA tri-state output 1777.0, 2510.0  1777.0, 2635.0       SPI data out, high impedance while spi_cs_n is high     driven while spi_cs_n is low
+61  spi_mosi     north sg13g2_IOPadIn         in     input                  1659.0, 2510.0  1659.0, 2635.0       SPI data in
+62  spi_cs_n     north sg13g2_IOPadIn         in     input                  1542.0, 2510.0  1542.0, 2635.0       SPI chip select, active low
+63  spi_sck      north sg13g2_IOPadIn         in     input                  1425.0, 2510.0  1425.0, 2635.0       SPI clock, mode 0, up to 20 MHz                         not used
+64  VSS          north sg13g2_IOPadVss        ground core ground            1308.0, 2510.0  1308.0, 2635.0       core return
+65  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             1191.0, 2510.0  1191.0, 2635.0       pad return
+66  frame_sync   north sg13g2_IOPadIn         in     input                  1074.0, 2510.0  1074.0, 2635.0       frame start, rising edge, asynchronous
+67  line_sync    north sg13g2_IOPadIn         in     input                  956.0, 2510.0   956.0, 2635.0        line start, rising edge, asynchronous
+68  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             839.0, 2510.0   839.0, 2635.0        3.3 V
+69  VDD          north sg13g2_IOPadVdd        power  core supply            722.0, 2510.0   722.0, 2635.0        1.2 V
+70  scan_en      north sg13g2_IOPadIn         in     input                  605.0, 2510.0   605.0, 2635.0        low in operation                                        high to shift, low to capture
+71  test_mode    north sg13g2_IOPadIn         in     input                  488.0, 2510.0   488.0, 2635.0        low in operation                                        high
+72  rst_n        north sg13g2_IOPadIn         in     input                  371.0, 2510.0   371.0, 2635.0        chip reset, active low, asynchronous                    drives every reset
+=== ============ ===== ====================== ====== ====================== =============== ==================== ======================================================= =============================
 
 .. END OF PAD LIST
+
+Die size and bond plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 2K's six 1024x64 line memories take 1.735 mm2 against 0.993 mm2 in the grades, so its core is
+sized again for 56% utilization from the standard-cell area of the first routed trial (608,846 um2):
+sqrt((608,846 + 1,735,144) / 0.56) = 2,045.9 um, set on the row grid at 2,045.76 x 2,044.98 um.
+The pad ring keeps the 125 MHz grade's pad cells and order, 18 slots a side, and about 345 um from
+core edge to die edge as in the grades, so the die grows with the core. Each side keeps 132 um from
+the die edge to the pad cells and a 180 um corner cell at each end, and the 18 slots share what is
+left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 100 and 125 MHz grades
+     - Stanwood-PCD 2K
+   * - die
+     - 2,339.82 um square, 5.475 mm2
+     - 2,732.94 um square, 7.469 mm2
+   * - pad slot pitch, (die - 2 x (132 + 180)) / 18
+     - 95.3 um
+     - 117.2 um
+   * - bond pad centres along a side, from the die's corner
+     - 360 to 1,980 um
+     - 371 to 2,362 um
+   * - bond pad centre, from the die edge
+     - 97 um
+     - 97 um
+
+The bond pads are 70 x 70 um and sit outside each pad cell, between 62 and 132 um from the die edge,
+in both dies. The grades' positions come from release 2.2's routed chip, rebuilt by ``make
+release-2.2``, through the same generator. The 2K's die stays under the limits' ceiling of 7.7 mm2.
+
+The 2K goes into the same QFN-72 with the same pin numbering and functions, and each pad is still
+bonded to the pin of the same number. The die is 393 um wider, so:
+
+- The package's die-attach pad must take a 2.73 mm square die, against 2.34 mm.
+- With the die centred, the die edge and every bond pad lie 197 um nearer the leads than on the
+  grades' die. Along each side the pads spread with the longer pitch, so the end pads of a side sit
+  about 185 um further out from the side's centre, towards leads that are spread wider still. Every
+  bond wire therefore gets shorter, by about 0.2 mm in the middle of a side, and the wires at the
+  ends of a side run at a smaller angle.
+- The bond diagram must be drawn again from the 2K's bond pad centres in the pad list.
+
+No bond-wire length or angle check, no die-to-lead clearance check and no check of the package's
+cavity or die-attach pad was made for the 2.73 mm die, because the project holds no package
+drawing. The assembly house's rules for the shortest wire and for the die size in this package
+must confirm the bond plan before the 2K is assembled.
 
 Board timing
 ------------
@@ -151,9 +216,9 @@ The board must keep the MISO line's load, with every other device on it, at 9.5 
    * - ``spi_miso``
      - launched on the falling edge of ``spi_sck`` and valid 15 ns later, which leaves the master
        10 ns before the next rising edge at 20 MHz. Driven at most 6.22 ns after ``spi_cs_n`` falls
-       and released at most 3.75 ns after it rises in the 125 MHz grade (6.10 and 3.62 ns in
-       release 1.3; slow corner, 9.5 pF), so the line is driven from
-       the second rising edge of a frame on
+       and released at most 3.75 ns after it rises in release 2.2 (6.10 and 3.62 ns in release
+       1.3, slow corner, 9.5 pF), so the line is driven from the second rising edge of a frame on.
+       The 2K's delays are not yet measured
    * - ``line_sync``, ``frame_sync``
      - asynchronous, active on the rising edge, high for at least 30 ns. Rising edges of
        ``line_sync`` at least 32 ``adc_clk`` periods apart
@@ -163,19 +228,19 @@ The board must keep the MISO line's load, with every other device on it, at 9.5 
      - levels from registers, read without a clock
 
 Paths from the asynchronous inputs to their first flop, and from the status registers to their
-pads, are bounded to one core period (10 ns in the 100 MHz grade, 8.0 ns in the 125 MHz grade) and have no hold check, because they enter two-flop synchronizers or are
-read as levels.
+pads, are bounded to one core period (10 ns in the 100 MHz grade, 8.0 ns in the 125 MHz grade and
+the 2K) and have no hold check, because they enter two-flop synchronizers or are read as levels.
 
 Margins
 ~~~~~~~
 
-The generated figures are the 125 MHz grade's, from its routed database and hand-off SPEF, which
-equals the sign-off's extraction. The README names the commit of the release run. The timer reads one corner a session and gives the
-worst slack (ns) of each interface against the budgets above. The slow corner is 1.08 V and 125 C
-(pads at 3.0 V), the fast corner 1.32 V and -40 C (pads at 3.6 V). Both take 5% on-chip variation,
-0.3 ns setup and 0.05 ns hold uncertainty. Inputs are driven by the kit's ``sg13g2_buf_4`` model.
-The plan requires setup at the slow corner and hold at both, and the fast corner's setup is shown
-for completeness.
+The generated figures are the 2K's, from the routed database of release 3.0's layout and its
+hand-off SPEF, which equals the sign-off's extraction. The README names the commit of the release
+run. The timer reads one corner a session and gives the worst slack (ns) of each interface against
+the budgets above. The slow corner is 1.08 V and 125 C (pads at 3.0 V), the fast corner 1.32 V and
+-40 C (pads at 3.6 V). Both take 5% on-chip variation, 0.3 ns setup and 0.05 ns hold uncertainty.
+Inputs are driven by the kit's ``sg13g2_buf_4`` model. The plan requires setup at the slow corner
+and hold at both, and the fast corner's setup is shown for completeness.
 
 ``make margin-table`` runs the timer (``flow/port_margins.tcl``, functional and test mode at each
 corner) on the final routed database and rewrites the tables below, and ``make check-margins`` fails
@@ -187,18 +252,18 @@ in ``build/handoff``.
 ============================================= =========== =========== =========== ===========
 interface                                     setup, slow hold, slow  setup, fast hold, fast
 ============================================= =========== =========== =========== ===========
-ADC inputs at ``adc_clk``                     +1.90       +0.67       +2.66       +0.84
-host port outputs at ``host_clk``             +0.46       +1.00       +0.38       +1.83
-``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.24       +3.52       +4.12       +4.35
-``spi_miso`` at ``spi_sck``                   +5.88       +7.73       +11.10      +6.04
-``line_sync``, ``frame_sync``, ``rst_n``      +5.44       not checked +6.95       not checked
-``status_lock``, ``status_irq``               +2.42       not checked +5.67       not checked
-every path, functional mode                   +0.46       +0.28       +0.38       +0.08
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.39      +4.68       +10.02      +4.86
-test mode: ``scan_en``                        +7.46       +5.01       +9.02       +4.86
-test mode: ``rst_n``                          +9.84       +3.88       +9.77       +4.49
-test mode: ``scan_out`` on ``host_data[3:0]`` +20.15      +6.60       +25.85      +2.53
-every path, test mode                         +0.30       +0.28       +5.87       +0.08
+ADC inputs at ``adc_clk``                     +1.73       +0.75       +2.61       +0.87
+host port outputs at ``host_clk``             +0.52       +0.77       +0.38       +1.75
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +2.77       +3.31       +3.96       +4.26
+``spi_miso`` at ``spi_sck``                   +6.84       +7.62       +11.30      +6.00
+``line_sync``, ``frame_sync``, ``rst_n``      +4.34       not checked +6.49       not checked
+``status_lock``, ``status_irq``               +2.30       not checked +5.65       not checked
+every path, functional mode                   +0.52       +0.28       +0.38       +0.08
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.59      +4.75       +10.13      +4.87
+test mode: ``scan_en``                        +4.28       +5.57       +8.04       +5.06
+test mode: ``rst_n``                          +9.01       +3.64       +9.49       +4.38
+test mode: ``scan_out`` on ``host_data[3:0]`` +20.30      +7.19       +25.79      +2.78
+every path, test mode                         +0.99       +0.28       +5.95       +0.08
 ============================================= =========== =========== =========== ===========
 
 Edges at the pins, ns, early to late:
@@ -206,8 +271,8 @@ Edges at the pins, ns, early to late:
 =================================================== ============ ============
 edge                                                slow         fast
 =================================================== ============ ============
-``adc_clk`` falling to ``host_clk`` rising          7.24 to 8.08 3.13 to 3.50
-``adc_clk`` rising to ``host_data``, ``host_valid`` 5.99 to 6.99 2.32 to 2.97
+``adc_clk`` falling to ``host_clk`` rising          7.59 to 8.47 3.27 to 3.65
+``adc_clk`` rising to ``host_data``, ``host_valid`` 6.14 to 7.27 2.39 to 3.10
 =================================================== ============ ============
 
 Transitions at the bond pins into 10 pF, 10% to 90%, rise / fall, ns:
@@ -248,11 +313,33 @@ edge, 100 MHz grade (release 1.3)                   slow         fast
 ``adc_clk`` rising to ``host_data``, ``host_valid`` 5.96 to 7.04 2.31 to 2.99
 =================================================== ============ ============
 
-In the 125 MHz grade the half period is 1.0 ns shorter. The chain of delay cells ahead of the
-``host_clk`` pad and the 30 mA pad together move the forwarded clock's edge at the pin 0.59 to
-0.65 ns later at the slow corner and 0.29 to 0.33 ns later at the fast one (edge tables), so the
-host port keeps +0.46 ns of setup at slow and +0.38 ns at fast, where the 100 MHz grade had
-+0.81 and +1.05 ns. Its hold falls from +2.65 to +1.00 ns at slow.
+The 125 MHz grade's host port, from release 2.2's routed chip by the same timer, as its release left
+it; this table is not regenerated:
+
+=================================================== ============= =============
+host port, 125 MHz grade (release 2.2)              slow          fast
+=================================================== ============= =============
+setup / hold at ``host_clk``                        +0.46 / +1.00 +0.38 / +1.83
+``adc_clk`` falling to ``host_clk`` rising          7.24 to 8.08  3.13 to 3.50
+``adc_clk`` rising to ``host_data``, ``host_valid`` 5.99 to 6.99  2.32 to 2.97
+=================================================== ============= =============
+
+In the 125 MHz grade the half period is 1.0 ns shorter than in the 100 MHz grade. Two delay cells
+ahead of the ``host_clk`` pad (``sg13g2_dlygate4sd3_1``, then ``sg13g2_dlygate4sd1_1``) and the
+30 mA pad together move the forwarded clock's edge at the pin 0.59 to 0.65 ns later than in
+release 1.3 at the slow corner and 0.29 to 0.33 ns later at the fast one, so the host port keeps
++0.46 ns of setup at slow and +0.38 ns at fast, where the 100 MHz grade had +0.81 and +1.05 ns.
+Its hold falls from +2.65 to +1.00 ns at slow.
+
+The 2K's clock tree is longer (Clock tree and hold closure, section Stanwood-PCD 2K), so its host
+port registers are clocked later and the data reach the pins 0.15 to 0.28 ns later at slow than in
+release 2.2. The chain ahead of the ``host_clk`` pad was derived again at both corners and has three
+cells, ``sg13g2_dlygate4sd3_1`` and then two ``sg13g2_dlygate4sd1_1``, one more than release 2.2.
+On the routed chip of release 3.0's layout the forwarded clock's edge at the pin comes 0.35 to
+0.39 ns later than in release 2.2 at slow and 0.14 to 0.15 ns later at fast. The port keeps +0.52 ns
+of setup at slow and +0.38 ns at fast, no less than release 2.2. A routed trial of the 2K with
+release 2.2's two cells kept only +0.32 and +0.30 ns. The third cell is paid for with hold at the
+slow corner, +0.77 ns against +1.00 ns in release 2.2. Hold at the fast corner stays at +1.75 ns.
 
 The hold figure of ``spi_miso`` is that of the pad's enable, which follows ``spi_cs_n``. The data
 itself changes on the falling edge of ``spi_sck``, half a period after the master has sampled.
@@ -262,11 +349,12 @@ Forwarded host clock
 --------------------
 
 ``host_clk`` is ``adc_clk`` inverted in the core and driven out through its own pad, between
-``host_data[3]`` and ``host_valid`` on the east side: a 16 mA pad in the 100 MHz grade, and in the
-125 MHz grade a 30 mA pad behind a chain of delay cells. The port's bytes change on the rising edge of
-``adc_clk`` and ``host_clk`` rises half a period later, in the middle of each byte. Both go through
-the same pad cell into the same load, so their delays from ``adc_clk`` track over the corners (edge
-table above), while the delay of the port from ``adc_clk`` changes by several nanoseconds.
+``host_data[3]`` and ``host_valid`` on the east side. It is a 16 mA pad in the 100 MHz grade. The
+125 MHz grade and the 2K use a 30 mA pad behind a chain of delay cells, two in release 2.2 and three
+in the 2K. The port's bytes change on the rising edge of ``adc_clk`` and ``host_clk`` rises half a
+period later, in the middle of each byte. Both go through pad cells of the same kind into the same
+load, so their delays from ``adc_clk`` track over the corners (edge tables above), while the delay
+of the port from ``adc_clk`` changes by several nanoseconds.
 
 - The FPGA must capture the port on ``host_clk``, not on its own copy of ``adc_clk``.
 - Route ``host_clk`` with the data at matched length and load. Skew between them on the board comes
@@ -276,13 +364,75 @@ table above), while the delay of the port from ``adc_clk`` changes by several na
 - ``host_clk`` rises on the falling edge of ``adc_clk``. The margins assume a 50% duty cycle of
   ``adc_clk`` at its pad. A high time shorter than half the period by *d* moves ``host_clk`` *d*
   earlier against the data: the FPGA's setup margin loses *d* and its hold gains *d*; a longer high
-  time does the reverse. In the 125 MHz grade the port's setup margin (+0.38 ns at fast) allows a
-  high time down to 3.62 ns of 8.0 ns (45.3%), and its hold margin (+1.00 ns at slow) one up to
-  5.00 ns (62.5%). In the 100 MHz grade the same bounds are 41.9% and 76.5% of 10 ns. The ADC's clock
-  must stay inside them, its jitter included.
+  time does the reverse. The high time must therefore lie between half the period less the port's
+  smallest setup margin over the corners and half the period plus its smallest hold margin, the
+  ADC clock's jitter included. The bounds are:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 34 22 22 22
+
+     * - chip
+       - setup, hold margin
+       - shortest high time
+       - longest high time
+     * - 100 MHz grade (release 1.3)
+       - +0.81, +2.65 ns
+       - 4.19 ns (41.9%)
+       - 7.65 ns (76.5%)
+     * - 125 MHz grade (release 2.2)
+       - +0.38, +1.00 ns
+       - 3.62 ns (45.3%)
+       - 5.00 ns (62.5%)
+     * - Stanwood-PCD 2K
+       - +0.38, +0.77 ns
+       - 3.62 ns (45.3%)
+       - 4.77 ns (59.6%)
+
+  The 2K's bounds are from the routed chip of release 3.0's layout and follow the generated table
+  above when it changes.
 - At 125 MHz the 16 mA pads' edges into 10 pF (3.75 ns rising at slow) are close to the 4.0 ns half
   period, so ``host_clk`` uses the 30 mA pad (2.44 ns rising, 2.54 ns falling), which reaches full
   swing within each half period. The data pads stay at 16 mA: each changes at most once a period.
+
+Host records
+------------
+
+Each finished line group leaves as one record of ``12 + 12 * PIXELS`` bytes in consecutive cycles,
+with ``host_valid`` high for every byte (Stanwood-PCD interface, section Host port). The port has no
+flow control, so the FPGA must take a whole record at one byte a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 100 MHz grade
+     - 125 MHz grade
+     - Stanwood-PCD 2K
+   * - ``PIXELS`` range, reset value
+     - 1 to 1,024, 1,024
+     - 1 to 1,024, 1,024
+     - 1 to 2,048, 2,048
+   * - longest record
+     - 12,300 bytes
+     - 12,300 bytes
+     - 24,588 bytes
+   * - its length on the port
+     - 123.0 us
+     - 98.4 us
+     - 196.7 us
+   * - ``ID``
+     - 0x5350
+     - 0x5350
+     - 0x534B
+
+An FPGA that holds a record whole before passing it on needs a buffer of 24,588 bytes for the 2K,
+twice the grades' 12,300. Note that the 2K's ``PIXELS`` resets to 2048, so a 2K left at its reset
+geometry sends records of the full 24,588 bytes. Bytes 4 and 5 of each record give its pixel count,
+and ``ID`` tells the chips apart, so one FPGA design can serve all three chips. After ``RUN`` falls
+the readout may still be sending a record for up to 24,588 cycles in the 2K (12,300 in the grades),
+which ``STATUS.READOUT_BUSY`` shows.
 
 Start-up and reset
 ------------------
@@ -361,7 +511,8 @@ With ``test_mode`` high, ``adc_clk`` is the scan clock of every flop, the SPI do
      - 1,071 (1,015)
      - core flops, the ``status_lock`` register among them in release 1.3
 
-The flop counts are the 125 MHz grade's, with release 1.3's in parentheses. Every functional flop
+The flop counts are the 125 MHz grade's, with release 1.3's in parentheses. The 2K's chains are
+longer by its wider line word registers, and its patterns give their length. Every functional flop
 is on a chain. In release 1.3 that includes the ``status_lock`` register that release 1.1 added,
 which release 1.3 put on chain 3 through a spare multiplexer. The spare registers (27 in the grade,
 29 in release 1.3), whose clocks are tied low, are not. A load takes one cycle without a clock and
@@ -375,8 +526,8 @@ Stuck-at patterns
 
 The patterns are applied as the Stanwood-PCD interface, section Test mode, gives them: a chain
 test, then for each pattern a load with the previous unload, a capture set-up cycle and one capture
-cycle, at the times above. ``make atpg`` writes them for the 125 MHz grade as STIL
-(``build/atpg/stanwood125/stanwood125.stil``) from the routed database, and ``make
+cycle, at the times above. ``make atpg`` writes them for the 2K as STIL
+(``build/atpg/stanwood2k/stanwood2k.stil``) from the routed database, and ``make
 atpg-release-1.3`` for release 1.3. The STIL carries the signal groups, one 40 ns waveform table
 (clock up at 0 ns and down at 20 ns, inputs at 5 ns, strobe at 30 ns), the four chains with their
 cells, the set-up, load-unload and capture procedures, and the patterns.
@@ -401,21 +552,25 @@ cells, the set-up, load-unload and capture procedures, and the patterns.
      - 76.2 ms
      - 50.7 ms
 
+The 125 MHz grade's figures are from its release run at ``c8a12a0``. The 2K's will come from its
+release run.
+
 Capture runs at the 25 MHz scan clock only. No transition (at-speed) patterns are made, and there
 is no scan compression. The memories are black boxes to the patterns, so the logic that only a
 memory can show stays untested by them (the run records Release 2.1 and Release 2.2 give the
-share). In the 125 MHz grade the memories themselves are tested by the memory test below; release
-1.3 has none.
+share). In the 125 MHz grade and the 2K the memories themselves are tested by the memory test
+below. Release 1.3 has none.
 
 Memory test
 ~~~~~~~~~~~
 
-The 125 MHz grade's memory test (Stanwood-PCD interface, section Memory test) runs in functional
-mode, with ``test_mode`` and ``scan_en`` low and ``adc_clk`` at 125 MHz, through the SPI pins
-alone. Each pattern resets the chip and reads ``ID`` (0x5350). It then writes ``MBIST_CONTROL``
-with the key 0x4D and ``START``, waits, and reads the results with every data bit compared on
-``spi_miso``. The injection pattern first writes ``MBIST_INJECT`` and reads it back, and its start
-also carries ``INJECT``, the element and the background.
+The memory test of the 125 MHz grade and the 2K (Stanwood-PCD interface, section Memory test) runs
+in functional mode, with ``test_mode`` and ``scan_en`` low and ``adc_clk`` at 125 MHz, through the
+SPI pins alone. Each pattern resets the chip and reads ``ID`` (0x5350 in the 125 MHz grade, 0x534B
+in the 2K). It then writes ``MBIST_CONTROL`` with the key 0x4D and ``START``, waits, and reads the
+results with every data bit compared on ``spi_miso``. The injection pattern first writes
+``MBIST_INJECT`` and reads it back, and its start also carries ``INJECT``, the element and the
+background.
 
 .. list-table::
    :header-rows: 1
@@ -438,33 +593,72 @@ also carries ``INJECT``, the element and the background.
      - strobed 21 ns after each falling edge of ``spi_sck``, 11 ns before the next rising edge
 
 The SPI runs at 64 ns because 50 ns is off the 8 ns grid and 56 ns would leave a high time under
-25 ns. The wait after the start puts the read of ``MBIST_STATUS`` 22,605 cycles after the 24th
-rising edge of the write: the test's 22,533 cycles (180.3 us), 8 cycles for the write to reach the
-core and 64 cycles of margin. The injected fail (macro 3, address 0x15A, element 4, background 1)
-stops the test by cycle 19,798, so that pattern waits 19,870 cycles.
+25 ns. The wait after the start puts the read of ``MBIST_STATUS`` the test's length, 8 cycles for
+the write to reach the core and 64 cycles of margin after the 24th rising edge of the write. The
+2K's test is longer by the masked-write check on its line memories. Its full test also reads
+``BUSY`` 64 cycles before the test's end, because a test that left out the masked-write check would
+have ended by then and would still read ``DONE`` later. That read's frame runs on for 208 cycles
+after it samples, so the 2K's margin before the ``DONE`` read grows from 64 to 320 cycles.
+An injected fail stops the test within 6 cycles of its compare, and that pattern reads the status
+72 cycles after the stop. A test's cycles count from the edge that takes the start, and the reads'
+from the 24th rising edge of the start's write.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 56
+   :widths: 34 33 33
+
+   * - figure
+     - 125 MHz grade
+     - Stanwood-PCD 2K
+   * - test, from the start
+     - 22,533 cycles, 180.3 us
+     - 30,725 cycles, 245.8 us
+   * - ``MBIST_STATUS`` read with ``BUSY``
+     - none
+     - 30,661 cycles after the write
+   * - ``MBIST_STATUS`` read with ``DONE``
+     - 22,605 cycles after the write
+     - 31,053 cycles after the write
+   * - injected fail
+     - macro 3, address 0x15A, element 4, background 1
+     - macro 3, address 0x15A, element 6 step 0, background 0
+   * - injected test stopped, status read
+     - by cycle 19,798, read 19,870 cycles after the write
+     - by cycle 14,045, read 14,117 cycles after the write
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
 
    * - pattern
      - vectors
      - test time
      - expected reads
-   * - full test
+   * - full test, 125 MHz grade
      - 24,115
      - 192.9 us
      - ``MBIST_STATUS`` 0x0400; ``MBIST_FAIL_ADDR``, ``MBIST_FAIL_INFO`` and ``MBIST_REASON`` 0
-   * - injected fail
+   * - injected fail, 125 MHz grade
      - 21,852
      - 174.8 us
      - ``MBIST_STATUS`` 0x4408, ``MBIST_FAIL_ADDR`` 0x015A, ``MBIST_FAIL_INFO`` 0x00C3,
        ``MBIST_REASON`` 0
+   * - full test, 2K
+     - 32,563
+     - 260.5 us
+     - ``MBIST_STATUS`` 0x0200, then 0x0400; ``MBIST_FAIL_ADDR``, ``MBIST_FAIL_INFO`` and
+       ``MBIST_REASON`` 0
+   * - injected fail, 2K
+     - 16,099
+     - 128.8 us
+     - ``MBIST_STATUS`` 0x4408, ``MBIST_FAIL_ADDR`` 0x015A, ``MBIST_FAIL_INFO`` 0x0C63 (step 0,
+       both halves), ``MBIST_REASON`` 0
 
 Each pattern resets the chip twice, the second time with an empty frame open, so that the SPI logic
 starts from a known state in a simulation from unknown values as it does on the tester. ``make
-bist-patterns`` writes both patterns in the project's pattern file and as STIL
-(``build/atpg/stanwood125/mbist/``), ``make check-bist-patterns`` plays them through the routed
+bist-patterns`` writes both patterns in the project's pattern file and as STIL, for the 2K in
+``build/atpg/stanwood2k/mbist/`` and with ``DESIGN_JSON=design125.json`` for the 125 MHz grade in
+``build/atpg/stanwood125/mbist/``. ``make check-bist-patterns`` plays them through the routed
 netlist and ``make check-bist-stil`` reads the STIL back. A tester compares no high impedance on
 ``spi_miso`` in these patterns. A test destroys the memories' contents, so the coefficients are
 loaded again afterwards.
@@ -473,8 +667,10 @@ Known limits
 ------------
 
 - The host port's setup margin is the smallest at any pin: at the slow corner in the 100 MHz grade
-  (+0.81 ns), at the fast corner in the 125 MHz grade (+0.38 ns). Board skew between ``host_clk``
-  and the data, the ADC clock's duty-cycle error and any load above 10 pF come off it directly.
+  (+0.81 ns), at the fast corner in the 125 MHz grade and the 2K (+0.38 ns). Board skew between
+  ``host_clk`` and the data, the ADC clock's duty-cycle error and any load above 10 pF come off it
+  directly. In the 2K the third delay cell also narrows the ADC clock's allowed high time (section
+  Forwarded host clock).
 - The 10 pF load lies above the output pad's capacitance limit in the kit's Liberty, though inside
   its delay tables. Heavier loads are not characterized.
 - The margins take the kit's ``sg13g2_buf_4`` as the driver of every input. The ADC's and the
@@ -486,8 +682,13 @@ Known limits
   characterized.
 - The stuck-at patterns reach the test coverage given in section Stuck-at patterns. Capture runs at
   the 25 MHz scan clock only, no transition patterns are made, and there is no scan compression.
-- The memories are tested by the memory test in the 125 MHz grade only. Release 1.3 ties their
-  test ports off: there the coefficient memories can be written and read back over SPI, and the
-  line memories are seen only through the host records. In both grades the memories' functional
-  input pins are seen by neither the stuck-at patterns nor the memory test.
+- The memories are tested by the memory test in the 125 MHz grade and the 2K only. Release 1.3
+  ties their test ports off: there the coefficient memories can be written and read back over SPI,
+  and the line memories are seen only through the host records. In every chip the memories'
+  functional input pins are seen by neither the stuck-at patterns nor the memory test. In the 2K
+  this includes each line memory's ``A_BM`` input stage and the functional leg of the half-select
+  choice ahead of it.
 - The west and south sides have no pad supply pads of their own.
+- The 2K's bond plan is not checked: no bond-wire length or angle, die-to-lead clearance, cavity or
+  die-attach pad check was made for its 2.73 mm die in the QFN-72.
+- The 2K's ``spi_miso`` enable and release delays and its stuck-at figures are not yet measured.
