@@ -1171,6 +1171,9 @@ module stanwood_tb;
     phase_probe(4, -2, 8'd141, 16'hFF88);
     phase_probe(20, -9, 8'd200, 16'hFE00);
     phase_probe(20, 9, 8'd200, 16'h01FF);
+`ifdef STANWOOD_2K
+    pairing_probe();
+`endif
     synthetic_on = 1'b0;
     repeat (4) @(posedge adc_clk);
   endtask
@@ -1204,6 +1207,36 @@ module stanwood_tb;
     probe_sample = -1;
   endtask
 
+`ifdef STANWOOD_2K
+  // On the lattice of spacing 2 the event of a crossing at sample n is the third newest of the
+  // history. Crossings at samples n - 10 and n take code 255 (q = 14), 4/64 of a sample before
+  // their events. The first one's error moves P back by 1/64 from cycle n - 1, so the second
+  // lies 3/64 before its event, while the event before that one would give -4 after the wrap.
+  // KI is 0 to keep W at exactly 2.0.
+  task automatic pairing_probe();
+    int first;
+    spi_write(CONTROL, 16'h0000);
+    laser_spacing = 2;
+    spi_write(PERIOD_INIT_HI, 16'h0200);
+    spi_write(KI, 16'h0000);
+    spi_write(CONTROL, RUN);
+    wait (status_lock === 1'b1);
+    repeat (20) @(posedge adc_clk);
+
+    first = next_even_sample(int'(cycle) + 20);
+    probe_code = 8'd255;
+    probe_sample = first;
+    wait (int'(cycle) == first);
+    probe_sample = first + 10;
+    laser_dark_from = first + 11;
+    wait (int'(cycle) > first + 40);
+    check_register(PHASE_ERROR, 16'hFFFD);
+    laser_dark_from = -1;
+    probe_sample = -1;
+    spi_write(KI, 16'h0010);
+  endtask
+
+`endif
   // SPI
   int line_rise_cycle = 0;    // edge just before the last line_sync rise
 
