@@ -85,3 +85,23 @@ test. Before the freeze it passed:
 One design assertion was corrected before the commit: ``word_two_cycles_after_read`` in the
 accumulator did not count the memory test's reads and failed at each of them in the fault bench's
 first runs.
+
+Release 3.0, Stanwood-PCD 2K
+----------------------------
+
+The RTL of both chips is frozen at commit ``5c3f58a``: the 2K's datapath (``94fe17e``), its memory
+test with the masked-write check (``0a4d144``) and a change of whitespace alone. From here a change
+needs a reason from a report, a review or a failing test. Before the freeze it passed:
+
+- in the standard configuration, the equivalence with release 2.2's RTL in both directions (``make
+  equiv-2-2``), and release 2.2's testbench, taken from its commit, all twelve runs (``make
+  check-bench-2-2``);
+- in the 2K configuration, the twelve runs of the testbench in the sign-off's bench and coverage
+  groups; its mutant group caught 24 of 30 drawn over all modules against the bar of 26, which is
+  open at the freeze (run record Release 3.0);
+- the memory fault bench of both chips, 34 of 34 cases of the standard chip and 45 of 45 of the 2K
+  as the reference model predicts (``make check-memory-faults``), and the 2K's two tester patterns
+  through the pins of the RTL.
+
+The layout's core is sized from the first routed trial's cell area (run record Release 3.0), which
+the masked-write check did not move out of 56 +- 0.5%.
