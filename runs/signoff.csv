@@ -37,3 +37,23 @@ stanwood125,setup_slack_ns,0.303146
 stanwood125,synth_cells,27975
 stanwood125,timed_endpoints,31985
 stanwood125,wire_length_um,2.02644e+06
+stanwood2k,bench_dwell_cycles,16
+stanwood2k,bench_laser_period_ps,31250
+stanwood2k,bench_mbist_full_end_ns,309591
+stanwood2k,bench_mbist_full_start_ns,63951
+stanwood2k,bench_missed_pulses,0
+stanwood2k,bench_pulses,3974
+stanwood2k,cell_area_um2,616816
+stanwood2k,core_area_um2,4.18354e+06
+stanwood2k,die_area_um2,7.46896e+06
+stanwood2k,excepted_endpoints,2446
+stanwood2k,exceptions,20
+stanwood2k,hold_slack_ns,0.076489
+stanwood2k,max_delays_ns,8
+stanwood2k,multicycles,16
+stanwood2k,period_ns,8
+stanwood2k,power_mw,35.1875
+stanwood2k,setup_slack_ns,0.396471
+stanwood2k,synth_cells,29314
+stanwood2k,timed_endpoints,36107
+stanwood2k,wire_length_um,2.7676e+06
