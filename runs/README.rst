@@ -296,8 +296,46 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 572,287, 57.41%
      - Release 2.2
+   * - ``c5868f7``
+     - Stanwood-PCD 2K, first routed trial, core 2,050 um; the line read's multicycle missed its macro
+     - -0.59 (router)
+     - 
+     - +0.08 (router)
+     - 0
+     - 0 router
+     - 608,846, 55.81%
+     - Release 3.0
+   * - ``1303181``
+     - core 2,045.9 um from the trial; the routed chip's ECO stage buffers slew; sign-off slack and
+       electrical pass
+     - +0.086
+     - 0
+     - +0.076
+     - 0
+     - 0 router
+     - not read
+     - Release 3.0
+   * - ``0a4d144``
+     - the memory test's element 6; the register file's read path misses at sign-off's slow corner
+     - -0.235
+     - -0.235
+     - +0.076
+     - 0
+     - 0 router
+     - 616,813, 56.22%
+     - Release 3.0
+   * - ``ebb43b6``
+     - the ECO stage repairs setup on the spread extraction and joins each ``A_BIST_BM`` to its
+       ``A_BM`` net; whole sign-off with ``--record``: 29 groups pass, mutants 25 of 30 (bar 26)
+     - +0.396
+     - 0
+     - +0.076
+     - 0
+     - 0 router, 0 deck
+     - 616,816, 56.22%
+     - Release 3.0
 
-Other records: Release history (every release newest first, with both grades' targets, views,
+Other records: Release 3.0, stuck-at test (the 2K's patterns, units and memories' shadow); Release history (every release newest first, with both grades' targets, views,
 checks and open items at release 2.2); Scan check: a chain losing bits through the datapath reset;
 Placed timing (worst placed paths and the placed picture); RTL freeze; SPI fix: a read frame that
 also wrote; Hand-off views and their read-back; Clock figures traced.
@@ -306,6 +344,7 @@ The per-group clock tables of the routed chip, ``clock_groups_slow.txt`` and
 ``clock_groups_fast.txt``, are written by ``make clock-report`` on the hand-off SPEF, and ``make
 signoff`` compares them with the tables it regenerates. ``signoff.csv`` holds the main figures of
 the last runs made with ``--record``: release 1.1's (rows ``stanwood``, on ``b416dbd``) and the 125
-MHz grade's (rows ``stanwood125``), which the sign-off's record check compares. ``atpg.csv`` holds
-the stuck-at figures of both grades, written by ``make record-coverage-stanwood125`` and
-``record-coverage-release-1.3``, which ``make check-coverage`` holds the grade's ATPG to.
+MHz grade's (rows ``stanwood125``) and Stanwood-PCD 2K's (rows ``stanwood2k``), which the sign-off's
+record check compares. ``atpg.csv`` holds the stuck-at figures of each chip, written by ``make
+record-coverage-stanwood2k`` (and, at their commits, ``record-coverage-stanwood125`` and
+``record-coverage-release-1.3``), which ``make check-coverage`` holds the chip's ATPG to.
