@@ -268,8 +268,9 @@ Verification
   (16,099) pass through the pins of the RTL and the routed netlist, and their STIL reads back.
 - Stuck-at test on the routed netlist: 95.01% test coverage (96.32% collapsed), fault coverage
   91.73%, 1,750 patterns, 79.95 ms at 25 MHz; all 1,750 patterns pass on the routed netlist (1.998
-  million vectors, 840 s). The coverage record Release 3.0, stuck-at test gives the units, the
-  memories' shadow and the injected faults.
+  million vectors, 840 s). The run record Release 3.0, stuck-at test gives the units, the
+  memories' shadow (now 4.60% of the faults, 1,232 of them on the line memories' mask pins) and
+  the injected faults (120 of 120 as the ATPG predicts).
 
 Power at both activities
 ------------------------
@@ -312,4 +313,34 @@ Not checked
   the macros' own input stages) stay in the memories' shadow, seen by neither the stuck-at patterns
   nor the memory test.
 - No transition-fault patterns, no simultaneous-switching analysis of the pads, and all pattern
-  simulations are without delays, as in release 2.2.
+  simulations are without delays, as in release 2.2. The stuck-at coverage clears its bar by 17
+  faults, after the memories' shadow grew from 8,477 to 12,078 faults (run record Release 3.0,
+  stuck-at test).
+- When the ECO stage joins an ``A_BIST_BM`` pin to its ``A_BM`` net, the antenna diode that stood
+  beside the pin stays on the old net, and the buffer that drove it stays as well: 44 buffers now
+  drive only such diodes. Each joined pin's net keeps the diode beside its ``A_BM`` pin, and the
+  sign-off's antenna check passed, but the kit's stricter antenna deck, which sees the macros' pins,
+  was not run on this chip.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran on a clean clone of ``f701caf`` with an
+empty ``build/`` (excerpt in ``release_3_0_signoff.txt``). It rebuilt the routed DEF byte for byte
+(MD5 ``c07a5147be41211fbd976d1bbfbf5ee2``, as the working build's) and ended::
+
+    SIGNOFF FAIL stanwood2k (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+Every group but ``mutants`` passed, ``record`` (22 of 22 figures within their bands), ``drc``,
+``lvs``, ``gatesim``, ``equiv`` and ``goals`` among them. With the release bars the open row of
+``signoff/pending`` counts as a failure, so the chip is not signed off. The project's own checks
+that follow passed, 22 of 22: the targets (11 met), the equivalence with release 2.2's RTL, release
+2.2's and 2.1's testbenches, the stuck-at coverage bar and every pattern on the routed netlist, the
+memory fault bench and the memory test's patterns on the routed netlist, the memory test's power
+(97.52 mW, 0.506% drop), the clock tables, pad list, pad order and port margins among them.
+
+On this session's checkout ``make release-2.2``, ``make release-2.1`` and ``make release-1.3``
+rebuilt their routed DEFs with the released MD5s (``77634326...``, ``3dbeef3a...`` and
+``cfaaef40...``). CI (``.ci/run`` with an empty ``HOME`` at four threads) passed 17 of 17 steps on a
+clean clone of ``f701caf`` in 34 minutes, its sign-off groups ending SIGNOFF PARTIAL with the
+mutant row open.
