@@ -1606,6 +1606,9 @@ module stanwood_tb;
   // CHIP RESET
   task automatic test_reset_chip();
     int bytes_before;
+`ifdef STANWOOD_2K
+    logic [15:0] register_value;
+`endif
     case_name = "reset_chip";
     power_on_reset();
     quiet_word = {4{8'd10}};
@@ -1689,6 +1692,26 @@ module stanwood_tb;
     reset_inside_frame(1'b0, {24'h810003, 22'h0});
     check_register(CONTROL, 16'h0000);
     check_register(7'h7F, 16'h0000);
+`ifdef STANWOOD_2K
+
+    // frame opened before the core sees spi_cs_n
+    // rst_n rises 3 ns after an edge and spi_cs_n falls 2 ns after the second edge, where the core
+    // is released. The core never sees spi_cs_n high before the frame, so the write must be ignored.
+    assert_chip_reset();
+    #(100.0);
+    @(posedge adc_clk);
+    #3.0;
+    rst_n = 1'b1;
+    repeat (2) @(posedge adc_clk);
+    #2.0;
+    spi_write(KP, 16'h00C3);
+    spi_read(KP, register_value);
+    if (register_value !== 16'h0040)
+      fail($sformatf("KP is 0x%04h after a write whose spi_cs_n fell before the core saw it high, expected the reset value 0x0040",
+                     register_value));
+    spi_write(KP, 16'h00C3);
+    check_register(KP, 16'h00C3);
+`endif
 
     synthetic_on = 1'b0;
     repeat (8) @(posedge adc_clk);
