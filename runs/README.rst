@@ -334,6 +334,16 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 616,816, 56.22%
      - Release 3.0
+   * - ``ce5099a``
+     - testbench alone: the 2K's ``reset_chip`` tests the SPI's arming at the core's release; the
+       sign-off's mutant group catches 26 of 30 (bar 26), gate-level runs 24 of 24 pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 3.0
 
 Other records: Release 3.0, stuck-at test (the 2K's patterns, units and memories' shadow); Release history (every release newest first, with both grades' targets, views,
 checks and open items at release 2.2); Scan check: a chain losing bits through the datapath reset;

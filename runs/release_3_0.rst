@@ -242,20 +242,32 @@ Verification
 - Coverage of the 2K's bench: lines 100% (1,080), branches 429 of 430. The branch left is the
   memory test's record of a second fail, which a good macro never gives (the memory fault bench
   takes it).
-- Mutants of the 2K's bench: 15 of 20 in control logic (bar 14) and 25 of 30 over all modules, one
-  short of the bar of 26. This is open (``signoff/pending``). The survivors and why no run within
-  the specification reaches them:
+- Mutants of the 2K's bench, on the testbench of ``f701caf``: 15 of 20 in control logic (bar 14)
+  and 25 of 30 over all modules, one short of the bar of 26. The survivors:
 
   - 8: ``multiply_tag`` of a filter without reset. It is loaded in the cycle of every coefficient
     fetch, before any result uses it.
   - 17: ``~hold`` stuck at 1 in a line bank's functional enable. While ``hold`` is high the macro
     takes its test port, and the start rules leave the functional port idle.
   - 19: the first stage of the core's reset synchronizer stuck at 1, so that the core leaves reset
-    one edge early. No output follows the release within a cycle.
+    one edge early. No output follows the release within a cycle, and no run had tested the SPI's
+    arming at the release.
   - 24: the state compare behind ``ABORTED``, which differs only for an abort in the cycle after a
     start. Commands come through SPI at least 24 clock edges apart (release 2.2's mutant 22).
   - 25: ``close_pixel`` of the line timer without reset. It reaches only the address of a bank
     that is not accessed until it has been loaded.
+
+- Mutant 19 got a better test (``ce5099a``). The interface specification says that the SPI logic
+  stays idle until ``spi_cs_n`` has been seen high after the core's release, two ``adc_clk`` edges
+  after ``rst_n`` rises. The 2K's ``reset_chip`` run now releases ``rst_n`` 3 ns after an edge and
+  opens a ``KP`` write 2 ns after the second edge, so ``spi_cs_n`` is low at every core edge after
+  the release. The write must be ignored and a later one must take. A core released an edge early
+  sees ``spi_cs_n`` high, arms the SPI and takes the frame, which the run reports as a failure. The
+  case was added to the 2K's configuration alone, because the standard configuration's checks are
+  held as in release 2.2. The sign-off's mutant group on ``ce5099a`` (``--only mutants``) caught 19
+  in ``reset_chip`` and gave 26 of 30 over all modules (bar 26) and 15 of 20 in control logic. The
+  other four survivors stand as above, and the gate-level group passed 24 of 24 on the same
+  testbench.
 
 - The twelve runs took 56 to 58 s in the bench group on a loaded machine, against the sign-off's
   guide of 40 s and 50 s for the standard chip's on the same machine. In clock cycles the 2K's runs
@@ -305,7 +317,7 @@ stagger of the macros' accesses is needed.
 Not checked
 -----------
 
-- The mutant bar over all modules (25 of 30, bar 26) is missed, and listed as open.
+- Four mutants over all modules survive (8, 17, 24 and 25), at the bar of 26 of 30 with no margin.
 - The bench's twelve runs take longer than the sign-off's 40 s guide, as the standard chip's do.
 - The package was not checked: bond-wire lengths and angles, the die-attach pad and the cavity for
   the 2.73 mm die (Integration notes, section Die size and bond plan).
