@@ -344,6 +344,16 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 
      - 
      - Release 3.0
+   * - ``12c34ef``
+     - release run on a clean clone: SIGNOFF PASS, 31 groups, own checks 22 of 22; DEF MD5
+       ``c07a5147...``
+     - +0.396
+     - 0
+     - +0.076
+     - 0
+     - 0 router, 0 deck
+     - 616,816, 56.22%
+     - Release 3.0
 
 Other records: Release 3.0, stuck-at test (the 2K's patterns, units and memories' shadow); Release history (every release newest first, with both grades' targets, views,
 checks and open items at release 2.2); Scan check: a chain losing bits through the datapath reset;

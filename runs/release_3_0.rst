@@ -270,7 +270,9 @@ Verification
   testbench.
 
 - The twelve runs took 56 to 58 s in the bench group on a loaded machine, against the sign-off's
-  guide of 40 s and 50 s for the standard chip's on the same machine. In clock cycles the 2K's runs
+  guide of 40 s and 50 s for the standard chip's on the same machine. The release run on
+  ``f701caf`` noted 44 s; the one on ``12c34ef`` gave no note, which the sign-off prints over 40 s,
+  and the simulator's own wall times in its runs add to 22.6 s. In clock cycles the 2K's runs
   are 3.3% longer (2.82 against 2.73 million); each cycle of the 2K simulates about 30% slower.
 - Memory fault bench: 45 of 45 cases of the 2K as the model predicts, in RTL (CI) and on the routed
   netlist (``make check-memory-faults-final``), among them ``A_BM[8]`` and ``A_BM[40]`` stuck at
@@ -318,7 +320,8 @@ Not checked
 -----------
 
 - Four mutants over all modules survive (8, 17, 24 and 25), at the bar of 26 of 30 with no margin.
-- The bench's twelve runs take longer than the sign-off's 40 s guide, as the standard chip's do.
+- The bench's twelve runs keep to the sign-off's 40 s guide only on an idle machine (above), as
+  the standard chip's do not.
 - The package was not checked: bond-wire lengths and angles, the die-attach pad and the cavity for
   the 2.73 mm die (Integration notes, section Die size and bond plan).
 - The memories' functional input legs (the function side of each half-select choice, ``A_DIN`` and
@@ -337,22 +340,32 @@ Not checked
 Release run
 -----------
 
-``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran on a clean clone of ``f701caf`` with an
-empty ``build/`` (excerpt in ``release_3_0_signoff.txt``). It rebuilt the routed DEF byte for byte
-(MD5 ``c07a5147be41211fbd976d1bbfbf5ee2``, as the working build's) and ended::
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran on a clean clone of ``12c34ef`` with an
+empty ``build/`` (excerpt in ``release_3_0_signoff.txt``) in 48 minutes. It rebuilt the routed DEF
+byte for byte (MD5 ``c07a5147be41211fbd976d1bbfbf5ee2``, as the working build's and the earlier
+release run's) and ended::
 
-    SIGNOFF FAIL stanwood2k (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+    SIGNOFF PASS stanwood2k: 31 passed; not applicable: frozen, levels, faults
 
-Every group but ``mutants`` passed, ``record`` (22 of 22 figures within their bands), ``drc``,
-``lvs``, ``gatesim``, ``equiv`` and ``goals`` among them. With the release bars the open row of
-``signoff/pending`` counts as a failure, so the chip is not signed off. The project's own checks
-that follow passed, 22 of 22: the targets (11 met), the equivalence with release 2.2's RTL, release
-2.2's and 2.1's testbenches, the stuck-at coverage bar and every pattern on the routed netlist, the
-memory fault bench and the memory test's patterns on the routed netlist, the memory test's power
-(97.52 mW, 0.506% drop), the clock tables, pad list, pad order and port margins among them.
+Every group passed, ``lock`` (3 of 3), ``record`` (22 of 22 figures within their bands), ``drc``,
+``lvs``, ``gatesim`` (24 of 24), ``mutants`` (26 of 30 over all modules with survivors 8, 17, 24
+and 25; 15 of 20 in control logic), ``equiv`` and ``goals`` among them. ``signoff/pending`` no
+longer exists, so nothing was open. The DRC group did not run the kit's extra rules, which it
+leaves out of a release of over 10,000 cells. The project's own checks that follow passed, 22 of
+22: the targets (11 met), the equivalence with release 2.2's RTL, release 2.2's and 2.1's
+testbenches (12 of 12 and 11 of 11), the stuck-at coverage bar (95.007%) and every pattern on the
+routed netlist (1,750), the memory fault bench (45 of 45) and the memory test's patterns on the
+routed netlist, the memory test's power (97.52 mW, 0.506% drop), the clock tables, pad list, pad
+order and port margins among them. Stanwood-PCD 2K is signed off at ``12c34ef``.
 
-On this session's checkout ``make release-2.2``, ``make release-2.1`` and ``make release-1.3``
-rebuilt their routed DEFs with the released MD5s (``77634326...``, ``3dbeef3a...`` and
-``cfaaef40...``). CI (``.ci/run`` with an empty ``HOME`` at four threads) passed 17 of 17 steps on a
-clean clone of ``f701caf`` in 34 minutes, its sign-off groups ending SIGNOFF PARTIAL with the
-mutant row open.
+After it, on a new checkout with an empty ``build/``, ``make release-2.2``, ``make release-2.1``
+and ``make release-1.3`` rebuilt their routed DEFs with the released MD5s (``77634326...``,
+``3dbeef3a...`` and ``cfaaef40...``). CI (``.ci/run`` with an empty ``HOME`` at four threads)
+passed 17 of 17 steps on a clean clone of ``12c34ef`` in 15 minutes, the mutant group taking 10 of
+them; its sign-off groups end SIGNOFF PARTIAL, as any run of some groups does, and the lock has
+nothing to compare on a CI machine.
+
+The earlier release run, on a clean clone of ``f701caf``, rebuilt the same DEF and ended
+``SIGNOFF FAIL stanwood2k (not signed off): 30 passed; failed: mutants``, with 22 of 22 own checks
+passing: the mutant bar over all modules was missed by one (25 of 30, bar 26), which the testbench
+change of ``ce5099a`` above mended. CI then passed 17 of 17 steps on ``f701caf`` in 34 minutes.
