@@ -15,7 +15,8 @@ module line_timer
   output logic [15:0]                       dwell_active,
   output logic [15:0]                       turnaround_active,
   output logic [4:0]                        repeats_active,
-  input  logic [DETECTORS-1:0][9:0]         det_delay,
+  input  logic [DETECTORS-1:0]              strobe_push,    // an event enters the detector's strobe queue
+  input  logic [DETECTORS-1:0]              strobe_retire,  // a strobe's class reaches the counters next cycle
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]                       prediction,     // fraction below Q8.6 unused
   /* verilator lint_on UNUSEDSIGNAL */
@@ -30,6 +31,8 @@ module line_timer
   output logic [DETECTORS-1:0]              close_discard,
   output logic [DETECTORS-1:0]              close_last,
   output logic [DETECTORS-1:0]              close_set,
+  output logic [DETECTORS-1:0]              close_empty,
+  output logic                              close_overflow,
   output logic                              acq_bank,
   input  logic                              readout_busy,
   output logic                              reserve_valid,
@@ -49,6 +52,7 @@ module line_timer
   logic line_level;
   logic line_level_last;
   logic line_pulse;        // acts in cycle m + 2
+  logic line_pulse_last;
   logic frame_level;
   logic frame_level_last;
   logic frame_pulse;
@@ -72,11 +76,13 @@ module line_timer
       line_level_last <= 1'b1;
       frame_level_last <= 1'b1;
       line_pulse <= 1'b0;
+      line_pulse_last <= 1'b0;
       frame_pulse <= 1'b0;
     end else begin
       line_level_last <= line_level;
       frame_level_last <= frame_level;
       line_pulse <= line_level & ~line_level_last;
+      line_pulse_last <= line_pulse;
       frame_pulse <= frame_level & ~frame_level_last;
     end
   end
@@ -115,6 +121,7 @@ module line_timer
   logic        capture;        // first cycle of pixel 0 of repeat 0
 
   logic        frame_go;
+  logic        line_late;
   logic        line_go;
   logic        quiet_drop;
   logic        early;
@@ -131,8 +138,11 @@ module line_timer
   logic [PIXEL_W-1:0] pixel_last_index;
   logic [3:0]  repeat_last_index;
 
+  // A line edge sampled one edge ahead of a frame edge came with it, so the line starts again
+  // behind the frame. The line begun a cycle earlier is cut without an error.
   assign frame_go = frame_pulse & run;
-  assign line_go = line_pulse & run & (framed | frame_pulse);
+  assign line_late = line_pulse_last & frame_pulse;
+  assign line_go = (line_pulse | line_late) & run & (framed | frame_pulse);
   assign quiet_drop = frame_go | ~run;
   assign early = line_go & running & ~frame_go;
   assign cut = running & (quiet_drop | line_go);
@@ -231,6 +241,8 @@ module line_timer
   end
 
   // BANKS AND HANDOVER
+  logic early_last;  // an early line, flagged unless a frame follows at once
+
   // The header fields hold through the reserve cycle: the line number advances one cycle
   // after the group end, and the next group captures its header no earlier than that.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,6 +250,7 @@ module line_timer
       acq_bank <= 1'b0;
       reserve_valid <= 1'b0;
       overrun_pulse <= 1'b0;
+      early_last <= 1'b0;
       line_early_pulse <= 1'b0;
       line_number <= '0;
       header_lock <= 1'b0;
@@ -249,7 +262,8 @@ module line_timer
       end
       reserve_valid <= handover;
       overrun_pulse <= group_end & readout_busy;
-      line_early_pulse <= early;
+      early_last <= early;
+      line_early_pulse <= early_last & ~frame_go;
 
       if (frame_go) begin
         line_number <= '0;
@@ -269,57 +283,85 @@ module line_timer
   assign header_line = line_number;
   assign header_pixels = pixels_active;
 
-  // PIXEL CLOSE QUEUE
-  // Each pixel end, or a pixel cut short, enters one shared record. Every detector takes the
-  // records in order, each at its own time: CLASS_LATENCY_MAX + 3 + ceil(DELAYd) cycles after
-  // the pixel's last cycle, with the delay taken at the pixel's end. Pixels are at least 16
-  // cycles apart, so four records cover two pixel ends plus a cut from an early line_sync.
-  localparam int SLOTS = 4;
-  localparam int CLOSE_LATENCY = CLASS_LATENCY_MAX + 3;
+  // STROBE TALLIES
+  // Events pushed into each detector's strobe queue, and strobes whose class has reached the
+  // counters. At most 13 are in flight, so five bits and a signed difference suffice.
+  localparam int TALLY_W = 5;
 
-  logic [SLOTS-1:0][PIXEL_W-1:0]          slot_pixel;
-  logic [SLOTS-1:0]                       slot_bank;
-  logic [SLOTS-1:0]                       slot_first;
-  logic [SLOTS-1:0]                       slot_discard;
-  logic [SLOTS-1:0]                       slot_last;
-  logic [SLOTS-1:0]                       slot_set;
-  logic [SLOTS-1:0][DETECTORS-1:0][5:0]   slot_due;
-  logic [2:0]                             write_pointer;
-  logic [DETECTORS-1:0][2:0]              read_pointer;
-
-  logic                                   close_request;
-  logic                                   queue_full;
-  logic [DETECTORS-1:0][5:0]              due_time;
-  logic [DETECTORS-1:0]                   fire;
+  logic [DETECTORS-1:0][TALLY_W-1:0] pushed;
+  logic [DETECTORS-1:0][TALLY_W-1:0] retired;
+  logic [DETECTORS-1:0]              counted;  // the pixel has pushed an event so far
+  logic                              close_request;
 
   assign close_request = active & (segment_end | cut);
 
-  // Due is the cycle before the close, as the close outputs are registered.
-  always_comb begin
-    queue_full = 1'b0;
-    for (int detector = 0; detector < DETECTORS; detector++) begin
-      due_time[detector] = sample_index[5:0] + 6'(CLOSE_LATENCY - 1)
-                         + 6'(det_delay[detector][9:6]) + 6'(|det_delay[detector][5:0]);
-      queue_full = queue_full | ((write_pointer[1:0] == read_pointer[detector][1:0])
-                                 & (write_pointer[2] != read_pointer[detector][2]));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed <= '0;
+      retired <= '0;
+      counted <= '0;
+    end else begin
+      counted <= close_request ? '0 : counted | (strobe_push & {DETECTORS{active}});
+      for (int detector = 0; detector < DETECTORS; detector++) begin
+        pushed[detector] <= pushed[detector] + TALLY_W'(strobe_push[detector]);
+        retired[detector] <= retired[detector] + TALLY_W'(strobe_retire[detector]);
+      end
     end
   end
 
-  // A record is due once the time base has reached its due time: a record held behind a
-  // later one after a delay change still leaves in the next cycle.
-  for (genvar detector = 0; detector < DETECTORS; detector++) begin : gen_close
-    logic [1:0] head;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [5:0] wait_time;  // only the sign is used
-    /* verilator lint_on UNUSEDSIGNAL */
+  // PIXEL CLOSE QUEUE
+  // Each pixel end, or a pixel cut short, enters one shared record with each detector's push
+  // tally of its last cycle. A detector closes the records in order, each once its strobes up to
+  // that tally have been classified, so the close follows the pixel's own strobes whatever the
+  // delays did meanwhile. The close of a pixel with no events on a detector leaves the counters
+  // alone, because the next pixel on that set may already be counting. A close that writes the
+  // line memory keeps 5 cycles from the one before on its detector, the length of the
+  // accumulator's read, correction and write.
+  localparam int SLOTS = 8;
+  localparam int WRITE_SPACING = 5;
 
-    assign head = read_pointer[detector][1:0];
-    assign wait_time = sample_index[5:0] - slot_due[head][detector];
-    assign fire[detector] = (read_pointer[detector] != write_pointer) & ~wait_time[5];
+  logic [SLOTS-1:0][PIXEL_W-1:0]                slot_pixel;
+  logic [SLOTS-1:0]                             slot_bank;
+  logic [SLOTS-1:0]                             slot_first;
+  logic [SLOTS-1:0]                             slot_discard;
+  logic [SLOTS-1:0]                             slot_last;
+  logic [SLOTS-1:0]                             slot_set;
+  logic [SLOTS-1:0][DETECTORS-1:0][TALLY_W-1:0] slot_target;
+  logic [SLOTS-1:0][DETECTORS-1:0]              slot_empty;
+  logic [3:0]                                   write_pointer;
+  logic [DETECTORS-1:0][3:0]                    read_pointer;
+
+  logic [DETECTORS-1:0]                         queue_full;
+  logic [DETECTORS-1:0]                         forced;
+  logic [DETECTORS-1:0]                         fire;
+
+  for (genvar detector = 0; detector < DETECTORS; detector++) begin : gen_close
+    logic [2:0]         head;
+    logic [2:0]         next;
+    logic               waiting;
+    logic               due;
+    logic               keep;
+    logic [2:0]         spacing;      // cycles until the next close may write
+    logic [TALLY_W-1:0] outstanding;  // the head's strobes not yet classified, when positive
+    logic [TALLY_W-1:0] next_room;    // strobes before the next record's, negative once one is counted
+
+    assign head = read_pointer[detector][2:0];
+    assign next = head + 3'd1;
+    assign waiting = read_pointer[detector] != write_pointer;
+    assign outstanding = slot_target[head][detector] - retired[detector];
+    assign due = waiting & (outstanding[TALLY_W-1] | (outstanding == '0));
+    assign next_room = slot_target[next][detector] - retired[detector];
+
+    // A record that finds every slot taken on this detector closes the oldest at once.
+    assign queue_full[detector] = (write_pointer[2:0] == head) & (write_pointer[3] != read_pointer[detector][3]);
+    assign forced[detector] = queue_full[detector] & close_request;
+    assign keep = ~slot_discard[head];
+    assign fire[detector] = (due & ~(keep & (spacing != 3'd0))) | forced[detector];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_pointer[detector] <= '0;
+        spacing <= '0;
         close_valid[detector] <= 1'b0;
         close_pixel[detector] <= '0;
         close_bank[detector] <= 1'b0;
@@ -327,9 +369,15 @@ module line_timer
         close_discard[detector] <= 1'b0;
         close_last[detector] <= 1'b0;
         close_set[detector] <= 1'b0;
+        close_empty[detector] <= 1'b0;
       end else begin
         if (fire[detector]) begin
-          read_pointer[detector] <= read_pointer[detector] + 3'd1;
+          read_pointer[detector] <= read_pointer[detector] + 4'd1;
+        end
+        if (fire[detector] && keep) begin
+          spacing <= 3'(WRITE_SPACING - 1);
+        end else if (spacing != 3'd0) begin
+          spacing <= spacing - 3'd1;
         end
         close_valid[detector] <= fire[detector];
         close_pixel[detector] <= slot_pixel[head];
@@ -338,12 +386,25 @@ module line_timer
         close_discard[detector] <= slot_discard[head];
         close_last[detector] <= slot_last[head];
         close_set[detector] <= slot_set[head];
+        close_empty[detector] <= slot_empty[head][detector];
       end
+    end
+
+    // The close clears its set in the cycle after it fires, and a result of that cycle is kept,
+    // so no strobe of the next pixel on the same set may have been classified before then.
+    close_before_reuse: assert property (@(posedge clk) disable iff (!rst_n)
+      !(fire[detector] && !forced[detector] && !slot_empty[head][detector]
+        && ((read_pointer[detector] + 4'd1) != write_pointer) && next_room[TALLY_W-1]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_overflow <= 1'b0;
+    end else begin
+      close_overflow <= |forced;
     end
   end
 
-  // A record that finds the queue full is lost; only line_sync edges a few cycles apart
-  // cutting pixel after pixel can fill it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -353,16 +414,20 @@ module line_timer
       slot_discard <= '0;
       slot_last <= '0;
       slot_set <= '0;
-      slot_due <= '0;
-    end else if (close_request && !queue_full) begin
-      write_pointer <= write_pointer + 3'd1;
-      slot_pixel[write_pointer[1:0]] <= pixel;
-      slot_bank[write_pointer[1:0]] <= acq_bank;
-      slot_first[write_pointer[1:0]] <= (repeat_index == 4'd0);
-      slot_discard[write_pointer[1:0]] <= cut;
-      slot_last[write_pointer[1:0]] <= handover;
-      slot_set[write_pointer[1:0]] <= pixel_set;
-      slot_due[write_pointer[1:0]] <= due_time;
+      slot_target <= '0;
+      slot_empty <= '0;
+    end else if (close_request) begin
+      write_pointer <= write_pointer + 4'd1;
+      slot_pixel[write_pointer[2:0]] <= pixel;
+      slot_bank[write_pointer[2:0]] <= acq_bank;
+      slot_first[write_pointer[2:0]] <= (repeat_index == 4'd0);
+      slot_discard[write_pointer[2:0]] <= cut;
+      slot_last[write_pointer[2:0]] <= handover;
+      slot_set[write_pointer[2:0]] <= pixel_set;
+      for (int detector = 0; detector < DETECTORS; detector++) begin
+        slot_target[write_pointer[2:0]][detector] <= pushed[detector] + TALLY_W'(strobe_push[detector]);
+        slot_empty[write_pointer[2:0]][detector] <= ~counted[detector] & ~strobe_push[detector];
+      end
     end
   end
 

@@ -19,6 +19,7 @@ module pixel_accumulator
   input  logic                   close_discard,
   input  logic                   close_last,
   input  logic                   close_set,
+  input  logic                   close_empty,    // the pixel had no events here: count 0, set untouched
   input  logic [2:0][15:0]       dt_knee,
   input  logic [3:0][7:0]        dt_slope,
   input  logic [2:0][15:0]       dt_offset,
@@ -49,7 +50,8 @@ module pixel_accumulator
   localparam int COUNT_W  = 16;
 
   // COUNTER SETS
-  // Consecutive pixels count into alternate sets, so a close and a result of the next pixel can share a cycle.
+  // Consecutive pixels count into alternate sets. A close clears its set, and a result of the
+  // next pixel on that set in the same cycle starts the new count.
   // The multi-photon count only ever leaves as min(m, 4095), so it saturates at 4095 right away.
   logic [1:0][COUNT_W-1:0] photons;
   logic [1:0][MULTI_W-1:0] multi;
@@ -58,16 +60,22 @@ module pixel_accumulator
     logic               hit;
     logic               clear;
     logic               set_clk;
+    logic [1:0]         added;
+    logic [COUNT_W-1:0] photons_base;
+    logic [MULTI_W-1:0] multi_base;
     logic [COUNT_W:0]   photons_sum;
     logic [MULTI_W:0]   multi_sum;
     logic [COUNT_W-1:0] photons_count;
     logic [MULTI_W-1:0] multi_count;
 
     assign hit   = class_valid & (class_tag[0] == 1'(set));
-    assign clear = close_valid & (close_set == 1'(set));
+    assign clear = close_valid & (close_set == 1'(set)) & ~close_empty;
 
-    assign photons_sum = {1'b0, photons_count} + {{(COUNT_W-1){1'b0}}, class_value};
-    assign multi_sum   = {1'b0, multi_count} + {{MULTI_W{1'b0}}, class_value[1]};
+    assign added        = hit ? class_value : 2'd0;
+    assign photons_base = clear ? '0 : photons_count;
+    assign multi_base   = clear ? '0 : multi_count;
+    assign photons_sum  = {1'b0, photons_base} + {{(COUNT_W-1){1'b0}}, added};
+    assign multi_sum    = {1'b0, multi_base} + {{MULTI_W{1'b0}}, added[1]};
 
     clock_gate u_gate_set (
       .clk         (clk),
@@ -80,9 +88,6 @@ module pixel_accumulator
       if (!rst_n) begin
         photons_count <= '0;
         multi_count <= '0;
-      end else if (clear) begin
-        photons_count <= '0;
-        multi_count <= '0;
       end else begin
         photons_count <= photons_sum[COUNT_W] ? {COUNT_W{1'b1}} : photons_sum[COUNT_W-1:0];
         multi_count <= multi_sum[MULTI_W] ? {MULTI_W{1'b1}} : multi_sum[MULTI_W-1:0];
@@ -91,24 +96,22 @@ module pixel_accumulator
 
     assign photons[set] = photons_count;
     assign multi[set]   = multi_count;
-
-    // The line timer closes a pixel only after its last result, so a result for the set being
-    // closed in the same cycle would be lost.
-    assert property (@(posedge clk) disable iff (!rst_n) !(hit && clear));
   end
 
   // CLOSE LATCH
   logic                   close_keep;
   logic                   latch_clk;
   logic [MULTI_W-1:0]     close_multi;
+  logic [1:0][COUNT_W-1:0] close_photons;
   logic [PIXEL_W-1:0]     word_pixel;
   logic                   word_bank;
   logic                   word_first;
   logic                   word_last;
   logic [MULTI_W-1:0]     word_multi;
 
-  assign close_keep  = close_valid & ~close_discard;
-  assign close_multi = multi[close_set];
+  assign close_keep    = close_valid & ~close_discard;
+  assign close_multi   = close_empty ? '0 : multi[close_set];
+  assign close_photons = close_empty ? '0 : photons;
 
   clock_gate u_gate_latch (
     .clk         (clk),
@@ -133,6 +136,11 @@ module pixel_accumulator
     end
   end
 
+  // The latch and the correction hold a pixel until its write, 4 cycles after the close, so the
+  // line timer spaces a detector's closes that write.
+  closes_spaced: assert property (@(posedge clk) disable iff (!rst_n)
+    close_keep |-> !($past(close_keep, 1) || $past(close_keep, 2) || $past(close_keep, 3) || $past(close_keep, 4)));
+
   // DEAD-TIME CORRECTION
   logic        corrected_valid;
   logic [17:0] corrected;
@@ -142,7 +150,7 @@ module pixel_accumulator
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .count_valid     (close_keep),
-    .count           (photons),
+    .count           (close_photons),
     .count_set       (close_set),
     .knee            (dt_knee),
     .slope           (dt_slope),

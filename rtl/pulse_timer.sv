@@ -13,6 +13,7 @@ module pulse_timer
   output logic [DETECTORS-1:0]               strobe_valid,
   output logic [DETECTORS-1:0][PHASE_W-1:0]  strobe_phase,
   output logic [DETECTORS-1:0][TAG_W-1:0]    strobe_tag,
+  output logic [DETECTORS-1:0]               strobe_push,     // an event enters the queue in this cycle
   output logic                               queue_overflow
 );
 
@@ -38,6 +39,7 @@ module pulse_timer
     assign strobe_time = event_time + {4'b0000, det_delay[detector]};
     assign push = event_valid && (count != FULL);
     assign dropped[detector] = event_valid && (count == FULL);
+    assign strobe_push[detector] = push;
 
     // HEAD
     // An event pushed into an empty queue is its head at once, so with no delay it fires in

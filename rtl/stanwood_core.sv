@@ -109,6 +109,8 @@ module stanwood_core
   logic        overrun_pulse;
   logic        line_early_pulse;
   logic        queue_overflow_pulse;
+  logic        strobe_overflow;
+  logic        close_overflow;
   logic        readout_busy;
   logic        acq_bank;
   logic [15:0] line_number;
@@ -124,6 +126,7 @@ module stanwood_core
   logic [DETECTORS-1:0]          strobe_valid;
   logic [DETECTORS-1:0][PHASE_W-1:0] strobe_phase;
   logic [DETECTORS-1:0][TAG_W-1:0]   strobe_tag;
+  logic [DETECTORS-1:0]          strobe_push;
 
   // DETECTOR CHANNELS
   logic [DETECTORS-1:0]          result_valid;
@@ -141,6 +144,7 @@ module stanwood_core
   logic [DETECTORS-1:0]          close_discard;
   logic [DETECTORS-1:0]          close_last;
   logic [DETECTORS-1:0]          close_set;
+  logic [DETECTORS-1:0]          close_empty;
   logic [DETECTORS-1:0]          bank_done;
 
   // READOUT
@@ -391,8 +395,12 @@ module stanwood_core
     .strobe_valid   (strobe_valid),
     .strobe_phase   (strobe_phase),
     .strobe_tag     (strobe_tag),
-    .queue_overflow (queue_overflow_pulse)
+    .strobe_push    (strobe_push),
+    .queue_overflow (strobe_overflow)
   );
+
+  // A pixel that had to be closed before its strobes were classified counts as an overflow too.
+  assign queue_overflow_pulse = strobe_overflow | close_overflow;
 
   // LINE TIMING
   line_timer u_line_timer (
@@ -409,7 +417,8 @@ module stanwood_core
     .dwell_active      (dwell_active),
     .turnaround_active (turnaround_active),
     .repeats_active    (repeats_active),
-    .det_delay         (det_delay),
+    .strobe_push       (strobe_push),
+    .strobe_retire     (result_valid),
     .prediction        (prediction),
     .period_word       (period_word),
     .lock              (lock),
@@ -422,6 +431,8 @@ module stanwood_core
     .close_discard     (close_discard),
     .close_last        (close_last),
     .close_set         (close_set),
+    .close_empty       (close_empty),
+    .close_overflow    (close_overflow),
     .acq_bank          (acq_bank),
     .readout_busy      (readout_busy),
     .reserve_valid     (reserve_valid),
@@ -497,6 +508,7 @@ module stanwood_core
       .close_discard   (close_discard[detector]),
       .close_last      (close_last[detector]),
       .close_set       (close_set[detector]),
+      .close_empty     (close_empty[detector]),
       .dt_knee         (dt_knee),
       .dt_slope        (dt_slope),
       .dt_offset       (dt_offset),

@@ -28,7 +28,6 @@ package stanwood_pkg;
   localparam int QUEUE_DEPTH = 8;   // strobe queue per detector
 
   // LATENCIES
-  localparam int CLASS_LATENCY_MAX = 10;  // strobe to classified result, cycles, upper bound
   localparam int READ_LATENCY      = 3;   // line-memory read request to read_word, two-cycle macro read
   localparam int READOUT_LATENCY   = READ_LATENCY + (LINE_2K ? 1 : 0);  // to the readout's capture, a hop for detector 3 in the 2K
 

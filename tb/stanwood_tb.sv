@@ -1406,7 +1406,7 @@ module stanwood_tb;
     else begin
       check_empty_record(first_record, 1, 1'b1);
       if (records_seen == 3) begin
-        check_empty_record(first_record + 24, 1, 1'b1);
+        check_empty_record(first_record + 24, 1, 1'b0);
         if (received_byte[first_record + 24 + 3] != 8'd2)
           fail($sformatf("overrun: line number %0d after a dropped group, expected 2", received_byte[first_record + 27]));
       end
