@@ -332,6 +332,8 @@ class Model:
             if (word >> 33) & 1 and not (previous_word >> 33) & 1:
                 frame_acts.add(index + 2)
             previous_word = word
+        # a line edge sampled one edge ahead of a frame edge acts with the frame, after it
+        line_acts = {cycle + 1 if cycle + 1 in frame_acts else cycle for cycle in line_acts}
 
         # capture state
         codes = [[(word >> (8 * channel)) & 0xFF for word in self.stream] for channel in range(4)]
@@ -519,21 +521,22 @@ class Model:
                 error, paired = wrap_error(error, period_words[sample + WRAP_CYCLE])
                 if not paired:
                     continue
-                self.phase_error = limit_error(error)
+                limited = limit_error(error)
+                self.phase_error = limited
                 gain_p = registers[REG_KP]
                 gain_i = registers[REG_KI]
                 update = pending_update.get(sample + UPDATE_CYCLE, (0, 0))
-                pending_update[sample + UPDATE_CYCLE] = (update[0] + error * gain_p * 1024, update[1] + error * gain_i * 4)
+                pending_update[sample + UPDATE_CYCLE] = (update[0] + limited * gain_p * 1024, update[1] + limited * gain_i * 4)
                 in_window = abs(error) <= registers[REG_LOCK_WINDOW]
                 pending_lock.setdefault(sample + UPDATE_CYCLE, []).append(in_window)
 
             # strobes
             for detector in range(DETECTORS):
                 queue = queues[detector]
-                full = len(queue) >= QUEUE_DEPTH
                 if queue and reached(queue[0][0] >> 6, cycle - 1):
                     strobe, strobe_tag = queue.popleft()
                     self._strobe(registers, samples[detector + 1], pre_stream[detector + 1], detector, cycle, strobe, strobe_tag)
+                full = len(queue) >= QUEUE_DEPTH
                 if issued is not None:
                     if full:
                         registers.sticky |= 1 << STATUS_QUEUE_OVERFLOW

@@ -131,6 +131,46 @@ def test_strobe_without_delay():
     assert events and all(cycle - 1 in events for cycle in strobes)
 
 
+def test_line_ahead_of_frame():
+    # a line_sync edge sampled one edge before the frame_sync edge acts with the frame, after it
+    stream = [quiet_word() for _ in range(200)]
+    for index in range(10, 14):
+        stream[index] |= 1 << 33
+    for index in range(9, 13):
+        stream[index] |= 1 << 32
+    setup = [(model.REG_PIXELS, 3), (model.REG_DWELL, 16), (model.REG_CONTROL, 1)]
+    result = model.Model(6, [0] * 192, setup, stream).run()
+    assert [line.sync for line in result.lines] == [12]
+    assert len(result.records) == 1
+    assert not result.status & (1 << model.STATUS_LINE_EARLY)
+
+
+def test_queue_keeps_event_when_head_fires():
+    # period 2.0 and DELAY3 15.0: the ninth event comes in the cycle in which the head fires
+    stream = [quiet_word() for _ in range(400)]
+    for start in range(100, 380, 2):
+        stream[start] = quiet_word() & ~0xFF | 116
+    setup = [(model.REG_PERIOD_INIT_HI, 0x0200), (model.REG_DELAY1 + 2, 15 * 64), (model.REG_CONTROL, 1)]
+    result = model.Model(6, [0] * 192, setup, stream).run()
+    assert len(result.events) > 100
+    assert not result.status & (1 << model.STATUS_QUEUE_OVERFLOW)
+
+
+def test_loop_filter_limited_error():
+    # period 24 samples, KP = KI = 64: a crossing 9.375 samples late gives e = 600, which the loop
+    # filter takes as 511, so the next prediction moves by 511 * 64 * 2^10 (127.75 in Q8.6)
+    stream = [quiet_word() for _ in range(200)]
+    stream[60] = quiet_word() & ~0xFF | 116    # seed, q = 30
+    stream[93] = quiet_word() & ~0xFF | 72     # q = 54
+    setup = [(model.REG_PERIOD_INIT_HI, 0x1800), (model.REG_KP, 64), (model.REG_KI, 64), (model.REG_CONTROL, 1)]
+    result = model.Model(6, [0] * 192, setup, stream).run()
+    seed = model.crossing_time(60, 30)
+    assert result.crossings[1] == (93, seed + 24 * 64 + 600)
+    assert result.phase_error == 511
+    later = [issued for cycle, issued, _ in result.events if cycle >= 93 + model.UPDATE_CYCLE]
+    assert (later[0] - seed - 48 * 64) % (1 << 14) == 127
+
+
 # STANWOOD-PCD 2K
 # Each check takes a model module, so that it also runs on a broken copy below.
 def check_2k_registers(m):
