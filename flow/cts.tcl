@@ -108,7 +108,8 @@ foreach inst [$block getInsts] {
 # The host port's data leave about 0.9 ns too late for the FPGA's setup at the forwarded clock at
 # 8 ns. A chain of delay cells between the clock's inverter and its pad moves host_clk later by
 # that much at the slow corner, and by less than half of it at the fast corner, where the setup
-# margin is small as well. Hold at the host keeps over a nanosecond at both corners.
+# margin is small as well. The cells cost hold at the host, whose margins at both corners are
+# given in the integration notes.
 set clock_pad_pin [[pad_of $block host_clk] getName]/c2p
 lassign [[[pad_of $block host_clk] findITerm c2p] getAvgXY] found pad_x pad_y
 set delay_index 0

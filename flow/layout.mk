@@ -173,7 +173,7 @@ $(FINAL_DIR)/stanwood.gds: $(FINAL_DIR)/$(FINAL_STAGE).odb flow/gds_merge.py
 # HAND-OFF VIEWS
 # One session writes the abstract and the netlists, and one session a corner its SPEF and
 # timing model, so the corners run side by side under make -j. The constraints are handed over
-# as committed, with their reasons.
+# with their reasons.
 VIEWS_DIR = $(FINAL_DIR)/views
 VIEWS_NOMINAL_SPEF = $(FINAL_DIR)/views_nominal.spef
 VIEW_CORNERS = slow typ fast
@@ -186,8 +186,7 @@ $(VIEWS_DIR)/stanwood.lef $(VIEWS_DIR)/stanwood.v $(VIEWS_DIR)/stanwood.pg.v &: 
 	LAYOUT_DIR=$(FINAL_DIR) LAYOUT_CORNERS=slow $(PNR) -exit flow/views_abstract.tcl > $(FINAL_DIR)/logs/views_abstract.log 2>&1 \
 	  || (tail -n 30 $(FINAL_DIR)/logs/views_abstract.log; exit 1)
 
-$(VIEWS_DIR)/func_undriven.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS_DIR)
+$(VIEWS_DIR)/func_undriven.sdc: $(VIEWS_DIR)/stanwood_func.sdc
 	grep -v "set_driving_cell" $< > $@
 
 # The open extractor reads the DEF as sign-off does and gives its SPEF line for line. The
@@ -201,9 +200,11 @@ $(VIEWS_DIR)/stanwood_%.lib $(VIEWS_DIR)/stanwood_%.spef: $(FINAL_DIR)/$(FINAL_S
 	LAYOUT_DIR=$(FINAL_DIR) LAYOUT_CORNERS=$* VIEWS_NOMINAL_SPEF=$(VIEWS_NOMINAL_SPEF) $(PNR) -exit flow/views.tcl > $(FINAL_DIR)/logs/views_$*.log 2>&1 \
 	  || (tail -n 30 $(FINAL_DIR)/logs/views_$*.log; exit 1)
 
-$(VIEWS_DIR)/stanwood_func.sdc: $(FUNC_SDC)
+# The hand-off copy drops the pre-tree estimate of the forwarded clock's latency and propagates
+# the clocks, so a timer of the routed chip needs no setting of the flow's.
+$(VIEWS_DIR)/stanwood_func.sdc: $(FUNC_SDC) flow/handoff_sdc.py
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	$(PYTHON) flow/handoff_sdc.py $< $@
 
 $(VIEWS_DIR)/stanwood_scan.sdc: $(SCAN_SDC)
 	@mkdir -p $(VIEWS_DIR)

@@ -1,6 +1,5 @@
 source flow/setup.tcl
 load_design $::env(LAYOUT_REPORT_ODB)
-set ::clock_tree_built 1
 set mode $::env(PORT_MARGIN_MODE)
 if {$mode eq "func"} {
   read_sdc $::env(FUNC_SDC)

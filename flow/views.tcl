@@ -30,7 +30,6 @@ close $scaled
 # TIMING MODEL
 # Functional mode, on the constraints without their driving cells, which the model would count
 # into every arc.
-set ::clock_tree_built 1
 read_sdc $views_dir/func_undriven.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
