@@ -193,6 +193,13 @@ STANDARD_MODELS    := $(KIT_CELL_MODELS) $(foreach macro,$(STANDARD_MACROS),$(KI
 # the four-state simulator, with the memories' words drawn at random as for the power-up runs'
 # listed misses. The runs come from that commit's design JSON. A missing commit, a failed compile
 # or a missing pass line is a failure.
+#
+# Both benches' spi run checks the third record of its overrun test as a record of line 0 and then
+# requires line number 2 there, so it fails whenever a third record comes, which the specification
+# allows. Since release 3.0.1 a pixel without events closes at once and the third record comes.
+# That run is a listed miss: it must end with this one error and no other.
+BENCH_MISS_RUN   := spi
+BENCH_MISS_ERROR := record byte 3 mismatch: expected 0x00, got 0x02
 BENCH_2_1_COMMIT ?= ac8bbbc
 BENCH_2_1_DIR    ?= $(BUILD)/checks/bench-2-1
 BENCH_2_1_FILES  ?= $(STANDARD_FILES)
@@ -225,11 +232,19 @@ check-bench-2-1 check-bench-2-2: $(STANDARD_JSON)
 	  > $(BENCH_DIR)/results.txt || true
 	@sort $(BENCH_DIR)/results.txt
 	@runs=$$(wc -l < $(BENCH_DIR)/runs.txt); passed=$$(grep -c ": pass$$" $(BENCH_DIR)/results.txt); \
-	echo "release $(BENCH_RELEASE) bench on the current RTL: $$passed of $$runs runs passed"; \
-	test $$runs -gt 0 && test $$passed -eq $$runs
+	miss_log=$(BENCH_DIR)/memories.$(BENCH_MISS_RUN).1.log; listed=0; \
+	if grep -q "^$(BENCH_MISS_RUN), memories start, seed 1: FAIL" $(BENCH_DIR)/results.txt \
+	  && test "$$(grep -c '^ERROR' $$miss_log)" -eq 1 && grep -q "^ERROR at .*: $(BENCH_MISS_ERROR)$$" $$miss_log \
+	  && grep -q "^1 errors$$" $$miss_log; then listed=1; fi; \
+	echo "release $(BENCH_RELEASE) bench on the current RTL: $$passed of $$runs runs passed, $$listed listed miss ($(BENCH_MISS_RUN))"; \
+	test $$runs -gt 0 && test $$((passed + listed)) -eq $$runs
 
 # RELEASE 2.2 EQUIVALENCE
-# In the standard configuration the RTL must do what release 2.2's RTL does. Both RTLs are
+# Up to release 3.0 the standard configuration did what release 2.2's RTL does. Release 3.0.1
+# repairs the line timer in both configurations (pixel closes that follow each detector's strobes,
+# the counter sets after a cut line, and a line_sync sampled one edge before frame_sync), so the
+# standard configuration no longer equals release 2.2's RTL and this proof fails. It is kept to
+# show what changed, and is no longer among the sign-off's own checks or CI. Both RTLs are
 # synthesized with their stages, by the current script and constraints, and each netlist is proved
 # against a reference written from the other RTL: the current standard netlist against release
 # 2.2's RTL (to-release), and release 2.2's netlist against the current standard RTL
