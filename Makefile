@@ -136,10 +136,12 @@ early: $(LAYOUT_DIR)/2_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --early $(LAYOUT_DIR)/2_place.def
 
 # SIGN-OFF
-# The project's own checks run after the command, each to its end, so one miss hides no other.
+# The project's own checks run after the command, each to its end, so one miss hides no other. The
+# standard configuration carries release 3.0.1's repairs of the line timer, so it no longer equals
+# release 2.2's RTL, and equiv-2-2 is left out (its comment says why).
 OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-pad-order check-margins check-scan-final \
               check-xprop check-pad-drivers check-power-up check-cases check-loop check-coverage check-patterns check-stil \
-              check-memory-faults-final check-bist-patterns check-bist-stil check-mbist-power equiv-2-2 check-bench-2-2 \
+              check-memory-faults-final check-bist-patterns check-bist-stil check-mbist-power check-bench-2-2 \
               check-bench-2-1
 
 signoff:
@@ -249,7 +251,7 @@ check-model:
 ci-signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --only $(CI_GROUPS)
 
-CI_STEPS := check-tools ci-signoff equiv-2-2 check-cases check-loop check-xprop check-power-up ci-flow equiv early check-floorplan \
+CI_STEPS := check-tools ci-signoff check-cases check-loop check-xprop check-power-up ci-flow equiv early check-floorplan \
             check-scan check-atpg check-model check-memory-faults check-bist-patterns-rtl check-bist-stil
 
 ci:
@@ -286,12 +288,12 @@ check-pads:
 	$(PAD_TABLE) --output $(HANDOFF_DIR)/pad_list.rst --check $(HANDOFF_NOTES)
 
 # One timer session for each mode and corner, as sign-off times them, on the hand-off SPEF of the
-# corner, which equals sign-off's extraction.
-port-margins: $(foreach corner,slow fast,$(VIEWS_DIR)/stanwood_$(corner).spef)
+# corner, which equals sign-off's extraction, and the hand-off constraints as delivered.
+port-margins: $(foreach corner,slow fast,$(VIEWS_DIR)/stanwood_$(corner).spef) $(VIEWS_DIR)/stanwood_func.sdc
 	@mkdir -p $(HANDOFF_DIR) && rm -f $(MARGIN_REPORTS)
 	@for mode in func scan; do for corner in slow fast; do \
 	  report=$(HANDOFF_DIR)/port_margins_$${mode}_$${corner}; \
-	  PORT_MARGIN_MODE=$$mode LAYOUT_CORNERS=$$corner LAYOUT_REPORT_FILE=$$report.tsv \
+	  FUNC_SDC=$(VIEWS_DIR)/stanwood_func.sdc PORT_MARGIN_MODE=$$mode LAYOUT_CORNERS=$$corner LAYOUT_REPORT_FILE=$$report.tsv \
 	    LAYOUT_REPORT_ODB=$(FINAL_DIR)/$(FINAL_STAGE).odb LAYOUT_REPORT_SPEF=$(VIEWS_DIR)/stanwood_$$corner.spef \
 	    $(PNR) -exit flow/port_margins.tcl > $$report.log 2>&1 || { tail -n 20 $$report.log; exit 1; }; \
 	  echo "port margins: $$mode mode, $$corner corner"; \
