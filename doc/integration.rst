@@ -430,9 +430,9 @@ flow control, so the FPGA must take a whole record at one byte a cycle.
 An FPGA that holds a record whole before passing it on needs a buffer of 24,588 bytes for the 2K,
 twice the grades' 12,300. Note that the 2K's ``PIXELS`` resets to 2048, so a 2K left at its reset
 geometry sends records of the full 24,588 bytes. Bytes 4 and 5 of each record give its pixel count,
-and ``ID`` tells the chips apart, so one FPGA design can serve all three chips. After ``RUN`` falls
-the readout may still be sending a record for up to 24,588 cycles in the 2K (12,300 in the grades),
-which ``STATUS.READOUT_BUSY`` shows.
+and ``ID`` tells the chips apart, so one FPGA design can serve all three chips. A record starts up
+to 30 cycles after its group's last pixel, so after ``RUN`` falls the readout may still be sending
+one for up to 24,616 cycles in the 2K (12,328 in the grades), which ``STATUS.READOUT_BUSY`` shows.
 
 Start-up and reset
 ------------------

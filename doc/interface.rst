@@ -133,8 +133,8 @@ index and active flag of cycle *n* (line timing below). The last four events for
 into half a period: with ``h = W[31:19]`` (half the period in Q8.6) and ``Wq = W[31:18]``, *e*
 becomes ``e - Wq`` if ``e > h`` and ``e + Wq`` if ``e < -h``, once. A crossing is ignored if the
 history is empty or the wrapped error still lies outside ``-h`` to ``h`` (during acquisition, a
-crossing older than every event). Otherwise it is paired, and *e*, limited to a signed 10-bit number
-(-512 to 511), is shown in ``PHASE_ERROR``.
+crossing older than every event). Otherwise it is paired, and *e* is limited to a signed 10-bit
+number (-512 to 511). The loop filter and ``PHASE_ERROR`` both use the limited *e*.
 
 *Loop filter.* The error of each paired crossing changes both registers:
 
@@ -143,9 +143,10 @@ crossing older than every event). Otherwise it is paired, and *e*, limited to a 
 
 *Timing of the phase detector.* For a crossing at sample *n*, the history is taken as it stands
 after the events issued up to cycle *n + 4*, the wrap uses *W* of cycle *n + 6*, and ``KP``, ``KI``
-and ``LOCK_WINDOW`` are those of cycle *n + 7*. The loop filter uses the wrapped error in full; only
-``PHASE_ERROR`` is limited. A crossing counts only if samples *n - 1* and *n* were both taken out of
-reset, ``RUN`` is 1 in cycles *n* and *n + 1*, and it uses ``CROSS_LEVEL`` of cycle *n + 1*.
+and ``LOCK_WINDOW`` are those of cycle *n + 7*. The in-window count uses ``LOCK_COUNT`` of cycle
+*n + 8*, and the count of events uses that of each event's own cycle. A crossing counts only if
+samples *n - 1* and *n* were both taken out of reset, ``RUN`` is 1 in cycles *n* and *n + 1*, and it
+uses ``CROSS_LEVEL`` of cycle *n + 1*.
 ``PHASE_ERROR`` shows the error from cycle *n + 9*.
 
 *Loop latency.* For a crossing at sample *n* (the later of its two samples), both changes take effect
@@ -158,9 +159,9 @@ the channel-0 port register to the NCO update is therefore 9 cycles, within the 
 ``LOCK_COUNT + 4`` events have been issued since the last crossing, so losing the reference clears
 it, in cycle *n + 9* of the crossing or in the cycle after the event that completes the count.
 That event count also clears the in-window count when the lock is already down. A ``LOCK_COUNT`` of
-0 sets the lock after one crossing, and the event count stays ``LOCK_COUNT + 4``. A paired crossing that takes effect in cycle *n + 9*
-restarts the count of events, ahead of an event issued in cycle *n + 8*. Ignored crossings count for
-nothing here. After a fall, ``LOCK_COUNT`` in-window crossings are
+0 sets the lock after one crossing, and the event count stays ``LOCK_COUNT + 4``. A paired crossing
+that takes effect in cycle *n + 9* restarts the count of events ahead of an event issued in cycle
+*n + 8*, which is not counted. Ignored crossings count for nothing here. After a fall, ``LOCK_COUNT`` in-window crossings are
 needed again. The lock is 0 while ``RUN`` is 0. The ``status_lock`` pin is a register that takes
 ``STATUS.LOCK`` at each rising edge of ``adc_clk``, so it shows the lock of cycle *n* from edge
 *n + 1* on, and it changes only just after a rising edge. Clearing ``RUN`` empties the event history; strobes
@@ -174,9 +175,9 @@ Detector *d* adds its delay ``DELAYd`` (Q4.6, 0 to 15.98 samples) to each event:
 the queue fires a strobe in the first cycle *f* in which ``int(S) - (f - 1)``, taken as a signed 8-bit
 number, is zero or negative, so an event with no delay fires in the cycle after it was issued, and at
 most one strobe fires per cycle. The strobe's phase is ``S[5:0]``, and *S* is formed with the delay
-of the event's own cycle. An event that finds a queue holding 8 entries at the start of its cycle is
-dropped on that detector and sets ``STATUS.QUEUE_OVERFLOW``. With a period of at least 3.1 samples and
-delays under 16, the queue never fills.
+of the event's own cycle. An event issued in cycle *n* is dropped on a detector, and sets
+``STATUS.QUEUE_OVERFLOW``, when that detector's queue holds 8 events whose strobes come after cycle
+*n*. With a period of at least 3.1 samples and delays under 16, the queue never fills.
 
 Detector channels
 -----------------
@@ -198,8 +199,9 @@ Classifier
 ~~~~~~~~~~
 
 With ``s = y >>> 4`` (signed 16-bit) and the detector's signed thresholds ``T1``, ``T2``, ``T3``, the
-class is 3 if ``s >= T3``, else 2 if ``s >= T2``, else 1 if ``s >= T1``, else 0. A result whose event
-was outside a pixel (active flag 0) is not counted.
+class is 3 if ``s >= T3``, else 2 if ``s >= T2``, else 1 if ``s >= T1``, else 0, with the thresholds
+of cycle *f + 4* for a strobe fired in cycle *f*. A result whose event was outside a pixel (active
+flag 0) is not counted.
 
 Line timing
 -----------
@@ -225,6 +227,11 @@ Synchronization
 edge at which the pin is sampled high after being sampled low, the line timer acts on it in cycle
 *m + 2*. A pin already high when the datapath leaves reset gives no edge. Both are ignored while
 ``RUN`` is 0. Rising edges of ``line_sync`` must be at least 32 cycles apart.
+
+A ``line_sync`` edge sampled at *m* and a ``frame_sync`` edge sampled at *m + 1* count as together:
+both act in cycle *m + 3*, the frame first. A scanner may therefore raise ``line_sync`` up to one
+``adc_clk`` period before ``frame_sync``, and pins that rise at the same instant keep their order
+whichever synchronizer resolves first.
 
 Lines and pixels
 ~~~~~~~~~~~~~~~~
@@ -261,13 +268,26 @@ used again by the next group, ``STATUS.OVERRUN`` is set, and the line number sti
 accumulators and the readout therefore never use one macro at the same time. The first group after
 the datapath leaves reset fills bank 0.
 
+The readout is busy, and ``STATUS.READOUT_BUSY`` reads 1, from the second cycle after a group's last
+pixel to the cycle of its record's last byte. A group whose last pixel ends while the readout is
+busy overruns. ``ACQ_BANK`` changes in the cycle after the last pixel of a group that swaps.
+
 Pixel accumulation
 ------------------
 
 For each pixel and detector, the photon count *n* is the sum of the classes (0 to 3) of its counted
 pulses, and the multi-photon count *m* is the number of its pulses of class 2 or 3. Both saturate at
 65535. Each pixel's counts are closed only after every one of its pulses has been classified,
-whatever the detector's delay.
+whatever the detector's delay and however it changed. A detector closes a pixel once the strobes
+of all its events have been classified, and a pixel without events closes after the pixels before
+it. With delays of up to 15.98 samples and a period within the laser's range, the close comes at
+most 23 cycles after the pixel's last cycle, and the record of a group starts at most 30 cycles
+after its last pixel.
+
+A detector holds up to 8 pixels waiting for their strobes. A pixel that ends while 8 wait on a
+detector makes it close the oldest at once, with the pulses counted so far, and sets
+``STATUS.QUEUE_OVERFLOW``. Within the laser's range a pixel closes within 23 cycles, so this takes a
+period word far outside it, whose strobes can be held long past their delay.
 
 Dead-time correction
 ~~~~~~~~~~~~~~~~~~~~
@@ -281,6 +301,10 @@ registers, the segment is *j* = 0 if ``n < K1``, 1 if ``n < K2``, 2 if ``n < K3`
 
 where ``n - K_j`` is taken as 0 when it is negative. The register defaults (knees 0xFFFF, slopes and
 offsets 0) give ``f = n``. The host writes offsets that make the function continuous.
+
+A pixel's count is corrected with the knees and slopes of the cycle in which its detector closes it
+and the offsets of the cycle after. A write made between a pixel's last cycle and its close may
+therefore apply to it or not.
 
 Line word
 ~~~~~~~~~
@@ -336,7 +360,7 @@ Frames are MSB first, mode 0: ``spi_mosi`` is sampled on the rising edge of ``sp
   Bits after the 24th are ignored.
 - Read (``W`` = 0): a dummy byte follows, during which ``spi_miso`` is 0, and then the 16 bits of the
   register, the first of them driven after the falling edge that follows the 16th rising edge. The
-  register is read once the 8th bit has been sampled.
+  register is read in one core cycle within 60 ns of the 8th rising edge.
 
 ``spi_miso`` is driven only while ``spi_cs_n`` is low, so other devices can share the line. The
 delays below run from the ``spi_cs_n`` pin to the ``spi_miso`` pin with the 9.5 pF board load. Since
@@ -445,7 +469,7 @@ effect in the core within 60 ns of the 24th rising edge.
    * - 0x20
      - ``COEF_ADDR``
      - 0x0000
-     - 5:0 phase, 9:8 detector minus 1 (3 selects none)
+     - 5:0 phase, 9:8 detector minus 1 (3 selects none, and a command is then ignored)
    * - 0x21 to 0x24
      - ``COEF_DATA0`` to ``3``
      - 0x0000
@@ -454,7 +478,7 @@ effect in the core within 60 ns of the 24th rising edge.
      - ``COEF_CMD``
      - 0x0000
      - write 1 to bit 0 to write ``COEF_DATA`` to the word at ``COEF_ADDR``, 1 to bit 1 to read it into
-       ``COEF_DATA``. Reads back bit 15 ``BUSY``
+       ``COEF_DATA``. With both bits 1, the word is written. Reads back bit 15 ``BUSY``
    * - 0x28 to 0x30
      - ``THRESHOLDd_k``
      - 0x7FFF
@@ -494,7 +518,7 @@ effect in the core within 60 ns of the 24th rising edge.
    * - 0x4A
      - ``LINE_NUMBER``
      - 0x0000
-     - read only, line groups finished since ``frame_sync``
+     - read only, line groups finished since ``frame_sync``, modulo 65,536
    * - 0x50
      - ``MBIST_CONTROL``
      - 0x0000
@@ -523,7 +547,8 @@ effect in the core within 60 ns of the 24th rising edge.
      - read only: 4:0 why the last start was refused, 9:8 writes ignored during a test
 
 Register writes take effect in the next cycle, with two exceptions: the line geometry waits for
-``frame_sync``, and ``PERIOD_INIT`` is taken only while ``RUN`` is 0. A write to a read-only field is
+``frame_sync``, and *W* takes ``PERIOD_INIT`` only while ``RUN`` is 0. A write of ``PERIOD_INIT``
+while ``RUN`` is 1 is stored and reads back at once. A write to a read-only field is
 ignored.
 
 Resets
@@ -542,8 +567,11 @@ Resets
    * - ``CONTROL.ACQ_RESET`` = 1
      - the datapath alone: capture, PLL, strobes, filters, classifiers, line timing, accumulators and
        readout. The register file, the SPI logic and the coefficient memories' SPI access keep working.
-       ``host_valid`` is low and ``status_lock`` is low. The datapath leaves reset two cycles after the
-       bit is cleared
+       ``host_valid`` is low and ``status_lock`` is low. ``LINE_NUMBER``, ``PHASE_ERROR`` and
+       ``STATUS`` bits 0, 4 and 5 read 0, while the sticky bits and every written register keep their
+       values. The datapath leaves reset two cycles after the bit is cleared: with the bit cleared in
+       cycle *c*, the ADC samples and the sync pins are first sampled at edge *c + 3*, and a sync pin
+       high at that edge gives no edge
    * - ``spi_cs_n`` high
      - the SPI shift logic alone. A register write whose 24th bit has been sampled is still carried out
 
@@ -571,7 +599,8 @@ Where requests meet
      - takes effect in the next cycle; the line geometry only at ``frame_sync``. Changing a detector
        delay while events are queued leaves the order of that detector's strobes to the new value
    * - ``frame_sync`` and ``line_sync`` together
-     - frame first, then the line
+     - frame first, then the line, also for a ``line_sync`` edge sampled one edge ahead (section
+       Synchronization)
    * - write and read of a sticky status bit together
      - the read returns the old value; a set and a clear in one cycle leave the bit set
    * - ``CONTROL`` or ``COEF_CMD`` written during a memory test
@@ -805,8 +834,10 @@ Start, refusal and abort
 
 A start command is taken only when ``CONTROL.RUN`` is 0, the readout is idle, no coefficient access
 is pending, ``CONTROL.ACQ_RESET`` is 0 and no test is in progress, each as it stands in the cycle in
-which the command takes effect. The readout goes on reading a bank for up to 12,300 cycles after
-``RUN`` falls (24,588 in Stanwood-PCD 2K), so a host polls ``STATUS.READOUT_BUSY`` first. A taken
+which the command takes effect. ``RUN`` may fall in the cycle after a group's last pixel, and that
+group's record starts up to 30 cycles after the pixel (section Pixel accumulation), so the readout
+goes on reading a bank for up to 12,328 cycles after ``RUN`` falls (24,616 in Stanwood-PCD 2K). A
+host therefore polls ``STATUS.READOUT_BUSY`` first. A taken
 start clears ``FAIL``, ``DONE``, ``ABORTED``, the first fail and ``MBIST_REASON``, sets ``BUSY`` and
 sets ``INJECT`` as the command gives it. A refused start changes nothing but ``MBIST_REASON`` bits
 4:0, which take the refusing conditions; the results of the last test stay readable.
@@ -824,7 +855,8 @@ Fail injection
 
 With ``INJECT`` in the start command, the read of macro ``MBIST_INJECT.MACRO`` at address
 ``MBIST_INJECT.ADDRESS`` in the element and background that the command gives is compared against
-the complement of the expected word, at that one access alone. The test then stops at its first
+the complement of the expected word, at that one access alone. ``MBIST_INJECT`` is used as it stands
+at each compare, so a write during a test moves the injection. The test then stops at its first
 fail, injected or real: no fail compared at a later edge is recorded, accesses stop, and ``BUSY``
 falls and ``DONE`` rises within 6 cycles of the failing compare. An injection that names no read
 (element 0, 6 or 7, a macro above 8, or an address above 63 in a coefficient memory) changes

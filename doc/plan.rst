@@ -72,14 +72,15 @@ Every SRAM output goes straight into a register beside the macro's pins.
   crossing test, the three divider cycles, pairing, the gain products and the update fill those nine
   cycles. The 9-cycle limit from the channel-0 port register to the NCO update is met exactly.
 - Strobe to class: a strobe in cycle *f* reads its coefficient word, which is registered at the
-  macro, multiplied and summed, and classified by cycle *f + 10* at the latest
-  (``CLASS_LATENCY_MAX``).
-- Pixel close: detector *d* closes pixel *k* ``CLASS_LATENCY_MAX + 3 + ceil(DELAYd)`` cycles after the
-  pixel's last cycle. Pulses are counted by the pixel tag taken at the laser event, so each detector's
-  delay shifts its close and nothing else.
+  macro, multiplied and summed, and its class reaches the pixel counters in cycle *f + 5*.
+- Pixel close: the line timer records, at each pixel's last cycle, how many events each detector's
+  strobe queue has taken. Detector *d* closes pixel *k* once that many of its strobes have been
+  classified, so the close follows the pixel's own strobes whatever its delay did. Pulses are
+  counted by the pixel tag taken at the laser event. A pixel without events on a detector leaves
+  its counter set alone, since the pixel after next may already count into it.
 - Pixel update: after the close, 3 cycles of dead-time correction and 4 of read, add and write, so
-  7 cycles. Pixel *k + 1* closes 16 cycles later at the shortest dwell, so one update is in flight
-  at a time per detector.
+  7 cycles. The close latch holds the pixel until its write in the fifth cycle, so a detector's
+  closes that write keep 5 cycles apart, and two updates never meet at the latch or the memory.
 - Readout: 12 bytes a pixel, one a cycle, from the bank not being filled. A line of 1,024 pixels at
   dwell 16 takes 16,384 cycles to fill and 12,300 to send, so the readout keeps up at every dwell.
 
