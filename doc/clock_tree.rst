@@ -225,7 +225,7 @@ The 2K's core is 2,045.76 x 2,044.98 um against the grades' 1,650 um, with the s
 memories in three rows of two in the north-east, one detector a row, and the three coefficient
 memories in the south. The same ``adc_clk`` pad clocks the whole chip, and the tree is built by the
 same steps as release 2.2's, with the same cells and limits. The figures are from the routed chip of
-release 3.0's layout, read by the timer on the hand-off SPEF as above (``make clock-report``).
+release 3.0.1's layout, read by the timer on the hand-off SPEF as above (``make clock-report``).
 
 - **Trunk.** The three ``sg13g2_buf_16`` run on Metal5 to TopMetal1 from the ``adc_clk`` pad
   (pad 10, at y = 1,308 um on the west side) to the core's vertical centre line (x = 1,365 um),
@@ -235,10 +235,10 @@ release 3.0's layout, read by the timer on the hand-off SPEF as above (``make cl
   tree is built and joins its ``A_CLK``'s leaf net afterwards. The two arrivals of a macro differ by
   0.2 ps at most at both corners, against 20 ps.
 - **SRAM clock delay cell.** The 1024x64's own clock delay differs from the 1024x32's, so the cell
-  was chosen again, and ``sg13g2_buf_2`` is kept. After the tree every one of the nine macros led
-  the flop mean by more than 0.15 ns on placement parasitics, and each got one buffer ahead of both
-  its clock pins. The leads left are 0.046 ns (64x64) and 0.032 ns (1024x64) at the slow corner,
-  well inside the plan's 0.2 ns, so a slower cell would gain nothing.
+  was chosen again, and ``sg13g2_buf_2`` is kept. After the tree seven of the nine macros led the
+  flop mean by more than 0.15 ns on placement parasitics, and each got one buffer ahead of both its
+  clock pins. The two others led by 0.145 ns. The group leads left are 0.107 ns (64x64) and
+  0.080 ns (1024x64) at the slow corner, inside the plan's 0.2 ns.
 - **Forwarded clock.** The chain ahead of the ``host_clk`` pad has three delay cells in the 2K, one
   more than release 2.2, to follow the later host port registers (Integration notes, section
   Margins).
@@ -259,44 +259,44 @@ and hold at both.
      - hold cells, um2
    * - ADC port registers
      - 32
-     - 1.942 to 2.154
-     - 0.837 to 0.917
-     - +1.725
-     - +0.426
-     - +0.156
-     - 1,579
+     - 1.852 to 1.984
+     - 0.784 to 0.830
+     - +1.792
+     - +0.402
+     - +0.143
+     - 1,517
    * - host port registers
      - 9
-     - 1.991 to 2.063
-     - 0.842 to 0.864
-     - +0.673
-     - +0.564
-     - +0.198
+     - 1.868 to 1.906
+     - 0.786 to 0.802
+     - +0.960
+     - +0.544
+     - +0.189
      - 0
    * - 64x64 macros
      - 6
-     - 1.940 to 1.961
-     - 0.822 to 0.831
-     - +2.161
-     - +0.378
-     - +0.148
-     - 1,774
+     - 1.779 to 1.796
+     - 0.742 to 0.750
+     - +3.243
+     - +0.319
+     - +0.123
+     - 1,952
    * - 1024x64 macros
      - 12
-     - 1.882 to 2.044
-     - 0.800 to 0.904
-     - +1.308
-     - +0.450
-     - +0.141
-     - 4,035
+     - 1.745 to 1.884
+     - 0.740 to 0.777
+     - +1.456
+     - +0.415
+     - +0.120
+     - 3,808
    * - core flops
-     - 4,449
-     - 1.916 to 2.154
-     - 0.824 to 0.945
-     - +0.515
-     - +0.282
-     - +0.076
-     - 192
+     - 4,637
+     - 1.816 to 2.028
+     - 0.758 to 0.847
+     - +0.400
+     - +0.297
+     - +0.090
+     - 0
 
 .. list-table::
    :header-rows: 1
@@ -309,25 +309,25 @@ and hold at both.
      - release 2.2, fast
    * - insertion delay, pad to the latest ``core_clk`` sink
      - at most 3.5 ns
-     - 2.154 ns
-     - 0.945 ns
+     - 2.028 ns
+     - 0.847 ns
      - 1.975 ns
      - 0.821 ns
    * - skew over every ``core_clk`` sink, macro pins included
      - at most 0.6 ns
-     - 0.272 ns
-     - 0.145 ns
+     - 0.284 ns
+     - 0.107 ns
      - 0.297 ns
      - 0.139 ns
    * - hold cells, of the standard-cell area
      - at most 8%
-     - 1.34%
+     - 1.21%
      -
      - 2.02%
      -
 
-The insertion delay at slow is 0.18 ns longer than release 2.2's and stays under the 2.5 ns that
-the plan expected. The hold cells come to 8,288 um2 of 616,816 um2 of standard cells. The ADC
-inputs take 1,579 um2 against 1,455 um2 in release 2.2, because their port registers are clocked
+The insertion delay at slow is 0.05 ns longer than release 2.2's and stays under the 2.5 ns that
+the plan expected. The hold cells come to 7,660 um2 of 634,104 um2 of standard cells. The ADC
+inputs take 1,517 um2 against 1,455 um2 in release 2.2, because their port registers are clocked
 later while the ADC's data may still change 1.0 ns after the pad's edge. The line memories' inputs
-take 4,035 um2 against 7,372 um2 in release 2.2, and 708 um2 end ahead of logic or ports.
+take 3,808 um2 against 7,372 um2 in release 2.2, and 383 um2 end ahead of logic or ports.

@@ -17,7 +17,7 @@ There are three chips with the same pins, pin functions, pad order and package:
 The two grades share one die. The 2K has a larger die of its own, so the board serves all three
 while the bond plan and the package's die-attach pad differ (section Die size and bond plan). What
 these notes say of the 125 MHz grade's clock (8.0 ns) holds for the 2K as well. The generated tables
-are the 2K's, from the routed chip of release 3.0's layout. Release 2.2's generated tables stand in
+are the 2K's, from the routed chip of release 3.0.1's layout. Release 2.2's generated tables stand in
 the integration notes at its commit ``c8a12a0``, with its figures in the run record Release 2.2, and
 the figures of release 2.2 and release 1.3 that the board needs are kept below beside the 2K's.
 
@@ -234,7 +234,7 @@ the 2K) and have no hold check, because they enter two-flop synchronizers or are
 Margins
 ~~~~~~~
 
-The generated figures are the 2K's, from the routed database of release 3.0's layout and its
+The generated figures are the 2K's, from the routed database of release 3.0.1's layout and its
 hand-off SPEF, which equals the sign-off's extraction. The README names the commit of the release
 run. The timer reads one corner a session and gives the worst slack (ns) of each interface against
 the budgets above. The slow corner is 1.08 V and 125 C (pads at 3.0 V), the fast corner 1.32 V and
@@ -252,18 +252,18 @@ in ``build/handoff``.
 ============================================= =========== =========== =========== ===========
 interface                                     setup, slow hold, slow  setup, fast hold, fast
 ============================================= =========== =========== =========== ===========
-ADC inputs at ``adc_clk``                     +1.73       +0.75       +2.61       +0.87
-host port outputs at ``host_clk``             +0.52       +0.77       +0.38       +1.75
-``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +2.77       +3.31       +3.96       +4.26
-``spi_miso`` at ``spi_sck``                   +6.84       +7.62       +11.30      +6.00
-``line_sync``, ``frame_sync``, ``rst_n``      +4.34       not checked +6.49       not checked
-``status_lock``, ``status_irq``               +2.30       not checked +5.65       not checked
-every path, functional mode                   +0.52       +0.28       +0.38       +0.08
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.59      +4.75       +10.13      +4.87
-test mode: ``scan_en``                        +4.28       +5.57       +8.04       +5.06
-test mode: ``rst_n``                          +9.01       +3.64       +9.49       +4.38
-test mode: ``scan_out`` on ``host_data[3:0]`` +20.30      +7.19       +25.79      +2.78
-every path, test mode                         +0.99       +0.28       +5.95       +0.08
+ADC inputs at ``adc_clk``                     +1.79       +0.69       +2.63       +0.85
+host port outputs at ``host_clk``             +0.57       +0.81       +0.43       +1.75
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +2.02       +3.40       +3.54       +4.30
+``spi_miso`` at ``spi_sck``                   +6.74       +7.62       +11.28      +6.00
+``line_sync``, ``frame_sync``, ``rst_n``      +4.03       not checked +6.30       not checked
+``status_lock``, ``status_irq``               +2.27       not checked +5.64       not checked
+every path, functional mode                   +0.40       +0.30       +0.43       +0.09
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.34      +4.69       +9.98       +4.85
+test mode: ``scan_en``                        +5.79       +6.11       +8.41       +5.24
+test mode: ``rst_n``                          +8.25       +4.10       +9.06       +4.57
+test mode: ``scan_out`` on ``host_data[3:0]`` +20.36      +7.10       +25.89      +2.70
+every path, test mode                         +1.15       +0.30       +6.01       +0.09
 ============================================= =========== =========== =========== ===========
 
 Edges at the pins, ns, early to late:
@@ -271,8 +271,8 @@ Edges at the pins, ns, early to late:
 =================================================== ============ ============
 edge                                                slow         fast
 =================================================== ============ ============
-``adc_clk`` falling to ``host_clk`` rising          7.59 to 8.47 3.27 to 3.65
-``adc_clk`` rising to ``host_data``, ``host_valid`` 6.14 to 7.27 2.39 to 3.10
+``adc_clk`` falling to ``host_clk`` rising          7.45 to 8.31 3.22 to 3.59
+``adc_clk`` rising to ``host_data``, ``host_valid`` 6.03 to 7.15 2.33 to 3.03
 =================================================== ============ ============
 
 Transitions at the bond pins into 10 pF, 10% to 90%, rise / fall, ns:
@@ -332,14 +332,14 @@ release 1.3 at the slow corner and 0.29 to 0.33 ns later at the fast one, so the
 Its hold falls from +2.65 to +1.00 ns at slow.
 
 The 2K's clock tree is longer (Clock tree and hold closure, section Stanwood-PCD 2K), so its host
-port registers are clocked later and the data reach the pins 0.15 to 0.28 ns later at slow than in
+port registers are clocked later and the data reach the pins 0.04 to 0.16 ns later at slow than in
 release 2.2. The chain ahead of the ``host_clk`` pad was derived again at both corners and has three
 cells, ``sg13g2_dlygate4sd3_1`` and then two ``sg13g2_dlygate4sd1_1``, one more than release 2.2.
-On the routed chip of release 3.0's layout the forwarded clock's edge at the pin comes 0.35 to
-0.39 ns later than in release 2.2 at slow and 0.14 to 0.15 ns later at fast. The port keeps +0.52 ns
-of setup at slow and +0.38 ns at fast, no less than release 2.2. A routed trial of the 2K with
+On the routed chip of release 3.0.1's layout the forwarded clock's edge at the pin comes 0.21 to
+0.23 ns later than in release 2.2 at slow and 0.09 ns later at fast. The port keeps +0.57 ns of
+setup at slow and +0.43 ns at fast, no less than release 2.2. A routed trial of the 2K with
 release 2.2's two cells kept only +0.32 and +0.30 ns. The third cell is paid for with hold at the
-slow corner, +0.77 ns against +1.00 ns in release 2.2. Hold at the fast corner stays at +1.75 ns.
+slow corner, +0.81 ns against +1.00 ns in release 2.2. Hold at the fast corner is +1.75 ns.
 
 The hold figure of ``spi_miso`` is that of the pad's enable, which follows ``spi_cs_n``. The data
 itself changes on the falling edge of ``spi_sck``, half a period after the master has sampled.
@@ -385,11 +385,11 @@ of the port from ``adc_clk`` changes by several nanoseconds.
        - 3.62 ns (45.3%)
        - 5.00 ns (62.5%)
      * - Stanwood-PCD 2K
-       - +0.38, +0.77 ns
-       - 3.62 ns (45.3%)
-       - 4.77 ns (59.6%)
+       - +0.43, +0.81 ns
+       - 3.57 ns (44.6%)
+       - 4.81 ns (60.1%)
 
-  The 2K's bounds are from the routed chip of release 3.0's layout and follow the generated table
+  The 2K's bounds are from the routed chip of release 3.0.1's layout and follow the generated table
   above when it changes.
 - At 125 MHz the 16 mA pads' edges into 10 pF (3.75 ns rising at slow) are close to the 4.0 ns half
   period, so ``host_clk`` uses the 30 mA pad (2.44 ns rising, 2.54 ns falling), which reaches full
@@ -667,7 +667,7 @@ Known limits
 ------------
 
 - The host port's setup margin is the smallest at any pin: at the slow corner in the 100 MHz grade
-  (+0.81 ns), at the fast corner in the 125 MHz grade and the 2K (+0.38 ns). Board skew between
+  (+0.81 ns), at the fast corner in the 125 MHz grade (+0.38 ns) and the 2K (+0.43 ns). Board skew between
   ``host_clk`` and the data, the ADC clock's duty-cycle error and any load above 10 pF come off it
   directly. In the 2K the third delay cell also narrows the ADC clock's allowed high time (section
   Forwarded host clock).
