@@ -913,6 +913,7 @@ module stanwood_tb;
   int line_edge = -1;
   int line_spacing = 0;
   int line_total = 0;
+  bit sync_direct = 1'b0;      // line_sync and frame_sync are driven by the run itself
 
   task automatic synthetic_adc();
     int          sample;
@@ -932,9 +933,14 @@ module stanwood_tb;
       line_level = line_edge >= 0 && line_offset >= 0 && line_offset / line_spacing < line_total
                    && line_offset % line_spacing < 4;
       frame_level = frame_edge >= 0 && sample >= frame_edge && sample < frame_edge + 4;
+      if (sync_direct) begin
+        line_level = line_sync;
+        frame_level = frame_sync;
+      end
       if (!pins_hold({{3{level}}, laser}, line_level, frame_level)) begin
         #(ADC_DRIVE_NS);
-        drive_adc({{3{level}}, laser}, line_level, frame_level);
+        if (sync_direct) {adc_d3, adc_d2, adc_d1, adc_d0} = {{3{level}}, laser};
+        else drive_adc({{3{level}}, laser}, line_level, frame_level);
       end
     end
     drive_quiet();
@@ -2386,6 +2392,283 @@ module stanwood_tb;
     injected_test(6, 17, 2, 0, 1'b0);
   endtask
 
+  // PIXEL CLOSE
+  // Single lines (REPEATS 1) on the lattice of the synthetic stimulus, each given by the cycle in
+  // which its line_sync acts. Every event of a pixel is one class-3 pulse on every detector.
+  localparam real SYNC_HIGH_NS       = 40.0;
+  localparam int  DELAY_PHASES [0:2] = '{18, 56, 17};    // coefficient words read at delays 0, 294 and 1023
+  localparam int  DELAY_LEADS [0:5]  = '{6, 3, 0, 12, 11, 10};    // last SCK edge of a DELAY1 write, cycles before the end of pixel 0
+
+  function automatic int lattice_pulses(input int first, input int last);
+    int pulses = 0;
+    for (int index = first; index <= last; index++)
+      if (index % laser_spacing == 1) pulses++;
+    return pulses;
+  endfunction
+
+  task automatic expect_line(input int line, input int start, input int pixels, input int dwell, input int turnaround);
+    int          first;
+    int          offset;
+    int          pulses;
+    logic [31:0] word;
+    first = start + 1 + turnaround;
+    offset = 64 * (((1 - first) % laser_spacing + laser_spacing) % laser_spacing) + 18;
+    expected_byte[expected_count + 0] = 9'h0A5;
+    expected_byte[expected_count + 1] = 9'h001;
+    expected_byte[expected_count + 2] = {1'b0, 8'(line >> 8)};
+    expected_byte[expected_count + 3] = {1'b0, 8'(line)};
+    expected_byte[expected_count + 4] = {1'b0, 8'(pixels >> 8)};
+    expected_byte[expected_count + 5] = {1'b0, 8'(pixels)};
+    expected_byte[expected_count + 6] = {1'b0, 8'(laser_spacing)};
+    expected_byte[expected_count + 7] = 9'h000;
+    expected_byte[expected_count + 8] = 9'h000;
+    expected_byte[expected_count + 9] = 9'h000;
+    expected_byte[expected_count + 10] = {1'b0, 8'(offset >> 8)};
+    expected_byte[expected_count + 11] = {1'b0, 8'(offset)};
+    expected_count += 12;
+    for (int pixel = 0; pixel < pixels; pixel++) begin
+      pulses = lattice_pulses(first + pixel * dwell, first + (pixel + 1) * dwell - 1);
+      word = {12'(pulses), 20'(3 * pulses)};
+      for (int detector = 0; detector < 3; detector++) begin
+        for (int part = 0; part < 4; part++) expected_byte[expected_count + part] = {1'b0, word[31 - 8 * part -: 8]};
+        expected_count += 4;
+      end
+    end
+  endtask
+
+  // The first received byte that differs from the expected records, or an empty string.
+  function automatic string record_difference();
+    int start = 0;
+    int length = 12;
+    int record = 0;
+    int position;
+    for (int index = 0; index < expected_count && index < received_count; index++) begin
+      if (index == start + length) begin
+        start = index;
+        record++;
+      end
+      position = index - start;
+      if (position == 5) length = 12 + 12 * int'({expected_byte[start + 4][7:0], expected_byte[start + 5][7:0]});
+      if (received_byte[index] !== expected_byte[index][7:0]) begin
+        if (position < 12)
+          return $sformatf("record %0d, header byte %0d is 0x%02h, expected 0x%02h",
+                           record, position, received_byte[index], expected_byte[index][7:0]);
+        return $sformatf("record %0d, byte %0d (pixel %0d, detector %0d) is 0x%02h, expected 0x%02h", record, position,
+                         (position - 12) / 12, (position - 12) % 12 / 4 + 1, received_byte[index], expected_byte[index][7:0]);
+      end
+    end
+    if (received_count != expected_count)
+      return $sformatf("%0d records in %0d host bytes, expected %0d bytes", records_seen, received_count, expected_count);
+    return "";
+  endfunction
+
+  task automatic check_lines(input string what);
+    string difference;
+    difference = record_difference();
+    if (difference != "") fail($sformatf("%s: %s", what, difference));
+  endtask
+
+  // The pin rises offset_ns after adc_clk edge edge_number (before it, if negative).
+  task automatic sync_pulse(input bit frame, input int edge_number, input real offset_ns);
+    wait (int'(cycle) == edge_number - 1);
+    #(period_ns + offset_ns);
+    if (frame) frame_sync = 1'b1;
+    else line_sync = 1'b1;
+    #(SYNC_HIGH_NS);
+    if (frame) frame_sync = 1'b0;
+    else line_sync = 1'b0;
+  endtask
+
+  // LINE CUT
+  // A line_sync, or a frame_sync followed by a line_sync 4 cycles later, cuts the first line in
+  // its pixel 2. Only the second line gives a record, and its pixel 0 holds every pulse of its own
+  // cycles. With a delay of 4.6 samples the cut pixel's last results are still on their way as the
+  // new line starts.
+  task automatic line_cut();
+    for (int detector = 0; detector < 3; detector++) spi_write(DELAY1 + 7'(detector), 16'd294);
+    line_geometry(16'd3, 16'd16, 16'd0, 16'd1);
+
+    // line_sync 33 to 37 cycles after the last
+    for (int late = 0; late <= 4; late++) begin
+      monitor_restart(1'b0, 0);
+      frame_edge = int'(cycle) + 20;
+      line_edge = next_line_edge(int'(cycle) + 60);
+      line_spacing = 33 + late;
+      line_total = 2;
+      expected_count = 0;
+      expect_line(0, line_edge + line_spacing + 2, 3, 16, 0);
+      wait (int'(cycle) > line_edge + line_spacing + 200);
+      check_lines($sformatf("line cut %0d cycles into pixel 2 by a line_sync", late));
+    end
+    check_register(STATUS, 16'h0004, 16'h0004);
+
+    // frame_sync in pixel 2, line_sync 4 cycles later
+    // The frame of the last pass is still in force for the first line. The lines are placed at two
+    // phases of the laser lattice, one cycle apart.
+    for (int shift = 0; shift <= 1; shift++) begin
+      for (int late = 0; late <= 2; late++) begin
+        monitor_restart(1'b0, 0);
+        line_edge = next_line_edge(int'(cycle) + 60) - shift;
+        frame_edge = line_edge + 33 + late;
+        line_spacing = 37 + late;
+        line_total = 2;
+        expected_count = 0;
+        expect_line(0, line_edge + line_spacing + 2, 3, 16, 0);
+        wait (int'(cycle) > line_edge + line_spacing + 200);
+        check_lines($sformatf("line cut %0d cycles into pixel 2 by a frame_sync, next line_sync 4 cycles later (lattice phase %0d)",
+                              late, shift));
+      end
+    end
+    spi_write(STATUS, 16'h000E);
+  endtask
+
+  // DELAY LOWERED
+  // Detector 1's delay falls from 15.98 samples to 0 around the end of pixel 0, while that
+  // pixel's last events are still queued with the old delay. Every pixel must still hold its
+  // 8 events. The write is placed by its last SCK edge, ahead of the end of pixel 0 by lead cycles.
+  task automatic delay_lowered(input int first, input int last);
+    int origin;
+    int start;
+    for (int detector = 0; detector < 3; detector++) spi_write(DELAY1 + 7'(detector), 16'h03FF);
+    line_geometry(16'd4, 16'd32, 16'd0, 16'd1);
+
+    for (int index = first; index <= last; index++) begin
+      spi_write(DELAY1, 16'h03FF);
+      monitor_restart(1'b0, 0);
+      @(posedge adc_clk);
+      start_time = $realtime + SCK_PHASE_NS;
+      origin = int'(cycle);
+      frame_edge = origin + 20;
+      line_edge = next_line_edge(origin + 200);
+      line_spacing = 200;
+      line_total = 1;
+      start = line_edge + 2;
+      expected_count = 0;
+      expect_line(0, start, 4, 32, 0);
+      write_at_edge(DELAY1, 16'h0000, start + 32 - DELAY_LEADS[index] - origin);
+      wait (int'(cycle) > start + 300);
+      check_lines($sformatf("DELAY1 lowered from 0x3FF to 0, last SCK edge %0d cycles before the end of pixel 0",
+                            DELAY_LEADS[index]));
+    end
+    for (int detector = 0; detector < 3; detector++) spi_write(DELAY1 + 7'(detector), 16'h0000);
+  endtask
+
+  // FRAME WITH LINE
+  // line_sync rises 0.1 ns before edge m and frame_sync 0.1 ns after it, so the line is first
+  // sampled at m and the frame at m + 1. Both act together in cycle m + 3, the frame first. Two
+  // more lines follow, a line and a record apart, at 2 mod 4 cycles so that each line has its own
+  // first-pulse offset. The second frame has more pixels than the first, so that a line started
+  // with the old shadows shows.
+  task automatic frame_with_line(input int pixels, input string what);
+    int edge_number;
+    int spacing;
+    monitor_restart(1'b0, 0);
+    edge_number = int'(cycle) + 150;
+    spacing = (16 * pixels + 12 + 12 * pixels + 40) / 4 * 4 + 2;
+    expected_count = 0;
+    for (int line = 0; line < 3; line++) expect_line(line, edge_number + 3 + line * spacing, pixels, 16, 0);
+    fork
+      sync_pulse(1'b0, edge_number, -0.1);
+      sync_pulse(1'b1, edge_number, 0.1);
+    join
+    for (int line = 1; line < 3; line++) sync_pulse(1'b0, edge_number + 1 + line * spacing, -0.1);
+    wait (int'(cycle) > edge_number + 3 * spacing + 100);
+    check_lines($sformatf("frame_sync and line_sync together, %s", what));
+    check_register(STATUS, 16'h0000, 16'h0004);
+  endtask
+
+  // EARLY LINE CHAIN
+  // Every line_sync but the first acts 6 cycles into pixel 2 of the line before, so each line is
+  // cut while the closes of its pixels 1 and 2 are still pending. Only the last line runs to its
+  // end and gives a record.
+  task automatic early_chain(input int lines);
+    for (int detector = 0; detector < 3; detector++) spi_write(DELAY1 + 7'(detector), 16'd294);
+    line_geometry(16'd3, 16'd16, 16'd0, 16'd1);
+    spi_write(STATUS, 16'h000E);
+
+    monitor_restart(1'b0, 0);
+    frame_edge = int'(cycle) + 20;
+    line_edge = next_line_edge(int'(cycle) + 60);
+    line_spacing = 39;
+    line_total = lines;
+    expected_count = 0;
+    expect_line(0, line_edge + (lines - 1) * line_spacing + 2, 3, 16, 0);
+    wait (int'(cycle) > line_edge + (lines - 1) * line_spacing + 200);
+    check_lines($sformatf("%0d line_syncs in a row, each 6 cycles into pixel 2 of the line before", lines - 1));
+    check_register(STATUS, 16'h0004, 16'h000E);
+    spi_write(STATUS, 16'h000E);
+  endtask
+
+  // FRAME CUT
+  // frame_sync acts 0 to 2 cycles into pixel 2 and the next line_sync 6 cycles after it, at every
+  // phase of the laser lattice. A frame ends the line without an error.
+  task automatic frame_cut();
+    for (int detector = 0; detector < 3; detector++) spi_write(DELAY1 + 7'(detector), 16'd294);
+    line_geometry(16'd3, 16'd16, 16'd0, 16'd1);
+
+    for (int shift = 0; shift <= 3; shift++) begin
+      for (int late = 0; late <= 2; late++) begin
+        monitor_restart(1'b0, 0);
+        line_edge = next_line_edge(int'(cycle) + 60) - shift;
+        frame_edge = line_edge + 33 + late;
+        line_spacing = 39 + late;
+        line_total = 2;
+        expected_count = 0;
+        expect_line(0, line_edge + line_spacing + 2, 3, 16, 0);
+        wait (int'(cycle) > line_edge + line_spacing + 200);
+        check_lines($sformatf("line cut %0d cycles into pixel 2 by a frame_sync, next line_sync 6 cycles later (lattice phase %0d)",
+                              late, shift));
+      end
+    end
+    check_register(STATUS, 16'h0000, 16'h000E);
+  endtask
+
+  task automatic test_pixel_close();
+    case_name = "pixel_close";
+    power_on_reset();
+    quiet_word = {4{8'd10}};
+    drive_quiet();
+    monitor_restart(1'b0, 0);
+
+    // Events fall at phase 18, so the delays used here read the words of phases 18, 56 and 17
+    // alone. Only those are loaded, to keep the run short.
+    foreach (DELAY_PHASES[index])
+      for (int detector = 1; detector <= 3; detector++) write_coef_word(detector, DELAY_PHASES[index], 64'h0);
+    wait_coef_idle();
+
+    laser_spacing = 4;
+    synthetic_on = 1'b1;
+    fork
+      synthetic_adc();
+    join_none
+    setup_synthetic(3, 16, 0, 1);
+
+    line_cut();
+    delay_lowered(0, 2);
+
+    // frame_sync and line_sync together
+    line_edge = -1;
+    frame_edge = -1;
+    sync_direct = 1'b1;
+    spi_write(CONTROL, 16'h0000);
+    line_geometry(16'd2, 16'd16, 16'd0, 16'd1);
+    spi_write(CONTROL, RUN);
+    frame_with_line(2, "first frame after RUN rose");
+    spi_write(PIXELS, 16'd5);
+    frame_with_line(5, "frame after others with a new PIXELS");
+    sync_direct = 1'b0;
+
+    // Cut lines and late delay changes
+    // These run last because a design that loses a result here can stop the run on its own
+    // assertion, which would hide the messages of the checks above.
+    early_chain(8);
+    frame_cut();
+    delay_lowered(3, 5);
+
+    synthetic_on = 1'b0;
+    repeat (4) @(posedge adc_clk);
+  endtask
+
   // WATCHDOG
   // Limits are for a 10 ns adc_clk and scale with its period.
   initial begin
@@ -2423,7 +2706,11 @@ module stanwood_tb;
     $display("run %s, adc_clk period %0.3f ns", test, period_ns);
     case (test)
       "workload": test_workload();
-      "pll20", "early_sync", "repeats_change", "deadtime", "baseline_track", "run_restart": run_case(test, 1'b0);
+      "pll20", "repeats_change", "deadtime", "baseline_track", "run_restart": run_case(test, 1'b0);
+      "early_sync": begin
+        run_case("early_sync", 1'b0);
+        test_pixel_close();
+      end
       "spi": test_spi();
       "reset_chip": test_reset_chip();
       "reset_datapath": test_reset_datapath();
