@@ -21,9 +21,10 @@ export KLAYOUT_TECH_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 # core is sized for 56% utilization, standard cells and macros over the core with fill left out.
 # The macros are six line memories of 784.48 x 336.46 um and three coefficient memories of
 # 784.48 x 64.36 um, 1,735,144 um2 together. The core side comes from the standard-cell area of
-# the first routed trial (run record Release 3.0): sqrt((A + 1,735,144 um2) / 0.56).
-export CORE_SIZE          ?= 2045.90
-export DIE_SIZE           ?= 2732.94
+# release 3.0.1's routed chip in release 3.0's core (run record Release 3.0.1):
+# sqrt((634,104 um2 + 1,735,144 um2) / 0.56).
+export CORE_SIZE          ?= 2056.90
+export DIE_SIZE           ?= 2744.28
 export UTILIZATION_TARGET ?= 56
 export UTILIZATION_TOLERANCE ?= 0.5
 MACRO_AREA := $(shell awk 'BEGIN { print 6 * 784.48 * 336.46 + 3 * 784.48 * 64.36 }')
