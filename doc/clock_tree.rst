@@ -221,7 +221,7 @@ both pins, so each macro is two sinks (run record Release 2.2).
 Stanwood-PCD 2K (release 3.0)
 -----------------------------
 
-The 2K's core is 2,045.76 x 2,044.98 um against the grades' 1,650 um, with the six 1024x64 line
+The 2K's core is 2,056.80 x 2,056.32 um against the grades' 1,650 um, with the six 1024x64 line
 memories in three rows of two in the north-east, one detector a row, and the three coefficient
 memories in the south. The same ``adc_clk`` pad clocks the whole chip, and the tree is built by the
 same steps as release 2.2's, with the same cells and limits. The figures are from the routed chip of
@@ -237,8 +237,9 @@ release 3.0.1's layout, read by the timer on the hand-off SPEF as above (``make 
 - **SRAM clock delay cell.** The 1024x64's own clock delay differs from the 1024x32's, so the cell
   was chosen again, and ``sg13g2_buf_2`` is kept. After the tree seven of the nine macros led the
   flop mean by more than 0.15 ns on placement parasitics, and each got one buffer ahead of both its
-  clock pins. The two others led by 0.145 ns. The group leads left are 0.107 ns (64x64) and
-  0.080 ns (1024x64) at the slow corner, inside the plan's 0.2 ns.
+  clock pins. The two others, detector 1's and detector 2's bank 0, led by 0.133 and 0.132 ns. The
+  group leads left are 0.089 ns (64x64) and 0.061 ns (1024x64) at the slow corner, inside the
+  plan's 0.2 ns.
 - **Forwarded clock.** The chain ahead of the ``host_clk`` pad has three delay cells in the 2K, one
   more than release 2.2, to follow the later host port registers (Integration notes, section
   Margins).
@@ -259,44 +260,44 @@ and hold at both.
      - hold cells, um2
    * - ADC port registers
      - 32
-     - 1.852 to 1.984
-     - 0.784 to 0.830
-     - +1.792
-     - +0.402
-     - +0.143
-     - 1,517
+     - 1.966 to 2.093
+     - 0.834 to 0.922
+     - +1.825
+     - +0.473
+     - +0.168
+     - 1,548
    * - host port registers
      - 9
-     - 1.868 to 1.906
-     - 0.786 to 0.802
-     - +0.960
-     - +0.544
-     - +0.189
+     - 1.998 to 2.038
+     - 0.847 to 0.863
+     - +1.065
+     - +0.422
+     - +0.140
      - 0
    * - 64x64 macros
      - 6
-     - 1.779 to 1.796
-     - 0.742 to 0.750
-     - +3.243
-     - +0.319
-     - +0.123
-     - 1,952
+     - 1.929 to 1.938
+     - 0.827 to 0.834
+     - +2.931
+     - +0.453
+     - +0.160
+     - 2,442
    * - 1024x64 macros
      - 12
-     - 1.745 to 1.884
-     - 0.740 to 0.777
-     - +1.456
-     - +0.415
-     - +0.120
-     - 3,808
+     - 1.881 to 2.022
+     - 0.796 to 0.844
+     - +1.379
+     - +0.391
+     - +0.109
+     - 3,935
    * - core flops
      - 4,637
-     - 1.816 to 2.028
-     - 0.758 to 0.847
-     - +0.400
-     - +0.297
-     - +0.090
-     - 0
+     - 1.944 to 2.239
+     - 0.822 to 0.952
+     - +0.424
+     - +0.205
+     - +0.062
+     - 29
 
 .. list-table::
    :header-rows: 1
@@ -309,25 +310,25 @@ and hold at both.
      - release 2.2, fast
    * - insertion delay, pad to the latest ``core_clk`` sink
      - at most 3.5 ns
-     - 2.028 ns
-     - 0.847 ns
+     - 2.239 ns
+     - 0.952 ns
      - 1.975 ns
      - 0.821 ns
    * - skew over every ``core_clk`` sink, macro pins included
      - at most 0.6 ns
-     - 0.284 ns
-     - 0.107 ns
+     - 0.358 ns
+     - 0.156 ns
      - 0.297 ns
      - 0.139 ns
    * - hold cells, of the standard-cell area
      - at most 8%
-     - 1.21%
+     - 1.28%
      -
      - 2.02%
      -
 
-The insertion delay at slow is 0.05 ns longer than release 2.2's and stays under the 2.5 ns that
-the plan expected. The hold cells come to 7,660 um2 of 634,104 um2 of standard cells. The ADC
-inputs take 1,517 um2 against 1,455 um2 in release 2.2, because their port registers are clocked
+The insertion delay at slow is 0.26 ns longer than release 2.2's and stays under the 2.5 ns that
+the plan expected. The hold cells come to 8,129 um2 of 633,309 um2 of standard cells. The ADC
+inputs take 1,548 um2 against 1,455 um2 in release 2.2, because their port registers are clocked
 later while the ADC's data may still change 1.0 ns after the pad's edge. The line memories' inputs
-take 3,808 um2 against 7,372 um2 in release 2.2, and 383 um2 end ahead of logic or ports.
+take 3,935 um2 against 7,372 um2 in release 2.2, and 174 um2 end ahead of logic or ports.

@@ -65,78 +65,78 @@ that release 1.3 drives ``host_clk`` from a 16 mA pad.
 === ============ ===== ====================== ====== ====================== =============== ==================== ======================================================= =============================
 pad name         side  cell                   dir    type                   pad centre (um) bond pad centre (um) function                                                test mode
 === ============ ===== ====================== ====== ====================== =============== ==================== ======================================================= =============================
-1   adc_d0[7]    west  sg13g2_IOPadIn         in     input                  222.0, 2362.0   97.0, 2362.0         ADC channel 0 (laser sync), bit 7
-2   adc_d0[6]    west  sg13g2_IOPadIn         in     input                  222.0, 2245.0   97.0, 2245.0         ADC channel 0 (laser sync), bit 6
-3   adc_d0[5]    west  sg13g2_IOPadIn         in     input                  222.0, 2128.0   97.0, 2128.0         ADC channel 0 (laser sync), bit 5
-4   adc_d0[4]    west  sg13g2_IOPadIn         in     input                  222.0, 2011.0   97.0, 2011.0         ADC channel 0 (laser sync), bit 4
-5   adc_d0[3]    west  sg13g2_IOPadIn         in     input                  222.0, 1894.0   97.0, 1894.0         ADC channel 0 (laser sync), bit 3
-6   adc_d0[2]    west  sg13g2_IOPadIn         in     input                  222.0, 1777.0   97.0, 1777.0         ADC channel 0 (laser sync), bit 2
-7   adc_d0[1]    west  sg13g2_IOPadIn         in     input                  222.0, 1659.0   97.0, 1659.0         ADC channel 0 (laser sync), bit 1
-8   adc_d0[0]    west  sg13g2_IOPadIn         in     input                  222.0, 1542.0   97.0, 1542.0         ADC channel 0 (laser sync), bit 0
-9   VSS          west  sg13g2_IOPadVss        ground core ground            222.0, 1425.0   97.0, 1425.0         core return
-10  adc_clk      west  sg13g2_IOPadIn         in     input                  222.0, 1308.0   97.0, 1308.0         ADC sample clock, 125 MHz, core clock                   scan clock, 25 MHz
-11  adc_d1[7]    west  sg13g2_IOPadIn         in     input                  222.0, 1191.0   97.0, 1191.0         ADC channel 1 (detector 1), bit 7
-12  adc_d1[6]    west  sg13g2_IOPadIn         in     input                  222.0, 1074.0   97.0, 1074.0         ADC channel 1 (detector 1), bit 6
-13  adc_d1[5]    west  sg13g2_IOPadIn         in     input                  222.0, 956.0    97.0, 956.0          ADC channel 1 (detector 1), bit 5
-14  adc_d1[4]    west  sg13g2_IOPadIn         in     input                  222.0, 839.0    97.0, 839.0          ADC channel 1 (detector 1), bit 4
-15  adc_d1[3]    west  sg13g2_IOPadIn         in     input                  222.0, 722.0    97.0, 722.0          ADC channel 1 (detector 1), bit 3
-16  adc_d1[2]    west  sg13g2_IOPadIn         in     input                  222.0, 605.0    97.0, 605.0          ADC channel 1 (detector 1), bit 2
-17  adc_d1[1]    west  sg13g2_IOPadIn         in     input                  222.0, 488.0    97.0, 488.0          ADC channel 1 (detector 1), bit 1
+1   adc_d0[7]    west  sg13g2_IOPadIn         in     input                  222.0, 2373.0   97.0, 2373.0         ADC channel 0 (laser sync), bit 7
+2   adc_d0[6]    west  sg13g2_IOPadIn         in     input                  222.0, 2256.0   97.0, 2256.0         ADC channel 0 (laser sync), bit 6
+3   adc_d0[5]    west  sg13g2_IOPadIn         in     input                  222.0, 2138.0   97.0, 2138.0         ADC channel 0 (laser sync), bit 5
+4   adc_d0[4]    west  sg13g2_IOPadIn         in     input                  222.0, 2020.0   97.0, 2020.0         ADC channel 0 (laser sync), bit 4
+5   adc_d0[3]    west  sg13g2_IOPadIn         in     input                  222.0, 1902.0   97.0, 1902.0         ADC channel 0 (laser sync), bit 3
+6   adc_d0[2]    west  sg13g2_IOPadIn         in     input                  222.0, 1784.0   97.0, 1784.0         ADC channel 0 (laser sync), bit 2
+7   adc_d0[1]    west  sg13g2_IOPadIn         in     input                  222.0, 1667.0   97.0, 1667.0         ADC channel 0 (laser sync), bit 1
+8   adc_d0[0]    west  sg13g2_IOPadIn         in     input                  222.0, 1549.0   97.0, 1549.0         ADC channel 0 (laser sync), bit 0
+9   VSS          west  sg13g2_IOPadVss        ground core ground            222.0, 1431.0   97.0, 1431.0         core return
+10  adc_clk      west  sg13g2_IOPadIn         in     input                  222.0, 1313.0   97.0, 1313.0         ADC sample clock, 125 MHz, core clock                   scan clock, 25 MHz
+11  adc_d1[7]    west  sg13g2_IOPadIn         in     input                  222.0, 1195.0   97.0, 1195.0         ADC channel 1 (detector 1), bit 7
+12  adc_d1[6]    west  sg13g2_IOPadIn         in     input                  222.0, 1078.0   97.0, 1078.0         ADC channel 1 (detector 1), bit 6
+13  adc_d1[5]    west  sg13g2_IOPadIn         in     input                  222.0, 960.0    97.0, 960.0          ADC channel 1 (detector 1), bit 5
+14  adc_d1[4]    west  sg13g2_IOPadIn         in     input                  222.0, 842.0    97.0, 842.0          ADC channel 1 (detector 1), bit 4
+15  adc_d1[3]    west  sg13g2_IOPadIn         in     input                  222.0, 724.0    97.0, 724.0          ADC channel 1 (detector 1), bit 3
+16  adc_d1[2]    west  sg13g2_IOPadIn         in     input                  222.0, 606.0    97.0, 606.0          ADC channel 1 (detector 1), bit 2
+17  adc_d1[1]    west  sg13g2_IOPadIn         in     input                  222.0, 489.0    97.0, 489.0          ADC channel 1 (detector 1), bit 1
 18  adc_d1[0]    west  sg13g2_IOPadIn         in     input                  222.0, 371.0    97.0, 371.0          ADC channel 1 (detector 1), bit 0
 19  adc_d2[0]    south sg13g2_IOPadIn         in     input                  371.0, 222.0    371.0, 97.0          ADC channel 2 (detector 2), bit 0
-20  adc_d2[1]    south sg13g2_IOPadIn         in     input                  488.0, 222.0    488.0, 97.0          ADC channel 2 (detector 2), bit 1
-21  adc_d2[2]    south sg13g2_IOPadIn         in     input                  605.0, 222.0    605.0, 97.0          ADC channel 2 (detector 2), bit 2
-22  adc_d2[3]    south sg13g2_IOPadIn         in     input                  722.0, 222.0    722.0, 97.0          ADC channel 2 (detector 2), bit 3
-23  adc_d2[4]    south sg13g2_IOPadIn         in     input                  839.0, 222.0    839.0, 97.0          ADC channel 2 (detector 2), bit 4
-24  adc_d2[5]    south sg13g2_IOPadIn         in     input                  956.0, 222.0    956.0, 97.0          ADC channel 2 (detector 2), bit 5
-25  adc_d2[6]    south sg13g2_IOPadIn         in     input                  1074.0, 222.0   1074.0, 97.0         ADC channel 2 (detector 2), bit 6
-26  adc_d2[7]    south sg13g2_IOPadIn         in     input                  1191.0, 222.0   1191.0, 97.0         ADC channel 2 (detector 2), bit 7
-27  VDD          south sg13g2_IOPadVdd        power  core supply            1308.0, 222.0   1308.0, 97.0         1.2 V
-28  VSS          south sg13g2_IOPadVss        ground core ground            1425.0, 222.0   1425.0, 97.0         core return
-29  adc_d3[0]    south sg13g2_IOPadIn         in     input                  1542.0, 222.0   1542.0, 97.0         ADC channel 3 (detector 3), bit 0                       scan_in[0], chain 0
-30  adc_d3[1]    south sg13g2_IOPadIn         in     input                  1659.0, 222.0   1659.0, 97.0         ADC channel 3 (detector 3), bit 1                       scan_in[1], chain 1
-31  adc_d3[2]    south sg13g2_IOPadIn         in     input                  1777.0, 222.0   1777.0, 97.0         ADC channel 3 (detector 3), bit 2                       scan_in[2], chain 2
-32  adc_d3[3]    south sg13g2_IOPadIn         in     input                  1894.0, 222.0   1894.0, 97.0         ADC channel 3 (detector 3), bit 3                       scan_in[3], chain 3
-33  adc_d3[4]    south sg13g2_IOPadIn         in     input                  2011.0, 222.0   2011.0, 97.0         ADC channel 3 (detector 3), bit 4
-34  adc_d3[5]    south sg13g2_IOPadIn         in     input                  2128.0, 222.0   2128.0, 97.0         ADC channel 3 (detector 3), bit 5
-35  adc_d3[6]    south sg13g2_IOPadIn         in     input                  2245.0, 222.0   2245.0, 97.0         ADC channel 3 (detector 3), bit 6
-36  adc_d3[7]    south sg13g2_IOPadIn         in     input                  2362.0, 222.0   2362.0, 97.0         ADC channel 3 (detector 3), bit 7
-37  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             2510.0, 371.0   2635.0, 371.0        pad return
-38  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             2510.0, 488.0   2635.0, 488.0        3.3 V
-39  VSS          east  sg13g2_IOPadVss        ground core ground            2510.0, 605.0   2635.0, 605.0        core return
-40  VDD          east  sg13g2_IOPadVdd        power  core supply            2510.0, 722.0   2635.0, 722.0        1.2 V
-41  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             2510.0, 839.0   2635.0, 839.0        3.3 V
-42  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             2510.0, 956.0   2635.0, 956.0        pad return
-43  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             2510.0, 1074.0  2635.0, 1074.0       3.3 V
-44  host_data[0] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1191.0  2635.0, 1191.0       host port byte, bit 0                                   scan_out[0], chain 0
-45  host_data[1] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1308.0  2635.0, 1308.0       host port byte, bit 1                                   scan_out[1], chain 1
-46  host_data[2] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1425.0  2635.0, 1425.0       host port byte, bit 2                                   scan_out[2], chain 2
-47  host_data[3] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1542.0  2635.0, 1542.0       host port byte, bit 3                                   scan_out[3], chain 3
-48  host_clk     east  sg13g2_IOPadOut30mA    out    30 mA output           2510.0, 1659.0  2635.0, 1659.0       forwarded clock, adc_clk inverted                       scan clock inverted
-49  host_valid   east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1777.0  2635.0, 1777.0       host port byte valid
-50  host_data[4] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 1894.0  2635.0, 1894.0       host port byte, bit 4
-51  host_data[5] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 2011.0  2635.0, 2011.0       host port byte, bit 5
-52  host_data[6] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 2128.0  2635.0, 2128.0       host port byte, bit 6
-53  host_data[7] east  sg13g2_IOPadOut16mA    out    16 mA output           2510.0, 2245.0  2635.0, 2245.0       host port byte, bit 7
-54  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             2510.0, 2362.0  2635.0, 2362.0       pad return
-55  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             2362.0, 2510.0  2362.0, 2635.0       pad return
-56  status_irq   north sg13g2_IOPadOut16mA    out    16 mA output           2245.0, 2510.0  2245.0, 2635.0       interrupt request
-57  status_lock  north sg13g2_IOPadOut16mA    out    16 mA output           2128.0, 2510.0  2128.0, 2635.0       PLL locked, from a register (STATUS.LOCK a cycle later)
-58  VDD          north sg13g2_IOPadVdd        power  core supply            2011.0, 2510.0  2011.0, 2635.0       1.2 V
-59  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             1894.0, 2510.0  1894.0, 2635.0       3.3 V
-60  spi_miso     north sg13g2_IOPadTriOut16mA out    16 mA tri-state output 1777.0, 2510.0  1777.0, 2635.0       SPI data out, high impedance while spi_cs_n is high     driven while spi_cs_n is low
-61  spi_mosi     north sg13g2_IOPadIn         in     input                  1659.0, 2510.0  1659.0, 2635.0       SPI data in
-62  spi_cs_n     north sg13g2_IOPadIn         in     input                  1542.0, 2510.0  1542.0, 2635.0       SPI chip select, active low
-63  spi_sck      north sg13g2_IOPadIn         in     input                  1425.0, 2510.0  1425.0, 2635.0       SPI clock, mode 0, up to 20 MHz                         not used
-64  VSS          north sg13g2_IOPadVss        ground core ground            1308.0, 2510.0  1308.0, 2635.0       core return
-65  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             1191.0, 2510.0  1191.0, 2635.0       pad return
-66  frame_sync   north sg13g2_IOPadIn         in     input                  1074.0, 2510.0  1074.0, 2635.0       frame start, rising edge, asynchronous
-67  line_sync    north sg13g2_IOPadIn         in     input                  956.0, 2510.0   956.0, 2635.0        line start, rising edge, asynchronous
-68  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             839.0, 2510.0   839.0, 2635.0        3.3 V
-69  VDD          north sg13g2_IOPadVdd        power  core supply            722.0, 2510.0   722.0, 2635.0        1.2 V
-70  scan_en      north sg13g2_IOPadIn         in     input                  605.0, 2510.0   605.0, 2635.0        low in operation                                        high to shift, low to capture
-71  test_mode    north sg13g2_IOPadIn         in     input                  488.0, 2510.0   488.0, 2635.0        low in operation                                        high
-72  rst_n        north sg13g2_IOPadIn         in     input                  371.0, 2510.0   371.0, 2635.0        chip reset, active low, asynchronous                    drives every reset
+20  adc_d2[1]    south sg13g2_IOPadIn         in     input                  489.0, 222.0    489.0, 97.0          ADC channel 2 (detector 2), bit 1
+21  adc_d2[2]    south sg13g2_IOPadIn         in     input                  606.0, 222.0    606.0, 97.0          ADC channel 2 (detector 2), bit 2
+22  adc_d2[3]    south sg13g2_IOPadIn         in     input                  724.0, 222.0    724.0, 97.0          ADC channel 2 (detector 2), bit 3
+23  adc_d2[4]    south sg13g2_IOPadIn         in     input                  842.0, 222.0    842.0, 97.0          ADC channel 2 (detector 2), bit 4
+24  adc_d2[5]    south sg13g2_IOPadIn         in     input                  960.0, 222.0    960.0, 97.0          ADC channel 2 (detector 2), bit 5
+25  adc_d2[6]    south sg13g2_IOPadIn         in     input                  1078.0, 222.0   1078.0, 97.0         ADC channel 2 (detector 2), bit 6
+26  adc_d2[7]    south sg13g2_IOPadIn         in     input                  1195.0, 222.0   1195.0, 97.0         ADC channel 2 (detector 2), bit 7
+27  VDD          south sg13g2_IOPadVdd        power  core supply            1313.0, 222.0   1313.0, 97.0         1.2 V
+28  VSS          south sg13g2_IOPadVss        ground core ground            1431.0, 222.0   1431.0, 97.0         core return
+29  adc_d3[0]    south sg13g2_IOPadIn         in     input                  1549.0, 222.0   1549.0, 97.0         ADC channel 3 (detector 3), bit 0                       scan_in[0], chain 0
+30  adc_d3[1]    south sg13g2_IOPadIn         in     input                  1667.0, 222.0   1667.0, 97.0         ADC channel 3 (detector 3), bit 1                       scan_in[1], chain 1
+31  adc_d3[2]    south sg13g2_IOPadIn         in     input                  1784.0, 222.0   1784.0, 97.0         ADC channel 3 (detector 3), bit 2                       scan_in[2], chain 2
+32  adc_d3[3]    south sg13g2_IOPadIn         in     input                  1902.0, 222.0   1902.0, 97.0         ADC channel 3 (detector 3), bit 3                       scan_in[3], chain 3
+33  adc_d3[4]    south sg13g2_IOPadIn         in     input                  2020.0, 222.0   2020.0, 97.0         ADC channel 3 (detector 3), bit 4
+34  adc_d3[5]    south sg13g2_IOPadIn         in     input                  2138.0, 222.0   2138.0, 97.0         ADC channel 3 (detector 3), bit 5
+35  adc_d3[6]    south sg13g2_IOPadIn         in     input                  2256.0, 222.0   2256.0, 97.0         ADC channel 3 (detector 3), bit 6
+36  adc_d3[7]    south sg13g2_IOPadIn         in     input                  2373.0, 222.0   2373.0, 97.0         ADC channel 3 (detector 3), bit 7
+37  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             2522.0, 371.0   2647.0, 371.0        pad return
+38  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             2522.0, 489.0   2647.0, 489.0        3.3 V
+39  VSS          east  sg13g2_IOPadVss        ground core ground            2522.0, 606.0   2647.0, 606.0        core return
+40  VDD          east  sg13g2_IOPadVdd        power  core supply            2522.0, 724.0   2647.0, 724.0        1.2 V
+41  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             2522.0, 842.0   2647.0, 842.0        3.3 V
+42  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             2522.0, 960.0   2647.0, 960.0        pad return
+43  IOVDD        east  sg13g2_IOPadIOVdd      power  pad supply             2522.0, 1078.0  2647.0, 1078.0       3.3 V
+44  host_data[0] east  sg13g2_IOPadOut16mA    out    16 mA output           2522.0, 1195.0  2647.0, 1195.0       host port byte, bit 0                                   scan_out[0], chain 0
+45  host_data[1] east  sg13g2_IOPadOut16mA    out    16 mA output           2522.0, 1313.0  2647.0, 1313.0       host port byte, bit 1                                   scan_out[1], chain 1
+46  host_data[2] east  sg13g2_IOPadOut16mA    out    16 mA output           2522.0, 1431.0  2647.0, 1431.0       host port byte, bit 2                                   scan_out[2], chain 2
+47  host_data[3] east  sg13g2_IOPadOut16mA    out    16 mA output           2522.0, 1549.0  2647.0, 1549.0       host port byte, bit 3                                   scan_out[3], chain 3
+48  host_clk     east  sg13g2_IOPadOut30mA    out    30 mA output           2522.0, 1667.0  2647.0, 1667.0       forwarded clock, adc_clk inverted                       scan clock inverted
+49  host_valid   east  sg13g2_IOPadOut16mA    out    16 mA output           2522.0, 1784.0  2647.0, 1784.0       host port byte valid
+50  host_data[4] east  sg13g2_IOPadOut16mA    out    16 mA output           2522.0, 1902.0  2647.0, 1902.0       host port byte, bit 4
+51  host_data[5] east  sg13g2_IOPadOut16mA    out    16 mA output           2522.0, 2020.0  2647.0, 2020.0       host port byte, bit 5
+52  host_data[6] east  sg13g2_IOPadOut16mA    out    16 mA output           2522.0, 2138.0  2647.0, 2138.0       host port byte, bit 6
+53  host_data[7] east  sg13g2_IOPadOut16mA    out    16 mA output           2522.0, 2256.0  2647.0, 2256.0       host port byte, bit 7
+54  IOVSS        east  sg13g2_IOPadIOVss      ground pad ground             2522.0, 2373.0  2647.0, 2373.0       pad return
+55  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             2373.0, 2522.0  2373.0, 2647.0       pad return
+56  status_irq   north sg13g2_IOPadOut16mA    out    16 mA output           2256.0, 2522.0  2256.0, 2647.0       interrupt request
+57  status_lock  north sg13g2_IOPadOut16mA    out    16 mA output           2138.0, 2522.0  2138.0, 2647.0       PLL locked, from a register (STATUS.LOCK a cycle later)
+58  VDD          north sg13g2_IOPadVdd        power  core supply            2020.0, 2522.0  2020.0, 2647.0       1.2 V
+59  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             1902.0, 2522.0  1902.0, 2647.0       3.3 V
+60  spi_miso     north sg13g2_IOPadTriOut16mA out    16 mA tri-state output 1784.0, 2522.0  1784.0, 2647.0       SPI data out, high impedance while spi_cs_n is high     driven while spi_cs_n is low
+61  spi_mosi     north sg13g2_IOPadIn         in     input                  1667.0, 2522.0  1667.0, 2647.0       SPI data in
+62  spi_cs_n     north sg13g2_IOPadIn         in     input                  1549.0, 2522.0  1549.0, 2647.0       SPI chip select, active low
+63  spi_sck      north sg13g2_IOPadIn         in     input                  1431.0, 2522.0  1431.0, 2647.0       SPI clock, mode 0, up to 20 MHz                         not used
+64  VSS          north sg13g2_IOPadVss        ground core ground            1313.0, 2522.0  1313.0, 2647.0       core return
+65  IOVSS        north sg13g2_IOPadIOVss      ground pad ground             1195.0, 2522.0  1195.0, 2647.0       pad return
+66  frame_sync   north sg13g2_IOPadIn         in     input                  1078.0, 2522.0  1078.0, 2647.0       frame start, rising edge, asynchronous
+67  line_sync    north sg13g2_IOPadIn         in     input                  960.0, 2522.0   960.0, 2647.0        line start, rising edge, asynchronous
+68  IOVDD        north sg13g2_IOPadIOVdd      power  pad supply             842.0, 2522.0   842.0, 2647.0        3.3 V
+69  VDD          north sg13g2_IOPadVdd        power  core supply            724.0, 2522.0   724.0, 2647.0        1.2 V
+70  scan_en      north sg13g2_IOPadIn         in     input                  606.0, 2522.0   606.0, 2647.0        low in operation                                        high to shift, low to capture
+71  test_mode    north sg13g2_IOPadIn         in     input                  489.0, 2522.0   489.0, 2647.0        low in operation                                        high
+72  rst_n        north sg13g2_IOPadIn         in     input                  371.0, 2522.0   371.0, 2647.0        chip reset, active low, asynchronous                    drives every reset
 === ============ ===== ====================== ====== ====================== =============== ==================== ======================================================= =============================
 
 .. END OF PAD LIST
@@ -145,8 +145,9 @@ Die size and bond plan
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The 2K's six 1024x64 line memories take 1.735 mm2 against 0.993 mm2 in the grades, so its core is
-sized again for 56% utilization from the standard-cell area of the first routed trial (608,846 um2):
-sqrt((608,846 + 1,735,144) / 0.56) = 2,045.9 um, set on the row grid at 2,045.76 x 2,044.98 um.
+sized again for 56% utilization, from the standard-cell area of the routed chip in release 3.0's
+core (634,104 um2): sqrt((634,104 + 1,735,144) / 0.56) = 2,056.9 um, set on the row grid at
+2,056.80 x 2,056.32 um.
 The pad ring keeps the 125 MHz grade's pad cells and order, 18 slots a side, and about 345 um from
 core edge to die edge as in the grades, so the die grows with the core. Each side keeps 132 um from
 the die edge to the pad cells and a 180 um corner cell at each end, and the 18 slots share what is
@@ -161,13 +162,13 @@ left:
      - Stanwood-PCD 2K
    * - die
      - 2,339.82 um square, 5.475 mm2
-     - 2,732.94 um square, 7.469 mm2
+     - 2,744.28 um square, 7.531 mm2
    * - pad slot pitch, (die - 2 x (132 + 180)) / 18
      - 95.3 um
-     - 117.2 um
+     - 117.8 um
    * - bond pad centres along a side, from the die's corner
      - 360 to 1,980 um
-     - 371 to 2,362 um
+     - 371 to 2,373 um
    * - bond pad centre, from the die edge
      - 97 um
      - 97 um
@@ -177,18 +178,18 @@ in both dies. The grades' positions come from release 2.2's routed chip, rebuilt
 release-2.2``, through the same generator. The 2K's die stays under the limits' ceiling of 7.7 mm2.
 
 The 2K goes into the same QFN-72 with the same pin numbering and functions, and each pad is still
-bonded to the pin of the same number. The die is 393 um wider, so:
+bonded to the pin of the same number. The die is 404 um wider, so:
 
-- The package's die-attach pad must take a 2.73 mm square die, against 2.34 mm.
-- With the die centred, the die edge and every bond pad lie 197 um nearer the leads than on the
+- The package's die-attach pad must take a 2.75 mm square die, against 2.34 mm.
+- With the die centred, the die edge and every bond pad lie 202 um nearer the leads than on the
   grades' die. Along each side the pads spread with the longer pitch, so the end pads of a side sit
-  about 185 um further out from the side's centre, towards leads that are spread wider still. Every
+  about 191 um further out from the side's centre, towards leads that are spread wider still. Every
   bond wire therefore gets shorter, by about 0.2 mm in the middle of a side, and the wires at the
   ends of a side run at a smaller angle.
 - The bond diagram must be drawn again from the 2K's bond pad centres in the pad list.
 
 No bond-wire length or angle check, no die-to-lead clearance check and no check of the package's
-cavity or die-attach pad was made for the 2.73 mm die, because the project holds no package
+cavity or die-attach pad was made for the 2.75 mm die, because the project holds no package
 drawing. The assembly house's rules for the shortest wire and for the die size in this package
 must confirm the bond plan before the 2K is assembled.
 
@@ -252,18 +253,18 @@ in ``build/handoff``.
 ============================================= =========== =========== =========== ===========
 interface                                     setup, slow hold, slow  setup, fast hold, fast
 ============================================= =========== =========== =========== ===========
-ADC inputs at ``adc_clk``                     +1.79       +0.69       +2.63       +0.85
-host port outputs at ``host_clk``             +0.57       +0.81       +0.43       +1.75
-``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +2.02       +3.40       +3.54       +4.30
-``spi_miso`` at ``spi_sck``                   +6.74       +7.62       +11.28      +6.00
-``line_sync``, ``frame_sync``, ``rst_n``      +4.03       not checked +6.30       not checked
-``status_lock``, ``status_irq``               +2.27       not checked +5.64       not checked
-every path, functional mode                   +0.40       +0.30       +0.43       +0.09
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.34      +4.69       +9.98       +4.85
-test mode: ``scan_en``                        +5.79       +6.11       +8.41       +5.24
-test mode: ``rst_n``                          +8.25       +4.10       +9.06       +4.57
-test mode: ``scan_out`` on ``host_data[3:0]`` +20.36      +7.10       +25.89      +2.70
-every path, test mode                         +1.15       +0.30       +6.01       +0.09
+ADC inputs at ``adc_clk``                     +1.82       +0.65       +2.66       +0.78
+host port outputs at ``host_clk``             +0.46       +0.80       +0.37       +1.76
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.04       +3.31       +3.99       +4.25
+``spi_miso`` at ``spi_sck``                   +6.47       +7.64       +11.30      +6.01
+``line_sync``, ``frame_sync``, ``rst_n``      +4.11       not checked +6.36       not checked
+``status_lock``, ``status_irq``               +2.18       not checked +5.61       not checked
+every path, functional mode                   +0.42       +0.20       +0.37       +0.06
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.22      +4.68       +9.88       +4.84
+test mode: ``scan_en``                        +5.71       +6.74       +8.47       +5.42
+test mode: ``rst_n``                          +8.63       +3.49       +9.26       +4.33
+test mode: ``scan_out`` on ``host_data[3:0]`` +20.26      +7.13       +25.77      +2.79
+every path, test mode                         +0.71       +0.20       +5.96       +0.06
 ============================================= =========== =========== =========== ===========
 
 Edges at the pins, ns, early to late:
@@ -271,8 +272,8 @@ Edges at the pins, ns, early to late:
 =================================================== ============ ============
 edge                                                slow         fast
 =================================================== ============ ============
-``adc_clk`` falling to ``host_clk`` rising          7.45 to 8.31 3.22 to 3.59
-``adc_clk`` rising to ``host_data``, ``host_valid`` 6.03 to 7.15 2.33 to 3.03
+``adc_clk`` falling to ``host_clk`` rising          7.54 to 8.41 3.26 to 3.64
+``adc_clk`` rising to ``host_data``, ``host_valid`` 6.12 to 7.28 2.38 to 3.09
 =================================================== ============ ============
 
 Transitions at the bond pins into 10 pF, 10% to 90%, rise / fall, ns:
@@ -332,14 +333,15 @@ release 1.3 at the slow corner and 0.29 to 0.33 ns later at the fast one, so the
 Its hold falls from +2.65 to +1.00 ns at slow.
 
 The 2K's clock tree is longer (Clock tree and hold closure, section Stanwood-PCD 2K), so its host
-port registers are clocked later and the data reach the pins 0.04 to 0.16 ns later at slow than in
+port registers are clocked later and the data reach the pins 0.13 to 0.29 ns later at slow than in
 release 2.2. The chain ahead of the ``host_clk`` pad was derived again at both corners and has three
 cells, ``sg13g2_dlygate4sd3_1`` and then two ``sg13g2_dlygate4sd1_1``, one more than release 2.2.
-On the routed chip of release 3.0.1's layout the forwarded clock's edge at the pin comes 0.21 to
-0.23 ns later than in release 2.2 at slow and 0.09 ns later at fast. The port keeps +0.57 ns of
-setup at slow and +0.43 ns at fast, no less than release 2.2. A routed trial of the 2K with
-release 2.2's two cells kept only +0.32 and +0.30 ns. The third cell is paid for with hold at the
-slow corner, +0.81 ns against +1.00 ns in release 2.2. Hold at the fast corner is +1.75 ns.
+On the routed chip of release 3.0.1's layout the forwarded clock's edge at the pin comes 0.30 to
+0.33 ns later than in release 2.2 at slow and 0.13 to 0.14 ns later at fast. The port keeps
++0.46 ns of setup at slow and +0.37 ns at fast, 0.01 ns less than release 2.2 at fast. A routed
+trial of the 2K with release 2.2's two cells kept only +0.32 and +0.30 ns. The third cell is paid
+for with hold at the slow corner, +0.80 ns against +1.00 ns in release 2.2. Hold at the fast corner
+is +1.76 ns.
 
 The hold figure of ``spi_miso`` is that of the pad's enable, which follows ``spi_cs_n``. The data
 itself changes on the falling edge of ``spi_sck``, half a period after the master has sampled.
@@ -385,9 +387,9 @@ of the port from ``adc_clk`` changes by several nanoseconds.
        - 3.62 ns (45.3%)
        - 5.00 ns (62.5%)
      * - Stanwood-PCD 2K
-       - +0.43, +0.81 ns
-       - 3.57 ns (44.6%)
-       - 4.81 ns (60.1%)
+       - +0.37, +0.80 ns
+       - 3.63 ns (45.4%)
+       - 4.80 ns (60.0%)
 
   The 2K's bounds are from the routed chip of release 3.0.1's layout and follow the generated table
   above when it changes.
@@ -667,7 +669,7 @@ Known limits
 ------------
 
 - The host port's setup margin is the smallest at any pin: at the slow corner in the 100 MHz grade
-  (+0.81 ns), at the fast corner in the 125 MHz grade (+0.38 ns) and the 2K (+0.43 ns). Board skew between
+  (+0.81 ns), at the fast corner in the 125 MHz grade (+0.38 ns) and the 2K (+0.37 ns). Board skew between
   ``host_clk`` and the data, the ADC clock's duty-cycle error and any load above 10 pF come off it
   directly. In the 2K the third delay cell also narrows the ADC clock's allowed high time (section
   Forwarded host clock).
@@ -690,5 +692,5 @@ Known limits
   choice ahead of it.
 - The west and south sides have no pad supply pads of their own.
 - The 2K's bond plan is not checked: no bond-wire length or angle, die-to-lead clearance, cavity or
-  die-attach pad check was made for its 2.73 mm die in the QFN-72.
+  die-attach pad check was made for its 2.75 mm die in the QFN-72.
 - The 2K's ``spi_miso`` enable and release delays and its stuck-at figures are not yet measured.
