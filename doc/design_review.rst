@@ -440,8 +440,9 @@ that review's. Figures are from the run record Release 3.0.
      - low
      - 0.61 to 0.62 mm2, a core of 2.05 mm and a die of 2.74 to 2.75 mm (7.5 to 7.56 mm2), under the
        7.7 mm2 ceiling. The core is set from the first routed trial's measured area
-     - the first routed trial's area (608,846 um2, core 2,045.9 um, die 2,732.94 um); the
-       utilization check at 56 +- 0.5% on the routed chip (``make check-targets``)
+     - the first routed trial's area (608,846 um2, core 2,045.9 um, die 2,732.94 um), and release
+       3.0.1's (633,309 um2 routed, core 2,056.9 um, die 2,744.28 um); the utilization check at
+       56 +- 0.5% on the routed chip (``make check-targets``)
    * - DR-29
      - The memory test's power was put at 85 mW from access energies alone. Release 2.2 measured
        64.1 mW in a test, 28.8 mW of it in the macros, almost all line macros, and the 1.9 energy

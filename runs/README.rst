@@ -354,8 +354,39 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 616,816, 56.22%
      - Release 3.0
+   * - ``c197b94``
+     - the repaired line timer laid out anew in release 3.0's core; the whole sign-off with
+       ``--record`` passed, and its figures were not kept, since the own check of the targets
+       failed on utilization (56.63%, target 56 +- 0.5%)
+     - +0.400
+     - 0
+     - +0.090
+     - 0
+     - 0 router, 0 deck
+     - 634,104, 56.63%
+     - Release 3.0.1
+   * - ``f8dd6ae``
+     - core 2,056.9 um (die 2,744.28 um); whole sign-off with ``--record``: SIGNOFF PASS, 30 groups,
+       mutants 27 of 30, own checks 21 of 21
+     - +0.384
+     - 0
+     - +0.061
+     - 0
+     - 0 router, 0 deck
+     - 633,309, 56.00%
+     - Release 3.0.1
+   * - ``c25b531``
+     - release run on a clean clone: SIGNOFF PASS, 31 groups, own checks 21 of 21; DEF MD5
+       ``bef69459...``
+     - +0.384
+     - 0
+     - +0.061
+     - 0
+     - 0 router, 0 deck
+     - 633,309, 56.00%
+     - Release 3.0.1
 
-Other records: Release 3.0, stuck-at test (the 2K's patterns, units and memories' shadow); Release history (every release newest first, with both grades' targets, views,
+Other records: Release 3.0.1 (the line timer's repairs, the new core and the release run); Release 3.0, stuck-at test (the 2K's patterns, units and memories' shadow); Release history (every release newest first, with both grades' targets, views,
 checks and open items at release 2.2); Scan check: a chain losing bits through the datapath reset;
 Placed timing (worst placed paths and the placed picture); RTL freeze; SPI fix: a read frame that
 also wrote; Hand-off views and their read-back; Clock figures traced.

@@ -4,8 +4,8 @@ Release history
 Stanwood-PCD was released in two speed grades of one flat chip, which share the die, the pad ring,
 the pad order and the QFN-72 package. The 100 MHz grade samples a 100 MS/s ADC at a 10 ns core
 period, and its last release is 1.3. The 125 MHz grade samples a 125 MS/s ADC at 8.0 ns, and its
-last release is 2.2. Stanwood-PCD 2K, release 3.0, is in work in a die of its own and has no
-release yet.
+last release is 2.2. Stanwood-PCD 2K, for lines of up to 2,048 pixels in a die of its own, was
+released as 3.0 and repaired in 3.0.1.
 
 Each release was judged by a release run of ``make signoff`` on a clean clone of its commit with an
 empty ``build/``, and every one but release 1.1 gave SIGNOFF PASS with the release bars. Each has a
@@ -21,6 +21,20 @@ run record of its own with the figures and the runs that decided them.
      - verdict
      - routed DEF MD5
      - run record
+   * - 3.0.1
+     - ``c25b531``
+     - the 2K with the line timer's repairs (pixel closes that follow the strobes, the counter sets
+       after a cut line, a ``line_sync`` sampled one edge before ``frame_sync``) and the hand-off SDC
+       without the pre-tree estimate, laid out anew in a core of 2,056.9 um
+     - SIGNOFF PASS with the release bars, own checks 21 of 21, test coverage 95.25%
+     - ``bef69459044dd1574d6475faa5efa9a2``
+     - Release 3.0.1
+   * - 3.0
+     - ``12c34ef``
+     - Stanwood-PCD 2K: lines of up to 2,048 pixels on six 1024x64 line memories, in a die of its own
+     - SIGNOFF PASS with the release bars, own checks 22 of 22, test coverage 95.01%
+     - ``c07a5147be41211fbd976d1bbfbf5ee2``
+     - Release 3.0
    * - 2.2
      - ``c8a12a0``
      - the memory test in the 125 MHz grade: ``mbist`` through the nine macros' BIST ports,
