@@ -292,8 +292,9 @@ after its last pixel.
 
 A detector holds up to 8 pixels waiting for their strobes. A pixel that ends while 8 wait on a
 detector makes it close the oldest at once, with the pulses counted so far, and sets
-``STATUS.QUEUE_OVERFLOW``. Within the laser's range a pixel closes within 23 cycles, so this takes a
-period word far outside it, whose strobes can be held long past their delay.
+``STATUS.QUEUE_OVERFLOW``. The pixel's later pulses and the other words of that group may then be
+wrong. Within the laser's range a pixel closes within 23 cycles, so this takes a period word far
+outside it, whose strobes can be held long past their delay.
 
 Dead-time correction
 ~~~~~~~~~~~~~~~~~~~~
