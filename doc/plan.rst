@@ -81,6 +81,17 @@ Every SRAM output goes straight into a register beside the macro's pins.
 - Pixel update: after the close, 3 cycles of dead-time correction and 4 of read, add and write, so
   7 cycles. The close latch holds the pixel until its write in the fifth cycle, so a detector's
   closes that write keep 5 cycles apart, and two updates never meet at the latch or the memory.
+- Held counts: a close that waits for that spacing can still be pending when a pixel two later
+  starts on its set, because a line cut leaves a short pixel between them. From the cycle after a
+  waiting close's strobes are all classified until its clear, the line timer marks its set held,
+  and the set's results go to a held count (5 bits of photons, 4 of multi-photon pulses) that the
+  clear loads into the set. A close waits at most 9 cycles after its strobes, 4 for its own spacing
+  and 5 behind the close before it, so the held count stays under 28 photons. A held count serves
+  one pixel, so a close must be made before the second pixel after the next on its set counts.
+  With a dwell of at least 16 cycles and line edges at least 32 cycles apart, short cut pixels
+  come at least 31 cycles apart, that pixel starts at least 34 cycles after the waiting one ends,
+  and the close comes within 23. The ``one_pixel_per_set`` assertion checks the rule in every
+  bench run.
 - Readout: 12 bytes a pixel, one a cycle, from the bank not being filled. A line of 1,024 pixels at
   dwell 16 takes 16,384 cycles to fill and 12,300 to send, so the readout keeps up at every dwell.
 

@@ -33,6 +33,7 @@ module line_timer
   output logic [DETECTORS-1:0]              close_set,
   output logic [DETECTORS-1:0]              close_empty,
   output logic                              close_overflow,
+  output logic [DETECTORS-1:0][1:0]         close_held,     // the set's close is due and waits
   output logic                              acq_bank,
   input  logic                              readout_busy,
   output logic                              reserve_valid,
@@ -120,6 +121,7 @@ module line_timer
   logic [3:0]  repeat_index;
   logic        capture;        // first cycle of pixel 0 of repeat 0
 
+  logic        frame_edge;     // frame_pulse in the next cycle
   logic        frame_go;
   logic        line_late;
   logic        line_go;
@@ -138,11 +140,12 @@ module line_timer
   logic [PIXEL_W-1:0] pixel_last_index;
   logic [3:0]  repeat_last_index;
 
-  // A line edge sampled one edge ahead of a frame edge came with it, so the line starts again
-  // behind the frame. The line begun a cycle earlier is cut without an error.
+  // A line edge sampled one edge ahead of a frame edge came with it, so it waits a cycle and acts
+  // behind the frame. Acting at once, it would cut a group in its last cycle.
+  assign frame_edge = frame_level & ~frame_level_last;
   assign frame_go = frame_pulse & run;
   assign line_late = line_pulse_last & frame_pulse;
-  assign line_go = (line_pulse | line_late) & run & (framed | frame_pulse);
+  assign line_go = ((line_pulse & ~frame_edge) | line_late) & run & (framed | frame_pulse);
   assign quiet_drop = frame_go | ~run;
   assign early = line_go & running & ~frame_go;
   assign cut = running & (quiet_drop | line_go);
@@ -241,7 +244,7 @@ module line_timer
   end
 
   // BANKS AND HANDOVER
-  logic early_last;  // an early line, flagged unless a frame follows at once
+  logic early_last;
 
   // The header fields hold through the reserve cycle: the line number advances one cycle
   // after the group end, and the next group captures its header no earlier than that.
@@ -263,7 +266,7 @@ module line_timer
       reserve_valid <= handover;
       overrun_pulse <= group_end & readout_busy;
       early_last <= early;
-      line_early_pulse <= early_last & ~frame_go;
+      line_early_pulse <= early_last;
 
       if (frame_go) begin
         line_number <= '0;
@@ -317,6 +320,10 @@ module line_timer
   // alone, because the next pixel on that set may already be counting. A close that writes the
   // line memory keeps 5 cycles from the one before on its detector, the length of the
   // accumulator's read, correction and write.
+  //
+  // A close can so wait up to 9 cycles after its strobes, while a short cut pixel lets the pixel
+  // after next count into the same set. For that time close_held sends the set's results to the
+  // accumulator's held count, which joins the set at its clear.
   localparam int SLOTS = 8;
   localparam int WRITE_SPACING = 5;
 
@@ -344,6 +351,10 @@ module line_timer
     logic [2:0]         spacing;      // cycles until the next close may write
     logic [TALLY_W-1:0] outstanding;  // the head's strobes not yet classified, when positive
     logic [TALLY_W-1:0] next_room;    // strobes before the next record's, negative once one is counted
+    logic [3:0]         depth;
+    logic               next_due;
+    logic               head_held;
+    logic               next_held;
 
     assign head = read_pointer[detector][2:0];
     assign next = head + 3'd1;
@@ -351,6 +362,8 @@ module line_timer
     assign outstanding = slot_target[head][detector] - retired[detector];
     assign due = waiting & (outstanding[TALLY_W-1] | (outstanding == '0));
     assign next_room = slot_target[next][detector] - retired[detector];
+    assign depth = write_pointer - read_pointer[detector];
+    assign next_due = (depth > 4'd1) & (next_room[TALLY_W-1] | (next_room == '0));
 
     // A record that finds every slot taken on this detector closes the oldest at once.
     assign queue_full[detector] = (write_pointer[2:0] == head) & (write_pointer[3] != read_pointer[detector][3]);
@@ -358,10 +371,15 @@ module line_timer
     assign keep = ~slot_discard[head];
     assign fire[detector] = (due & ~(keep & (spacing != 3'd0))) | forced[detector];
 
+    // Records alternate between the sets, so the head and the next never hold the same one.
+    assign head_held = due & ~fire[detector] & ~slot_empty[head][detector];
+    assign next_held = next_due & ~slot_empty[next][detector];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_pointer[detector] <= '0;
         spacing <= '0;
+        close_held[detector] <= '0;
         close_valid[detector] <= 1'b0;
         close_pixel[detector] <= '0;
         close_bank[detector] <= 1'b0;
@@ -379,6 +397,10 @@ module line_timer
         end else if (spacing != 3'd0) begin
           spacing <= spacing - 3'd1;
         end
+        for (int set = 0; set < 2; set++) begin
+          close_held[detector][set] <= (head_held & (slot_set[head] == 1'(set)))
+                                     | (next_held & (slot_set[next] == 1'(set)));
+        end
         close_valid[detector] <= fire[detector];
         close_pixel[detector] <= slot_pixel[head];
         close_bank[detector] <= slot_bank[head];
@@ -390,11 +412,25 @@ module line_timer
       end
     end
 
-    // The close clears its set in the cycle after it fires, and a result of that cycle is kept,
-    // so no strobe of the next pixel on the same set may have been classified before then.
-    close_before_reuse: assert property (@(posedge clk) disable iff (!rst_n)
-      !(fire[detector] && !forced[detector] && !slot_empty[head][detector]
-        && ((read_pointer[detector] + 4'd1) != write_pointer) && next_room[TALLY_W-1]));
+    // A held count takes the results of one pixel only. Beyond the head and the next record, no
+    // record with events may still wait when a strobe of the pixel after next on its set is
+    // classified, that is one past the following record's tally.
+    logic               mixed;
+    logic [TALLY_W-1:0] room;
+
+    always_comb begin
+      mixed = 1'b0;
+      room = '0;
+      for (int place = 2; place < SLOTS - 1; place++) begin
+        room = slot_target[3'(head + 3'(place + 1))][detector] - retired[detector] - TALLY_W'(1);
+        if (depth > 4'(place + 1) && !slot_empty[3'(head + 3'(place))][detector]
+            && strobe_retire[detector] && room[TALLY_W-1]) begin
+          mixed = 1'b1;
+        end
+      end
+    end
+
+    one_pixel_per_set: assert property (@(posedge clk) disable iff (!rst_n) !mixed);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

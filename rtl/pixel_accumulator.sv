@@ -20,6 +20,7 @@ module pixel_accumulator
   input  logic                   close_last,
   input  logic                   close_set,
   input  logic                   close_empty,    // the pixel had no events here: count 0, set untouched
+  input  logic [1:0]             close_held,     // the set's close waits: its results count aside
   input  logic [2:0][15:0]       dt_knee,
   input  logic [3:0][7:0]        dt_slope,
   input  logic [2:0][15:0]       dt_offset,
@@ -51,16 +52,24 @@ module pixel_accumulator
 
   // COUNTER SETS
   // Consecutive pixels count into alternate sets. A close clears its set, and a result of the
-  // next pixel on that set in the same cycle starts the new count.
+  // next pixel on that set in the same cycle starts the new count. While the set's close waits,
+  // its results go to a held count, which the clear loads into the set. A close waits at most
+  // 9 cycles, so the held count reaches at most 27 photons and 9 multi-photon pulses.
   // The multi-photon count only ever leaves as min(m, 4095), so it saturates at 4095 right away.
+  localparam int HELD_W = 5;
+
   logic [1:0][COUNT_W-1:0] photons;
   logic [1:0][MULTI_W-1:0] multi;
 
   for (genvar set = 0; set < 2; set++) begin : gen_set
     logic               hit;
     logic               clear;
+    logic               held;
     logic               set_clk;
+    logic               held_clk;
     logic [1:0]         added;
+    logic [HELD_W-1:0]  held_photons;
+    logic [HELD_W-2:0]  held_multi;
     logic [COUNT_W-1:0] photons_base;
     logic [MULTI_W-1:0] multi_base;
     logic [COUNT_W:0]   photons_sum;
@@ -70,16 +79,17 @@ module pixel_accumulator
 
     assign hit   = class_valid & (class_tag[0] == 1'(set));
     assign clear = close_valid & (close_set == 1'(set)) & ~close_empty;
+    assign held  = close_held[set];
 
-    assign added        = hit ? class_value : 2'd0;
-    assign photons_base = clear ? '0 : photons_count;
-    assign multi_base   = clear ? '0 : multi_count;
+    assign added        = (hit & ~held) ? class_value : 2'd0;
+    assign photons_base = clear ? COUNT_W'(held_photons) : photons_count;
+    assign multi_base   = clear ? MULTI_W'(held_multi) : multi_count;
     assign photons_sum  = {1'b0, photons_base} + {{(COUNT_W-1){1'b0}}, added};
     assign multi_sum    = {1'b0, multi_base} + {{MULTI_W{1'b0}}, added[1]};
 
     clock_gate u_gate_set (
       .clk         (clk),
-      .enable      (hit | clear),
+      .enable      ((hit & ~held) | clear),
       .test_enable (scan_en),
       .gated_clk   (set_clk)
     );
@@ -96,7 +106,35 @@ module pixel_accumulator
 
     assign photons[set] = photons_count;
     assign multi[set]   = multi_count;
+
+    // HELD COUNT
+    clock_gate u_gate_held (
+      .clk         (clk),
+      .enable      ((hit & held) | clear),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_photons <= '0;
+        held_multi <= '0;
+      end else if (clear) begin
+        held_photons <= '0;
+        held_multi <= '0;
+      end else begin
+        held_photons <= held_photons + HELD_W'(class_value);
+        held_multi <= held_multi + (HELD_W - 1)'(class_value[1]);
+      end
+    end
+
+    held_count_fits: assert property (@(posedge clk) disable iff (!rst_n)
+      !(hit && held && held_photons > HELD_W'(28)));
   end
+
+  // The line timer never holds a set in the cycle of its clear.
+  held_apart_from_clear: assert property (@(posedge clk) disable iff (!rst_n)
+    !(close_valid && !close_empty && close_held[close_set]));
 
   // CLOSE LATCH
   logic                   close_keep;

@@ -145,6 +145,7 @@ module stanwood_core
   logic [DETECTORS-1:0]          close_last;
   logic [DETECTORS-1:0]          close_set;
   logic [DETECTORS-1:0]          close_empty;
+  logic [DETECTORS-1:0][1:0]     close_held;
   logic [DETECTORS-1:0]          bank_done;
 
   // READOUT
@@ -433,6 +434,7 @@ module stanwood_core
     .close_set         (close_set),
     .close_empty       (close_empty),
     .close_overflow    (close_overflow),
+    .close_held        (close_held),
     .acq_bank          (acq_bank),
     .readout_busy      (readout_busy),
     .reserve_valid     (reserve_valid),
@@ -509,6 +511,7 @@ module stanwood_core
       .close_last      (close_last[detector]),
       .close_set       (close_set[detector]),
       .close_empty     (close_empty[detector]),
+      .close_held      (close_held[detector]),
       .dt_knee         (dt_knee),
       .dt_slope        (dt_slope),
       .dt_offset       (dt_offset),
