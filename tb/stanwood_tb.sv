@@ -2399,10 +2399,11 @@ module stanwood_tb;
   localparam int  DELAY_PHASES [0:2] = '{18, 56, 17};    // coefficient words read at delays 0, 294 and 1023
   localparam int  DELAY_LEADS [0:5]  = '{6, 3, 0, 12, 11, 10};    // last SCK edge of a DELAY1 write, cycles before the end of pixel 0
 
+  // Events are issued a cycle before their crossings, in the cycles c with (c + 3) mod laser_spacing = 0.
   function automatic int lattice_pulses(input int first, input int last);
     int pulses = 0;
     for (int index = first; index <= last; index++)
-      if (index % laser_spacing == 1) pulses++;
+      if ((index + 3) % laser_spacing == 0) pulses++;
     return pulses;
   endfunction
 
@@ -2412,7 +2413,7 @@ module stanwood_tb;
     int          pulses;
     logic [31:0] word;
     first = start + 1 + turnaround;
-    offset = 64 * (((1 - first) % laser_spacing + laser_spacing) % laser_spacing) + 18;
+    offset = 64 * (((-3 - first) % laser_spacing + laser_spacing) % laser_spacing) + 18;
     expected_byte[expected_count + 0] = 9'h0A5;
     expected_byte[expected_count + 1] = 9'h001;
     expected_byte[expected_count + 2] = {1'b0, 8'(line >> 8)};
@@ -2623,6 +2624,85 @@ module stanwood_tb;
     check_register(STATUS, 16'h0000, 16'h000E);
   endtask
 
+  // LINE AHEAD OF FRAME
+  // A group's last pixel ends in cycle L, line_sync is first sampled at edge L - lead and
+  // frame_sync an edge later. Both act together in L - lead + 3, the frame first: after the last
+  // pixel for leads 1 and 2, so the group is complete and sent, and inside it for lead 3, so the
+  // group is dropped. The frame's first line starts then and gives a record of its own.
+  task automatic line_ahead_of_frame(input int pixels, input int turnaround, input int lead);
+    int          origin;
+    int          start;
+    int          last;
+    int          sync_edge;
+    int          records;
+    logic [15:0] status;
+    string       what;
+    monitor_restart(1'b0, 0);
+    origin = int'(cycle) + 20;
+    start = origin + 32;
+    last = start + turnaround + pixels * 20;
+    sync_edge = last - lead;
+    records = (lead < 3) ? 2 : 1;
+    expected_count = 0;
+    if (lead < 3) expect_line(0, start, pixels, 20, turnaround);
+    expect_line(0, sync_edge + 3, pixels, 20, turnaround);
+
+    sync_pulse(1'b1, origin, 0.1);
+    sync_pulse(1'b0, origin + 30, -0.1);
+    fork
+      sync_pulse(1'b0, sync_edge, -0.1);
+      sync_pulse(1'b1, sync_edge, 0.1);
+    join
+    wait (int'(cycle) > sync_edge + 3 + turnaround + pixels * 20 + 250);
+
+    what = $sformatf("line_sync sampled at edge L - %0d and frame_sync at L - %0d, L the last cycle of a group of %0d pixels with turnaround %0d",
+                     lead, lead - 1, pixels, turnaround);
+    if (records_seen != records) fail($sformatf("%s: %0d of %0d records", what, records_seen, records));
+    else check_lines(what);
+    spi_read(STATUS, status);
+    if (status[3:1] != 3'b000) begin
+      fail($sformatf("%s: STATUS reads 0x%04h, expected no error bit", what, status));
+      spi_write(STATUS, 16'h000E);
+    end
+  endtask
+
+  // CLOSE HELD BEHIND A CLOSE
+  // With a laser period of 5 samples and every delay at 15.98 samples, detector 1's delay is
+  // lowered to 0 around the start of pixel 1, so that pixel's events wait in the strobe queue
+  // behind pixel 0's and its close waits behind pixel 0's close. A line_sync in the first cycle of
+  // pixel 2 drops the line, and the new line's pixel 0 counts on pixel 1's set while that close
+  // is still pending. Each write is placed by its last SCK edge. The lattice phase is the first
+  // line_sync edge modulo 5, and at phase 1 the new pixel 0 starts with a pulse and holds four.
+  task automatic close_held(input int first, input int last);
+    int origin;
+    int start;
+    for (int detector = 0; detector < 3; detector++) spi_write(DELAY1 + 7'(detector), 16'h03FF);
+    line_geometry(16'd4, 16'd16, 16'd0, 16'd1);
+
+    for (int phase = 0; phase < laser_spacing; phase++) begin
+      for (int shift = first; shift <= last; shift++) begin
+        spi_write(DELAY1, 16'h03FF);
+        monitor_restart(1'b0, 0);
+        @(posedge adc_clk);
+        start_time = $realtime + SCK_PHASE_NS;
+        origin = int'(cycle);
+        frame_edge = origin + 20;
+        line_edge = origin + 200;
+        line_edge += ((phase - line_edge) % laser_spacing + laser_spacing) % laser_spacing;
+        line_spacing = 33;
+        line_total = 2;
+        start = line_edge + 2;
+        expected_count = 0;
+        expect_line(0, start + 33, 4, 16, 0);
+        write_at_edge(DELAY1, 16'h0000, start + 17 + shift - origin);
+        wait (int'(cycle) > start + 33 + 200);
+        check_lines($sformatf("line_sync acting in s, DELAY1 lowered from 0x3FF to 0 by a write whose last SCK edge is at s + %0d, pixel 1 from s + 17, next line_sync acting in s + 33 (lattice phase %0d)",
+                              17 + shift, phase));
+      end
+    end
+    for (int detector = 0; detector < 3; detector++) spi_write(DELAY1 + 7'(detector), 16'h0000);
+  endtask
+
   task automatic test_pixel_close();
     case_name = "pixel_close";
     power_on_reset();
@@ -2656,6 +2736,17 @@ module stanwood_tb;
     frame_with_line(2, "first frame after RUN rose");
     spi_write(PIXELS, 16'd5);
     frame_with_line(5, "frame after others with a new PIXELS");
+
+    // line_sync an edge ahead of frame_sync at the end of a group
+    spi_write(DWELL, 16'd20);
+    spi_write(REPEATS, 16'd1);
+    for (int pixels = 12; pixels <= 14; pixels++) begin
+      spi_write(PIXELS, 16'(pixels));
+      for (int turnaround = 0; turnaround <= 7; turnaround++) begin
+        spi_write(TURNAROUND, 16'(turnaround));
+        for (int lead = 1; lead <= 3; lead++) line_ahead_of_frame(pixels, turnaround, lead);
+      end
+    end
     sync_direct = 1'b0;
 
     // Cut lines and late delay changes
@@ -2664,6 +2755,16 @@ module stanwood_tb;
     early_chain(8);
     frame_cut();
     delay_lowered(3, 5);
+
+    // Close held behind another close, at a laser period of 5 samples
+    line_edge = -1;
+    frame_edge = -1;
+    spi_write(CONTROL, 16'h0000);
+    laser_spacing = 5;
+    spi_write(PERIOD_INIT_HI, 16'h0500);
+    spi_write(CONTROL, RUN);
+    wait (status_lock === 1'b1);
+    close_held(-10, 10);
 
     synthetic_on = 1'b0;
     repeat (4) @(posedge adc_clk);
