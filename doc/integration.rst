@@ -253,18 +253,18 @@ in ``build/handoff``.
 ============================================= =========== =========== =========== ===========
 interface                                     setup, slow hold, slow  setup, fast hold, fast
 ============================================= =========== =========== =========== ===========
-ADC inputs at ``adc_clk``                     +1.82       +0.65       +2.66       +0.78
-host port outputs at ``host_clk``             +0.46       +0.80       +0.37       +1.76
-``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +3.04       +3.31       +3.99       +4.25
-``spi_miso`` at ``spi_sck``                   +6.47       +7.64       +11.30      +6.01
-``line_sync``, ``frame_sync``, ``rst_n``      +4.11       not checked +6.36       not checked
-``status_lock``, ``status_irq``               +2.18       not checked +5.61       not checked
-every path, functional mode                   +0.42       +0.20       +0.37       +0.06
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.22      +4.68       +9.88       +4.84
-test mode: ``scan_en``                        +5.71       +6.74       +8.47       +5.42
-test mode: ``rst_n``                          +8.63       +3.49       +9.26       +4.33
-test mode: ``scan_out`` on ``host_data[3:0]`` +20.26      +7.13       +25.77      +2.79
-every path, test mode                         +0.71       +0.20       +5.96       +0.06
+ADC inputs at ``adc_clk``                     +1.77       +0.68       +2.62       +0.82
+host port outputs at ``host_clk``             +0.52       +0.77       +0.40       +1.74
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +2.60       +3.42       +3.78       +4.34
+``spi_miso`` at ``spi_sck``                   +6.84       +7.77       +11.34      +6.05
+``line_sync``, ``frame_sync``, ``rst_n``      +4.21       not checked +6.44       not checked
+``status_lock``, ``status_irq``               +2.17       not checked +5.61       not checked
+every path, functional mode                   +0.35       +0.25       +0.40       +0.04
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.50      +4.73       +10.08      +4.88
+test mode: ``scan_en``                        +4.07       +7.50       +7.91       +5.63
+test mode: ``rst_n``                          +8.35       +3.75       +9.18       +4.41
+test mode: ``scan_out`` on ``host_data[3:0]`` +19.42      +7.15       +25.60      +2.72
+every path, test mode                         +1.06       +0.25       +5.98       +0.04
 ============================================= =========== =========== =========== ===========
 
 Edges at the pins, ns, early to late:
@@ -272,8 +272,8 @@ Edges at the pins, ns, early to late:
 =================================================== ============ ============
 edge                                                slow         fast
 =================================================== ============ ============
-``adc_clk`` falling to ``host_clk`` rising          7.54 to 8.41 3.26 to 3.64
-``adc_clk`` rising to ``host_data``, ``host_valid`` 6.12 to 7.28 2.38 to 3.09
+``adc_clk`` falling to ``host_clk`` rising          7.52 to 8.39 3.24 to 3.62
+``adc_clk`` rising to ``host_data``, ``host_valid`` 6.10 to 7.29 2.36 to 3.08
 =================================================== ============ ============
 
 Transitions at the bond pins into 10 pF, 10% to 90%, rise / fall, ns:
