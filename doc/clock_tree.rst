@@ -225,7 +225,7 @@ The 2K's core is 2,056.80 x 2,056.32 um against the grades' 1,650 um, with the s
 memories in three rows of two in the north-east, one detector a row, and the three coefficient
 memories in the south. The same ``adc_clk`` pad clocks the whole chip, and the tree is built by the
 same steps as release 2.2's, with the same cells and limits. The figures are from the routed chip of
-release 3.0.1's layout, read by the timer on the hand-off SPEF as above (``make clock-report``).
+release 3.0.2's layout, read by the timer on the hand-off SPEF as above (``make clock-report``).
 
 - **Trunk.** The three ``sg13g2_buf_16`` run on Metal5 to TopMetal1 from the ``adc_clk`` pad
   (pad 10, at y = 1,308 um on the west side) to the core's vertical centre line (x = 1,365 um),
@@ -235,11 +235,10 @@ release 3.0.1's layout, read by the timer on the hand-off SPEF as above (``make 
   tree is built and joins its ``A_CLK``'s leaf net afterwards. The two arrivals of a macro differ by
   0.2 ps at most at both corners, against 20 ps.
 - **SRAM clock delay cell.** The 1024x64's own clock delay differs from the 1024x32's, so the cell
-  was chosen again, and ``sg13g2_buf_2`` is kept. After the tree seven of the nine macros led the
-  flop mean by more than 0.15 ns on placement parasitics, and each got one buffer ahead of both its
-  clock pins. The two others, detector 1's and detector 2's bank 0, led by 0.133 and 0.132 ns. The
-  group leads left are 0.089 ns (64x64) and 0.061 ns (1024x64) at the slow corner, inside the
-  plan's 0.2 ns.
+  was chosen again, and ``sg13g2_buf_2`` is kept. After the tree all nine macros led the flop mean
+  by more than 0.15 ns on placement parasitics (0.188 to 0.270 ns), and each got one buffer ahead
+  of both its clock pins. The group leads left are 0.047 ns (64x64) and 0.061 ns (1024x64) at the
+  slow corner, inside the plan's 0.2 ns.
 - **Forwarded clock.** The chain ahead of the ``host_clk`` pad has three delay cells in the 2K, one
   more than release 2.2, to follow the later host port registers (Integration notes, section
   Margins).
@@ -260,44 +259,44 @@ and hold at both.
      - hold cells, um2
    * - ADC port registers
      - 32
-     - 1.966 to 2.093
-     - 0.834 to 0.922
-     - +1.825
-     - +0.473
-     - +0.168
-     - 1,548
+     - 1.833 to 1.984
+     - 0.772 to 0.854
+     - +1.766
+     - +0.428
+     - +0.151
+     - 1,528
    * - host port registers
      - 9
-     - 1.998 to 2.038
-     - 0.847 to 0.863
-     - +1.065
-     - +0.422
-     - +0.140
+     - 1.875 to 2.050
+     - 0.788 to 0.854
+     - +1.771
+     - +0.338
+     - +0.109
      - 0
    * - 64x64 macros
      - 6
-     - 1.929 to 1.938
-     - 0.827 to 0.834
-     - +2.931
-     - +0.453
-     - +0.160
-     - 2,442
+     - 1.877 to 1.892
+     - 0.790 to 0.804
+     - +3.093
+     - +0.330
+     - +0.121
+     - 2,330
    * - 1024x64 macros
      - 12
-     - 1.881 to 2.022
-     - 0.796 to 0.844
-     - +1.379
-     - +0.391
-     - +0.109
-     - 3,935
+     - 1.834 to 1.982
+     - 0.748 to 0.861
+     - +1.429
+     - +0.458
+     - +0.138
+     - 3,932
    * - core flops
-     - 4,637
-     - 1.944 to 2.239
-     - 0.822 to 0.952
-     - +0.424
-     - +0.205
-     - +0.062
-     - 29
+     - 4,697
+     - 1.812 to 2.089
+     - 0.752 to 0.898
+     - +0.347
+     - +0.254
+     - +0.043
+     - 15
 
 .. list-table::
    :header-rows: 1
@@ -310,25 +309,25 @@ and hold at both.
      - release 2.2, fast
    * - insertion delay, pad to the latest ``core_clk`` sink
      - at most 3.5 ns
-     - 2.239 ns
-     - 0.952 ns
+     - 2.089 ns
+     - 0.898 ns
      - 1.975 ns
      - 0.821 ns
    * - skew over every ``core_clk`` sink, macro pins included
      - at most 0.6 ns
-     - 0.358 ns
-     - 0.156 ns
+     - 0.277 ns
+     - 0.149 ns
      - 0.297 ns
      - 0.139 ns
    * - hold cells, of the standard-cell area
      - at most 8%
-     - 1.28%
+     - 1.25%
      -
      - 2.02%
      -
 
-The insertion delay at slow is 0.26 ns longer than release 2.2's and stays under the 2.5 ns that
-the plan expected. The hold cells come to 8,129 um2 of 633,309 um2 of standard cells. The ADC
-inputs take 1,548 um2 against 1,455 um2 in release 2.2, because their port registers are clocked
+The insertion delay at slow is 0.11 ns longer than release 2.2's and stays under the 2.5 ns that
+the plan expected. The hold cells come to 8,129 um2 of 647,754 um2 of standard cells. The ADC
+inputs take 1,528 um2 against 1,455 um2 in release 2.2, because their port registers are clocked
 later while the ADC's data may still change 1.0 ns after the pad's edge. The line memories' inputs
-take 3,935 um2 against 7,372 um2 in release 2.2, and 174 um2 end ahead of logic or ports.
+take 3,932 um2 against 7,372 um2 in release 2.2, and 325 um2 end ahead of logic or ports.
