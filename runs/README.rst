@@ -385,8 +385,29 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 633,309, 56.00%
      - Release 3.0.1
+   * - ``d236c34``
+     - the held counts and the masked line edge laid out anew from synthesis in release 3.0.1's
+       core; whole sign-off with ``--record``: SIGNOFF PASS, 30 groups, mutants 26 of 30, own checks
+       21 of 21
+     - +0.347
+     - 0
+     - +0.043
+     - 0
+     - 0 router, 0 deck
+     - 647,754, 56.34%
+     - Release 3.0.2
+   * - ``42568a5``
+     - release run on a clean clone: SIGNOFF PASS, 31 groups, own checks 21 of 21; DEF MD5
+       ``847ebbd3...``
+     - +0.347
+     - 0
+     - +0.043
+     - 0
+     - 0 router, 0 deck
+     - 647,754, 56.34%
+     - Release 3.0.2
 
-Other records: Release 3.0.1 (the line timer's repairs, the new core and the release run); Release 3.0, stuck-at test (the 2K's patterns, units and memories' shadow); Release history (every release newest first, with both grades' targets, views,
+Other records: Release 3.0.2 (a close held by the write spacing, a line ahead of its frame, and the release run); Release 3.0.1 (the line timer's repairs, the new core and the release run); Release 3.0, stuck-at test (the 2K's patterns, units and memories' shadow); Release history (every release newest first, with both grades' targets, views,
 checks and open items at release 2.2); Scan check: a chain losing bits through the datapath reset;
 Placed timing (worst placed paths and the placed picture); RTL freeze; SPI fix: a read frame that
 also wrote; Hand-off views and their read-back; Clock figures traced.

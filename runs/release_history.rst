@@ -5,7 +5,7 @@ Stanwood-PCD was released in two speed grades of one flat chip, which share the 
 the pad order and the QFN-72 package. The 100 MHz grade samples a 100 MS/s ADC at a 10 ns core
 period, and its last release is 1.3. The 125 MHz grade samples a 125 MS/s ADC at 8.0 ns, and its
 last release is 2.2. Stanwood-PCD 2K, for lines of up to 2,048 pixels in a die of its own, was
-released as 3.0 and repaired in 3.0.1.
+released as 3.0 and repaired in 3.0.1 and 3.0.2.
 
 Each release was judged by a release run of ``make signoff`` on a clean clone of its commit with an
 empty ``build/``, and every one but release 1.1 gave SIGNOFF PASS with the release bars. Each has a
@@ -21,6 +21,14 @@ run record of its own with the figures and the runs that decided them.
      - verdict
      - routed DEF MD5
      - run record
+   * - 3.0.2
+     - ``42568a5``
+     - the 2K with two more repairs of the line timer (held counts for a close that waits for the
+       write spacing, a ``line_sync`` one edge ahead of ``frame_sync`` taken only with the frame),
+       laid out anew in release 3.0.1's core
+     - SIGNOFF PASS with the release bars, own checks 21 of 21, test coverage 95.35%
+     - ``847ebbd3b4484f8ae5711ac9b37e7a1f``
+     - Release 3.0.2
    * - 3.0.1
      - ``c25b531``
      - the 2K with the line timer's repairs (pixel closes that follow the strobes, the counter sets
