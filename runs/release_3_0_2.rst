@@ -182,3 +182,6 @@ at ``42568a5`` as release 3.0.2.
 
 CI (``.ci/run`` with an empty ``HOME`` at four threads) passed 16 of 16 steps on a clean clone of
 ``42568a5`` in 14.5 minutes.
+
+``make release-2.2``, ``make release-2.1`` and ``make release-1.3`` on the working checkout at
+``f396219`` rebuilt each chip from its commit with its routed DEF as released.
