@@ -396,6 +396,8 @@ Power
 -----
 
 A core ring on TopMetal1 and TopMetal2 inside the pad ring is fed by the eight core supply pads.
+Its two wires are 10 um wide and 5 um apart, the space that the kit's rule TM2.bR asks beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um.
 Stripes run on TopMetal1 and TopMetal2, with Metal1 followpins and Metal5 stripes crossing each SRAM's
 Metal4 supply pins. Static IR drop is at most 3% per rail (36 mV at the typical 1.2 V) with the
 supply pads as the only sources, and DC current density stays within the technology LEF's limits.

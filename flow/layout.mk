@@ -53,8 +53,10 @@ export PORT_BOX_DEPTH     ?= 30
 export PLACED_UTILIZATION_MARGIN ?= 8
 
 # POWER GRID
+# The ring's wires are 10 um wide. On TopMetal2 (north and south) the kit's rule TM2.bR asks for
+# 5 um beside a line wider than 5 um over a run of more than 50 um, so the two nets keep 5 um apart.
 export CORE_RING_WIDTH    ?= 10
-export CORE_RING_SPACING  ?= 3
+export CORE_RING_SPACING  ?= 5
 export CORE_RING_OFFSET   ?= 3
 export STRIPE_WIDTH       ?= 6
 export STRIPE_PITCH       ?= 75.6
