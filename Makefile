@@ -142,7 +142,7 @@ early: $(LAYOUT_DIR)/2_place.odb
 OWN_CHECKS := check-current check-targets check-clock-tables check-pads check-pad-order check-margins check-scan-final \
               check-xprop check-pad-drivers check-power-up check-cases check-loop check-coverage check-patterns check-stil \
               check-memory-faults-final check-bist-patterns check-bist-stil check-mbist-power check-bench-2-2 \
-              check-bench-2-1
+              check-bench-2-1 check-wide-space
 
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -234,6 +234,15 @@ PAD_LIST_REFERENCE ?= checks/pad_list_release_1_3.tsv
 check-pad-order: $(FINAL_DIR)/$(FINAL_STAGE).odb checks/pad_list.py $(PAD_LIST_REFERENCE)
 	$(PYTHON) checks/pad_list.py --def $(FINAL_DIR)/$(FINAL_STAGE).def --order \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef --reference $(PAD_LIST_REFERENCE)
+
+# WIDE TOPMETAL2 SPACE
+# The kit's rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a run of more than 50 um)
+# draws no marker in the sign-off's deck run on this machine, so it is measured on the chip's GDS.
+.PHONY: check-wide-space
+check-wide-space:
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON_EXE) checks/wide_space.py --gds $(FINAL_DIR)/stanwood.gds --top stanwood > $(TARGETS_DIR)/wide_space.txt 2>&1; \
+	  status=$$?; cat $(TARGETS_DIR)/wide_space.txt; exit $$status
 
 # TESTBENCH CASES
 # The cases of the locked testbench must still come from the model's generator byte for byte.
