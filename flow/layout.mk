@@ -100,6 +100,9 @@ export HOLD_BUFFER_LIMIT  ?= 8
 export ECO_MAX_SLEW       ?= 2.3
 export ECO_SETUP_MARGIN   ?= 0.05
 export ECO_SLEW_BUFFER    ?= sg13g2_buf_4
+# A clock net's driver is resized over this slew at any clock pin at the slow corner: sign-off's
+# limit is 150 ps at the typical corner, where the tree's slews are about two thirds as large.
+export ECO_CLOCK_SLEW     ?= 0.2
 # TopMetal2 is left to the power grid. The router knows only its 2 um spacing, and signal wires
 # beside the 6 um stripes broke the kit's 5 um rule for wide lines (TM2.bR).
 export MIN_ROUTING_LAYER  ?= Metal1

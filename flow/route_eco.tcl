@@ -174,6 +174,63 @@ foreach inst [$block getInsts] {
 }
 puts "eco: setup repair changed or added $changed cells"
 
+# CLOCK SLEW ON THE ROUTED NETS
+# The tree builder clusters sinks by distance alone, so a leaf net can take flops on both sides of
+# a line of macros and be routed round the macros' end. Sign-off holds the slew at every clock pin
+# to 150 ps at the typical corner, where the tree's slews are about two thirds of the slow
+# corner's. A clock net with a clock pin over ECO_CLOCK_SLEW at the slow corner gets the next
+# larger buffer of the tree's list as its driver, until its pins are under that bound; its place
+# and wires stay, and the nets of a resized driver are routed again below.
+proc clock_pin_slews {net} {
+  set slews {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A_CLK A_BIST_CLK GATE_N}} {
+      lappend slews [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    }
+  }
+  return $slews
+}
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set slews [clock_pin_slews $net]
+  if {[llength $slews] == 0 || [tcl::mathfunc::max {*}$slews] <= $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "clock net [$net getName] has no driver"
+  }
+  set inst [$driver getInst]
+  set before_slew [tcl::mathfunc::max {*}$slews]
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $tree_buffers $master]
+  if {$index < 0} {
+    error "clock net [$net getName] has [format %.3f $before_slew] ns of slew and is driven by $master, not a tree buffer"
+  }
+  while {[tcl::mathfunc::max {*}[clock_pin_slews $net]] > $::env(ECO_CLOCK_SLEW)} {
+    incr index
+    if {$index >= [llength $tree_buffers]} {
+      error "clock net [$net getName] keeps [format %.3f [tcl::mathfunc::max {*}[clock_pin_slews $net]]] ns of slew with the largest tree buffer"
+    }
+    replace_cell [$inst getName] [lindex $tree_buffers $index]
+  }
+  $inst setPlacementStatus PLACED
+  incr changed
+  incr resized
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  puts [format "eco: clock net %s at %.3f ns of slew: %s from %s to %s, %.3f ns" [$net getName] $before_slew \
+    [$inst getName] $master [[$inst getMaster] getName] [tcl::mathfunc::max {*}[clock_pin_slews $net]]]
+}
+puts "eco: $resized clock drivers resized for $::env(ECO_CLOCK_SLEW) ns of slew"
+
 set nets [violating_nets $layout_dir/reports/4_2_eco_before.rpt]
 puts "eco: [llength $nets] nets over the load limit or $::env(ECO_MAX_SLEW) ns of slew"
 if {[llength $nets] > 0 || $changed > 0} {
@@ -198,7 +255,7 @@ if {[llength $nets] > 0 || $changed > 0} {
   set_status PLACED
   check_placement
   foreach net [lsort -unique $touched] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     if {[$net getWire] ne "NULL"} {
