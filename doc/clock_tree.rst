@@ -225,7 +225,7 @@ The 2K's core is 2,056.80 x 2,056.32 um against the grades' 1,650 um, with the s
 memories in three rows of two in the north-east, one detector a row, and the three coefficient
 memories in the south. The same ``adc_clk`` pad clocks the whole chip, and the tree is built by the
 same steps as release 2.2's, with the same cells and limits. The figures are from the routed chip of
-release 3.0.2's layout, read by the timer on the hand-off SPEF as above (``make clock-report``).
+release 3.0.3's layout, read by the timer on the hand-off SPEF as above (``make clock-report``).
 
 - **Trunk.** The three ``sg13g2_buf_16`` run on Metal5 to TopMetal1 from the ``adc_clk`` pad
   (pad 10, at y = 1,308 um on the west side) to the core's vertical centre line (x = 1,365 um),
@@ -236,12 +236,19 @@ release 3.0.2's layout, read by the timer on the hand-off SPEF as above (``make 
   0.2 ps at most at both corners, against 20 ps.
 - **SRAM clock delay cell.** The 1024x64's own clock delay differs from the 1024x32's, so the cell
   was chosen again, and ``sg13g2_buf_2`` is kept. After the tree all nine macros led the flop mean
-  by more than 0.15 ns on placement parasitics (0.188 to 0.270 ns), and each got one buffer ahead
-  of both its clock pins. The group leads left are 0.047 ns (64x64) and 0.061 ns (1024x64) at the
-  slow corner, inside the plan's 0.2 ns.
+  by more than 0.15 ns on placement parasitics (0.157 to 0.224 ns), and each got one buffer ahead
+  of both its clock pins. At the slow corner the 1024x64 group leads by 0.014 ns and the 64x64
+  group follows the flop mean by 0.031 ns, inside the plan's 0.2 ns.
 - **Forwarded clock.** The chain ahead of the ``host_clk`` pad has three delay cells in the 2K, one
   more than release 2.2, to follow the later host port registers (Integration notes, section
   Margins).
+- **Leaf slew on the routed chip.** The builder clusters sinks by distance alone. In release
+  3.0.3's layout one leaf net took two register-file flops south of detector 0's coefficient memory
+  and three north of it, and its route ran round the memory's east end (about 1,050 um of wire), so
+  its clock pins saw 202 ps of slew at the typical corner against sign-off's 150 ps. The routed
+  chip's ECO stage resizes the driver of any clock net whose clock pins exceed 0.2 ns of slew at the
+  slow corner (``ECO_CLOCK_SLEW``), and took this leaf's buffer from ``sg13g2_buf_4`` to
+  ``sg13g2_buf_8``.
 
 Arrivals count from the bond pin of the ``adc_clk`` pad as above. Setup is given at the slow corner
 and hold at both.
@@ -259,44 +266,44 @@ and hold at both.
      - hold cells, um2
    * - ADC port registers
      - 32
-     - 1.833 to 1.984
-     - 0.772 to 0.854
-     - +1.766
-     - +0.428
-     - +0.151
-     - 1,528
+     - 1.927 to 2.067
+     - 0.833 to 0.908
+     - +1.782
+     - +0.498
+     - +0.172
+     - 1,537
    * - host port registers
      - 9
-     - 1.875 to 2.050
-     - 0.788 to 0.854
-     - +1.771
-     - +0.338
-     - +0.109
-     - 0
+     - 1.895 to 1.974
+     - 0.827 to 0.835
+     - +1.772
+     - +0.464
+     - +0.178
+     - 7
    * - 64x64 macros
      - 6
-     - 1.877 to 1.892
-     - 0.790 to 0.804
-     - +3.093
-     - +0.330
-     - +0.121
-     - 2,330
+     - 1.991 to 2.005
+     - 0.855 to 0.862
+     - +2.967
+     - +0.280
+     - +0.093
+     - 1,996
    * - 1024x64 macros
      - 12
-     - 1.834 to 1.982
-     - 0.748 to 0.861
-     - +1.429
-     - +0.458
-     - +0.138
-     - 3,932
+     - 1.823 to 2.005
+     - 0.771 to 0.866
+     - +1.338
+     - +0.378
+     - +0.122
+     - 4,004
    * - core flops
      - 4,697
-     - 1.812 to 2.089
-     - 0.752 to 0.898
-     - +0.347
-     - +0.254
-     - +0.043
-     - 15
+     - 1.860 to 2.100
+     - 0.789 to 0.916
+     - +0.053
+     - +0.256
+     - +0.068
+     - 82
 
 .. list-table::
    :header-rows: 1
@@ -309,25 +316,25 @@ and hold at both.
      - release 2.2, fast
    * - insertion delay, pad to the latest ``core_clk`` sink
      - at most 3.5 ns
-     - 2.089 ns
-     - 0.898 ns
+     - 2.100 ns
+     - 0.916 ns
      - 1.975 ns
      - 0.821 ns
    * - skew over every ``core_clk`` sink, macro pins included
      - at most 0.6 ns
      - 0.277 ns
-     - 0.149 ns
+     - 0.145 ns
      - 0.297 ns
      - 0.139 ns
    * - hold cells, of the standard-cell area
      - at most 8%
-     - 1.25%
+     - 1.26%
      -
      - 2.02%
      -
 
-The insertion delay at slow is 0.11 ns longer than release 2.2's and stays under the 2.5 ns that
-the plan expected. The hold cells come to 8,129 um2 of 647,754 um2 of standard cells. The ADC
-inputs take 1,528 um2 against 1,455 um2 in release 2.2, because their port registers are clocked
+The insertion delay at slow is 0.13 ns longer than release 2.2's and stays under the 2.5 ns that
+the plan expected. The hold cells come to 8,145 um2 of 645,605 um2 of standard cells. The ADC
+inputs take 1,537 um2 against 1,455 um2 in release 2.2, because their port registers are clocked
 later while the ADC's data may still change 1.0 ns after the pad's edge. The line memories' inputs
-take 3,932 um2 against 7,372 um2 in release 2.2, and 325 um2 end ahead of logic or ports.
+take 4,004 um2 against 7,372 um2 in release 2.2, and 519 um2 end ahead of logic or ports.

@@ -17,7 +17,7 @@ There are three chips with the same pins, pin functions, pad order and package:
 The two grades share one die. The 2K has a larger die of its own, so the board serves all three
 while the bond plan and the package's die-attach pad differ (section Die size and bond plan). What
 these notes say of the 125 MHz grade's clock (8.0 ns) holds for the 2K as well. The generated tables
-are the 2K's, from the routed chip of release 3.0.2's layout. Release 2.2's generated tables stand in
+are the 2K's, from the routed chip of release 3.0.3's layout. Release 2.2's generated tables stand in
 the integration notes at its commit ``c8a12a0``, with its figures in the run record Release 2.2, and
 the figures of release 2.2 and release 1.3 that the board needs are kept below beside the 2K's.
 
@@ -235,7 +235,7 @@ the 2K) and have no hold check, because they enter two-flop synchronizers or are
 Margins
 ~~~~~~~
 
-The generated figures are the 2K's, from the routed database of release 3.0.2's layout and its
+The generated figures are the 2K's, from the routed database of release 3.0.3's layout and its
 hand-off SPEF, which equals the sign-off's extraction. The README names the commit of the release
 run. The timer reads one corner a session and gives the worst slack (ns) of each interface against
 the budgets above. The slow corner is 1.08 V and 125 C (pads at 3.0 V), the fast corner 1.32 V and
@@ -253,18 +253,18 @@ in ``build/handoff``.
 ============================================= =========== =========== =========== ===========
 interface                                     setup, slow hold, slow  setup, fast hold, fast
 ============================================= =========== =========== =========== ===========
-ADC inputs at ``adc_clk``                     +1.77       +0.68       +2.62       +0.82
-host port outputs at ``host_clk``             +0.52       +0.77       +0.40       +1.74
-``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +2.60       +3.42       +3.78       +4.34
-``spi_miso`` at ``spi_sck``                   +6.84       +7.77       +11.34      +6.05
-``line_sync``, ``frame_sync``, ``rst_n``      +4.21       not checked +6.44       not checked
-``status_lock``, ``status_irq``               +2.17       not checked +5.61       not checked
-every path, functional mode                   +0.35       +0.25       +0.40       +0.04
-test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.50      +4.73       +10.08      +4.88
-test mode: ``scan_en``                        +4.07       +7.50       +7.91       +5.63
-test mode: ``rst_n``                          +8.35       +3.75       +9.18       +4.41
-test mode: ``scan_out`` on ``host_data[3:0]`` +19.42      +7.15       +25.60      +2.72
-every path, test mode                         +1.06       +0.25       +5.98       +0.04
+ADC inputs at ``adc_clk``                     +1.78       +0.69       +2.67       +0.81
+host port outputs at ``host_clk``             +0.56       +0.83       +0.39       +1.76
+``spi_mosi``, ``spi_cs_n`` at ``spi_sck``     +2.65       +3.45       +3.81       +4.30
+``spi_miso`` at ``spi_sck``                   +6.53       +7.65       +11.31      +6.01
+``line_sync``, ``frame_sync``, ``rst_n``      +4.25       not checked +6.40       not checked
+``status_lock``, ``status_irq``               +2.29       not checked +5.64       not checked
+every path, functional mode                   +0.05       +0.26       +0.39       +0.07
+test mode: ``scan_in`` on ``adc_d3[3:0]``     +10.46      +4.72       +10.07      +4.84
+test mode: ``scan_en``                        +4.55       +7.26       +8.08       +5.54
+test mode: ``rst_n``                          +8.37       +3.67       +9.19       +4.37
+test mode: ``scan_out`` on ``host_data[3:0]`` +20.37      +7.32       +25.82      +2.79
+every path, test mode                         +0.83       +0.26       +5.97       +0.07
 ============================================= =========== =========== =========== ===========
 
 Edges at the pins, ns, early to late:
@@ -272,8 +272,8 @@ Edges at the pins, ns, early to late:
 =================================================== ============ ============
 edge                                                slow         fast
 =================================================== ============ ============
-``adc_clk`` falling to ``host_clk`` rising          7.52 to 8.39 3.24 to 3.62
-``adc_clk`` rising to ``host_data``, ``host_valid`` 6.10 to 7.29 2.36 to 3.08
+``adc_clk`` falling to ``host_clk`` rising          7.53 to 8.40 3.26 to 3.63
+``adc_clk`` rising to ``host_data``, ``host_valid`` 6.10 to 7.24 2.37 to 3.07
 =================================================== ============ ============
 
 Transitions at the bond pins into 10 pF, 10% to 90%, rise / fall, ns:
@@ -333,14 +333,14 @@ release 1.3 at the slow corner and 0.29 to 0.33 ns later at the fast one, so the
 Its hold falls from +2.65 to +1.00 ns at slow.
 
 The 2K's clock tree is longer (Clock tree and hold closure, section Stanwood-PCD 2K), so its host
-port registers are clocked later and the data reach the pins 0.11 to 0.30 ns later at slow than in
+port registers are clocked later and the data reach the pins 0.11 to 0.25 ns later at slow than in
 release 2.2. The chain ahead of the ``host_clk`` pad was derived again at both corners and has three
 cells, ``sg13g2_dlygate4sd3_1`` and then two ``sg13g2_dlygate4sd1_1``, one more than release 2.2.
-On the routed chip of release 3.0.2's layout the forwarded clock's edge at the pin comes 0.28 to
-0.31 ns later than in release 2.2 at slow and 0.11 to 0.12 ns later at fast. The port keeps
-+0.52 ns of setup at slow and +0.40 ns at fast, no less than release 2.2. A routed trial of the 2K
+On the routed chip of release 3.0.3's layout the forwarded clock's edge at the pin comes 0.29 to
+0.32 ns later than in release 2.2 at slow and 0.13 ns later at fast. The port keeps
++0.56 ns of setup at slow and +0.39 ns at fast, no less than release 2.2. A routed trial of the 2K
 with release 2.2's two cells kept only +0.32 and +0.30 ns. The third cell is paid for with hold at
-the slow corner, +0.77 ns against +1.00 ns in release 2.2. Hold at the fast corner is +1.74 ns.
+the slow corner, +0.83 ns against +1.00 ns in release 2.2. Hold at the fast corner is +1.76 ns.
 
 The hold figure of ``spi_miso`` is that of the pad's enable, which follows ``spi_cs_n``. The data
 itself changes on the falling edge of ``spi_sck``, half a period after the master has sampled.
@@ -386,11 +386,11 @@ of the port from ``adc_clk`` changes by several nanoseconds.
        - 3.62 ns (45.3%)
        - 5.00 ns (62.5%)
      * - Stanwood-PCD 2K
-       - +0.40, +0.77 ns
-       - 3.60 ns (45.0%)
-       - 4.77 ns (59.6%)
+       - +0.39, +0.83 ns
+       - 3.61 ns (45.1%)
+       - 4.83 ns (60.4%)
 
-  The 2K's bounds are from the routed chip of release 3.0.2's layout and follow the generated table
+  The 2K's bounds are from the routed chip of release 3.0.3's layout and follow the generated table
   above when it changes.
 - At 125 MHz the 16 mA pads' edges into 10 pF (3.75 ns rising at slow) are close to the 4.0 ns half
   period, so ``host_clk`` uses the 30 mA pad (2.44 ns rising, 2.54 ns falling), which reaches full
@@ -668,7 +668,7 @@ Known limits
 ------------
 
 - The host port's setup margin is the smallest at any pin: at the slow corner in the 100 MHz grade
-  (+0.81 ns), at the fast corner in the 125 MHz grade (+0.38 ns) and the 2K (+0.40 ns). Board skew between
+  (+0.81 ns), at the fast corner in the 125 MHz grade (+0.38 ns) and the 2K (+0.39 ns). Board skew between
   ``host_clk`` and the data, the ADC clock's duty-cycle error and any load above 10 pF come off it
   directly. In the 2K the third delay cell also narrows the ADC clock's allowed high time (section
   Forwarded host clock).
