@@ -15,22 +15,22 @@ run at up to 125 MHz. Every time below that is given in cycles holds for both. A
 laser gives 3.125 samples a pulse, as a 32 MHz laser does at 100 MS/s. Where a figure in
 nanoseconds differs between the grades, both are given.
 
-Stanwood-PCD 2K (releases 3.0 to 3.0.2) is a derivative of the 125 MHz grade for lines of up to
+Stanwood-PCD 2K (releases 3.0 to 3.0.3) is a derivative of the 125 MHz grade for lines of up to
 2,048 pixels. It has that grade's pins, clock rates, registers, memory test and behaviour in core
 cycles, so what this note says of the 125 MHz grade holds for it too. Where it differs, a paragraph
 that begins "In Stanwood-PCD 2K" or an entry that names it says so: the range of ``PIXELS``, the
 ``ID`` value, the record length, the line memories' word of two pixels, and the memory test's
 masked-write check, time and fail record. The standard chip is the 125 MHz grade without these differences.
 
-This note describes release 3.0.2. Release 3.0.1 differs from it in two places: after a line cut,
-a close that waits for the line memory can take the first pulses of the new line's pixel 0 into the
-dropped line, and a ``line_sync`` sampled one edge before its ``frame_sync`` drops a group whose
-last pixel ends in the cycle the line would have acted (sections Synchronization and Pixel
-accumulation). Releases 1.3, 2.2 and 3.0 differ from it in three places: a line cut within a few
-cycles after a pixel end can lose pulses of the new line's pixel 0, a delay lowered while events are
-queued can close a pixel before its strobes fire, and a ``line_sync`` sampled one edge before its
-``frame_sync`` is not taken together with it (sections Synchronization, Early line sync and Pixel
-accumulation).
+This note describes releases 3.0.2 and 3.0.3, which differ in their layout alone. Release 3.0.1
+differs from them in two places: after a line cut, a close that waits for the line memory can take
+the first pulses of the new line's pixel 0 into the dropped line, and a ``line_sync`` sampled one
+edge before its ``frame_sync`` drops a group whose last pixel ends in the cycle the line would have
+acted (sections Synchronization and Pixel accumulation). Releases 1.3, 2.2 and 3.0 differ from them
+in three places: a line cut within a few cycles after a pixel end can lose pulses of the new line's
+pixel 0, a delay lowered while events are queued can close a pixel before its strobes fire, and a
+``line_sync`` sampled one edge before its ``frame_sync`` is not taken together with it (sections
+Synchronization, Early line sync and Pixel accumulation).
 
 Pins
 ----
