@@ -43,17 +43,17 @@ stanwood2k,bench_mbist_full_end_ns,309591
 stanwood2k,bench_mbist_full_start_ns,63951
 stanwood2k,bench_missed_pulses,0
 stanwood2k,bench_pulses,3974
-stanwood2k,cell_area_um2,647754
+stanwood2k,cell_area_um2,645605
 stanwood2k,core_area_um2,4.22944e+06
 stanwood2k,die_area_um2,7.53107e+06
 stanwood2k,excepted_endpoints,2444
 stanwood2k,exceptions,20
-stanwood2k,hold_slack_ns,0.043106
+stanwood2k,hold_slack_ns,0.068052
 stanwood2k,max_delays_ns,8
 stanwood2k,multicycles,16
 stanwood2k,period_ns,8
-stanwood2k,power_mw,36.7804
-stanwood2k,setup_slack_ns,0.34668
+stanwood2k,power_mw,36.5564
+stanwood2k,setup_slack_ns,0.053283
 stanwood2k,synth_cells,30854
 stanwood2k,timed_endpoints,37861
-stanwood2k,wire_length_um,2.85752e+06
+stanwood2k,wire_length_um,2.84653e+06
