@@ -406,8 +406,49 @@ are the worst over modes and corners on extracted parasitics unless the stage sa
      - 0 router, 0 deck
      - 647,754, 56.34%
      - Release 3.0.2
+   * - ``7187370``
+     - the core ring's wires 5 um apart, laid out anew from the floorplan; sign-off ``--only
+       slack,electrical,clocks``: clocks FAIL, 201.92 ps of slew at five clock pins of one leaf net
+       routed round a memory
+     - +0.052
+     - 0
+     - +0.068
+     - 0 short; 75 edges over the adjusted capacity
+     - 0 router
+     - 645,596
+     - Release 3.0.3
+   * - ``cca2ceb``
+     - the routed chip's ECO resizes that leaf's driver; sign-off ``--only
+       slack,electrical,clocks,routing,antenna``: 5 groups passed
+     - +0.053
+     - 0
+     - +0.068
+     - 0 short; 75 edges over the adjusted capacity
+     - 0 router
+     - 645,605, 56.29%
+     - Release 3.0.3
+   * - ``f29b89c``
+     - whole sign-off with ``--record``: SIGNOFF PASS, 30 groups, mutants 26 of 30, own checks 22 of
+       22
+     - +0.053
+     - 0
+     - +0.068
+     - 0 short; 75 edges over the adjusted capacity
+     - 0 router, 0 deck
+     - 645,605, 56.29%
+     - Release 3.0.3
+   * - ``df27ed1``
+     - release run on a clean clone: SIGNOFF PASS, 31 groups, own checks 22 of 22; DEF MD5
+       ``e92ccb81...``
+     - +0.053
+     - 0
+     - +0.068
+     - 0 short; 75 edges over the adjusted capacity
+     - 0 router, 0 deck
+     - 645,605, 56.29%
+     - Release 3.0.3
 
-Other records: Release 3.0.2 (a close held by the write spacing, a line ahead of its frame, and the release run); Release 3.0.1 (the line timer's repairs, the new core and the release run); Release 3.0, stuck-at test (the 2K's patterns, units and memories' shadow); Release history (every release newest first, with both grades' targets, views,
+Other records: Release 3.0.3 (the core ring's TopMetal2 space, a leaf net round a memory, and the release run); Release 3.0.2 (a close held by the write spacing, a line ahead of its frame, and the release run); Release 3.0.1 (the line timer's repairs, the new core and the release run); Release 3.0, stuck-at test (the 2K's patterns, units and memories' shadow); Release history (every release newest first, with both grades' targets, views,
 checks and open items at release 2.2); Scan check: a chain losing bits through the datapath reset;
 Placed timing (worst placed paths and the placed picture); RTL freeze; SPI fix: a read frame that
 also wrote; Hand-off views and their read-back; Clock figures traced.

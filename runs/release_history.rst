@@ -5,7 +5,8 @@ Stanwood-PCD was released in two speed grades of one flat chip, which share the 
 the pad order and the QFN-72 package. The 100 MHz grade samples a 100 MS/s ADC at a 10 ns core
 period, and its last release is 1.3. The 125 MHz grade samples a 125 MS/s ADC at 8.0 ns, and its
 last release is 2.2. Stanwood-PCD 2K, for lines of up to 2,048 pixels in a die of its own, was
-released as 3.0 and repaired in 3.0.1 and 3.0.2.
+released as 3.0, repaired in 3.0.1 and 3.0.2, and laid out again with its core ring's TopMetal2
+space in 3.0.3.
 
 Each release was judged by a release run of ``make signoff`` on a clean clone of its commit with an
 empty ``build/``, and every one but release 1.1 gave SIGNOFF PASS with the release bars. Each has a
@@ -21,6 +22,13 @@ run record of its own with the figures and the runs that decided them.
      - verdict
      - routed DEF MD5
      - run record
+   * - 3.0.3
+     - ``df27ed1``
+     - the 2K with the core ring's two wires 5 um apart, for the kit's rule TM2.bR on TopMetal2, laid
+       out anew from the floorplan, with a clock net's driver resized by the routed chip's ECO
+     - SIGNOFF PASS with the release bars, own checks 22 of 22, test coverage 95.31%
+     - ``e92ccb8165ac7e628bdc22d12d45711f``
+     - Release 3.0.3
    * - 3.0.2
      - ``42568a5``
      - the 2K with two more repairs of the line timer (held counts for a close that waits for the
